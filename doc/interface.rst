@@ -1,0 +1,803 @@
+Interface specification
+=======================
+
+This document gives everything that is seen at the ports and registers of
+``tsu_top`` and ``tsu_slice``. The testbench and the reference model are
+written from it, so every outcome that a test can observe is stated here,
+including the cases where the order of two requests is left free.
+
+Sizes and names
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Meaning
+   * - slices
+     - 8
+     - one per engine cluster, ``u_slice_0`` to ``u_slice_7``
+   * - producer ports
+     - 4 per slice
+     - index ``p`` = 0 to 3
+   * - consumer ports
+     - 2 per slice
+     - index ``c`` = 0 to 1
+   * - rings
+     - 8 per slice
+     - ring numbers are local to a slice
+   * - ``SLOTS_PER_RING``
+     - 16 (legal 8 to 16)
+     - largest ring size; slot fields are always 4 bits wide
+   * - lines per slot
+     - 16
+     - 128 bits each, so a slot holds 256 B
+   * - banks
+     - 8 per slice
+     - ``fakeram_256x128`` behind ``tsu_sram``
+   * - waits
+     - 16 per consumer port
+     - wait identifiers 0 to 15
+
+All ports are synchronous to ``clk`` unless the tables say otherwise. A
+transfer on a port with a ``valid`` and a ``ready`` happens at every rising
+edge of the port's clock at which both are 1. A port without ``ready`` takes
+every cycle in which ``valid`` is 1. Every output of both levels is driven
+from a register.
+
+Latency is counted in rising edges, from the edge that accepts the request
+to the edge that loads the response into the output register. A response
+that is launched by edge ``n + 4`` is therefore sampled by a testbench at
+edge ``n + 5``.
+
+Address map
+-----------
+
+Each slice stores its rings in its eight banks. A ring has a base ``B``
+(0 to 127) and a size ``S`` (1 to ``SLOTS_PER_RING`` slots), both set over
+the register ring. Line ``l`` (0 to 15) of slot ``s`` of ring ``r`` is held
+at::
+
+    bank = (l[2:0] + s + r) mod 8
+    word = 2 * (B + s) + l[3]
+
+Lines 0 to 7 of a slot therefore lie in eight different banks, and lines 8
+to 15 in the same eight banks at the next word. For example, line 9 of slot 3
+of ring 2 with base 20 is in bank (1 + 3 + 2) mod 8 = 6 at word
+2 x 23 + 1 = 47.
+
+``B + s`` must stay below 128, and the rings of one slice must not overlap
+(``B`` to ``B + S - 1`` disjoint). The slice does not check either rule. With
+overlapping rings the data read back is undefined, but the slice keeps its
+own counters and token table consistent.
+
+Slice ports
+-----------
+
+In the tables, ``W`` is the width of one port's field. At the slice the four
+producer ports are packed, port ``p`` in bits ``[p*W +: W]``, and the two
+consumer ports alike.
+
+Clocks, resets, strap and test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - main clock, 900 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk`` domain reset, active low, asynchronous assertion
+   * - ``ring_clk``
+     - in
+     - 1
+     - register ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk`` domain reset, active low
+   * - ``slice_id``
+     - in
+     - 3
+     - static strap, the slice's number, tied at the top
+   * - ``test_mode``
+     - in
+     - 1
+     - static, from SCAN_CFG; forces clock gates on and takes the
+       synchronous resets from ``rst_n`` and ``ring_rst_n`` directly
+   * - ``mbist_en``
+     - in
+     - 1
+     - static, from MBIST_CTRL; synchronized into ``clk`` in the slice
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 8
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - scan chain outputs, 0 in the RTL until the chains are stitched
+
+Producer ports (``prod_``), four per slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - W
+     - Description
+   * - ``prod_rsv_valid``
+     - in
+     - 1
+     - reservation request
+   * - ``prod_rsv_ring``
+     - in
+     - 3
+     - ring to reserve a slot on
+   * - ``prod_rsv_ready``
+     - out
+     - 1
+     - the port takes a request
+   * - ``prod_grant_valid``
+     - out
+     - 1
+     - one grant, one cycle per accepted request
+   * - ``prod_grant_ring``
+     - out
+     - 3
+     - ring of the grant
+   * - ``prod_grant_slot``
+     - out
+     - 4
+     - slot granted
+   * - ``prod_grant_error``
+     - out
+     - 1
+     - the ring was disabled; no slot was taken and ``prod_grant_slot`` is 0
+   * - ``prod_valid``
+     - in
+     - 1
+     - data beat
+   * - ``prod_data``
+     - in
+     - 64
+     - beat data
+   * - ``prod_ring``
+     - in
+     - 3
+     - ring tag
+   * - ``prod_slot``
+     - in
+     - 4
+     - slot tag
+   * - ``prod_ready``
+     - out
+     - 1
+     - the port takes a beat
+
+Credit return (``prod_credit_``), one per slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``prod_credit_valid``
+     - out
+     - 1
+     - one credit message for this cluster's engines; no ready
+   * - ``prod_credit_src``
+     - out
+     - 3
+     - slice that holds the ring
+   * - ``prod_credit_ring``
+     - out
+     - 3
+     - ring number in that slice
+   * - ``prod_credit_count``
+     - out
+     - 5
+     - slots returned, 1 to 16
+
+Consumer ports (``cons_``), two per slice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - W
+     - Description
+   * - ``cons_wait_valid``
+     - in
+     - 1
+     - post a wait
+   * - ``cons_wait_id``
+     - in
+     - 4
+     - wait entry, 0 to 15
+   * - ``cons_wait_ring``
+     - in
+     - 3
+     - ring
+   * - ``cons_wait_slot``
+     - in
+     - 4
+     - slot
+   * - ``cons_wait_lines``
+     - in
+     - 5
+     - lines needed, 0 to 16; 17 to 31 are taken as 16
+   * - ``cons_wait_ready``
+     - out
+     - 1
+     - the port takes a wait
+   * - ``cons_wake``
+     - out
+     - 16
+     - one bit per wait entry, 1 for one cycle when the entry wakes
+   * - ``cons_rd_valid``
+     - in
+     - 1
+     - line read request
+   * - ``cons_rd_ring``
+     - in
+     - 3
+     - ring
+   * - ``cons_rd_slot``
+     - in
+     - 4
+     - slot
+   * - ``cons_rd_line``
+     - in
+     - 4
+     - line, 0 to 15
+   * - ``cons_rd_ready``
+     - out
+     - 1
+     - the port takes a read
+   * - ``cons_rd_data_valid``
+     - out
+     - 1
+     - read data, one cycle per accepted read, in the order of the reads
+   * - ``cons_rd_data``
+     - out
+     - 128
+     - line data, bits [63:0] from the line's first beat
+   * - ``cons_free_valid``
+     - in
+     - 1
+     - free a slot
+   * - ``cons_free_ring``
+     - in
+     - 3
+     - ring
+   * - ``cons_free_slot``
+     - in
+     - 4
+     - slot
+   * - ``cons_free_ready``
+     - out
+     - 1
+     - the port takes a free
+
+Credit messages to and from the top (``crd_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``crd_out_valid``
+     - out
+     - 1
+     - credit message to the crossbar
+   * - ``crd_out_dest``
+     - out
+     - 3
+     - destination slice, the ring's producer cluster
+   * - ``crd_out_ring``
+     - out
+     - 3
+     - ring
+   * - ``crd_out_count``
+     - out
+     - 5
+     - slots returned, 1 to 16
+   * - ``crd_out_ready``
+     - in
+     - 1
+     - the crossbar takes the message
+   * - ``crd_in_valid``
+     - in
+     - 1
+     - credit message from the crossbar; no ready
+   * - ``crd_in_src``
+     - in
+     - 3
+     - slice that sent it
+   * - ``crd_in_ring``
+     - in
+     - 3
+     - ring in the sending slice
+   * - ``crd_in_count``
+     - in
+     - 5
+     - slots returned
+
+MBIST (``mbist_``)
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``mbist_cmd_valid``
+     - in
+     - 1
+     - one SRAM operation on all eight banks
+   * - ``mbist_cmd_write``
+     - in
+     - 1
+     - 1 write, 0 read and compare
+   * - ``mbist_cmd_addr``
+     - in
+     - 8
+     - word address
+   * - ``mbist_cmd_data``
+     - in
+     - 1
+     - data background, the word is all zeros or all ones
+   * - ``mbist_cmd_clear``
+     - in
+     - 1
+     - clears ``mbist_fail``
+   * - ``mbist_fail``
+     - out
+     - 8
+     - per bank, set by the first miscompare and held until cleared
+
+Register ring (``ring_in_``, ``ring_out_``), on ``ring_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring word from the previous stage
+   * - ``ring_in_data``
+     - in
+     - 16
+     - ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring word to the next stage, one ``ring_clk`` later
+   * - ``ring_out_data``
+     - out
+     - 16
+     - ring word
+
+Unit ports
+----------
+
+``tsu_top`` has the slices' producer, credit return and consumer ports,
+packed by slice. Producer port ``p`` of slice ``s`` is port ``4s + p`` and
+takes bits ``[(4s + p)*W +: W]`` of each ``prod_`` vector, so
+``prod_data`` is 2,048 bits wide. Consumer port ``c`` of slice ``s`` is port
+``2s + c``. The credit return of slice ``s`` takes bits ``[s*W +: W]`` of
+each ``prod_credit_`` vector. The ``crd_``, ``mbist_``, ``slice_id``,
+``test_mode`` and ``mbist_en`` ports exist only at the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - as at the slice
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1
+     - as at the slice
+   * - ``jtag_tck``
+     - in
+     - 1
+     - TAP clock, 50 MHz, asynchronous to ``clk`` and ``ring_clk``
+   * - ``jtag_trst_n``
+     - in
+     - 1
+     - TAP reset, active low, clears the TAP asynchronously
+   * - ``jtag_tms``, ``jtag_tdi``
+     - in
+     - 1
+     - sampled at the rising edge of ``jtag_tck``
+   * - ``jtag_tdo``
+     - out
+     - 1
+     - launched at the rising edge of ``jtag_tck``; see the TAP section
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 16
+     - ring words from the host
+   * - ``ring_in_ready``
+     - out
+     - 1
+     - the ring takes a word; 0 while the ring transport is in reset
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 16
+     - ring words back to the host, no ready
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - top-level scan chains; ``scan_out`` is 0 in the RTL
+
+Producer operation
+------------------
+
+Reservation
+~~~~~~~~~~~
+
+A request names a ring. The port holds up to two accepted requests and
+``prod_rsv_ready`` is 1 while it has room for another. Requests of one port
+are granted in the order in which they were accepted. A granted request
+returns ``prod_grant_valid`` with its ring and slot at least two edges after
+it was accepted. With free slots on the ring, one port can have a request
+accepted and granted in every cycle, so a slice grants four reservations
+per cycle.
+
+Each ring keeps a reserve counter: ``head``, the next slot to grant;
+``tail``, the oldest slot not yet freed; and ``free``, the number of slots
+that can be granted. After a reset of the ring (see Configuration) ``head``
+and ``tail`` are 0 and ``free`` is the ring's size ``S``. Slots are granted
+in ring order: the ``k``-th grant of a cycle on a ring gets slot
+``(head + k) mod S``, and ``head`` and ``free`` advance by the number of
+grants.
+
+When several ports request one ring in a cycle, they are ranked starting
+from the port after the last port that the ring granted, and the first
+``free`` of them in that order are granted. The others stay pending and
+compete again in the next cycle. On a ring that frees one slot at a time,
+every requesting port is therefore granted within four freed slots. A
+request for a disabled ring is answered with ``prod_grant_error`` = 1 and
+takes no slot.
+
+When a slot is granted, its token entry is set taken with a line count of
+0, and its next line index is set to 0.
+
+Line writes
+~~~~~~~~~~~
+
+A line is two beats accepted back to back on one port, the first giving
+bits [63:0] and the second bits [127:64]. The slice pairs beats strictly in
+the order they arrive on the port, and the line takes the ring and slot tags
+of its first beat. The tags of the second beat must be equal to those of the
+first and are not checked. After a reset of ``clk`` the next beat is a
+first beat.
+
+Each slot keeps a next line index. A completed line takes the index of its
+slot and advances it by one, so a port may interleave lines of several
+slots it holds. Lines of one slot from one port reach the SRAMs in the order
+in which they were sent. A line is dropped, and the slice's error count
+advanced, when its slot is not taken, its ring is disabled, its slot number
+is at or above ``S``, or the slot already has 16 lines.
+
+``prod_ready`` is 1 while the port can take a beat. With no bank conflicts a
+port takes a beat in every cycle, and two ports writing to distinct banks
+each get one line per two cycles through, which is two line writes per cycle
+for the slice with four ports busy.
+
+The line count of a slot (0 to 16) is advanced in the cycle that the line is
+written into its SRAM. Only lines that are in the SRAM are counted.
+
+Credit return
+~~~~~~~~~~~~~
+
+The credit return port of slice ``d`` carries the credit messages of every
+ring, in any slice, whose producer cluster is ``d``. Each message names the
+slice that holds the ring (``prod_credit_src``), the ring and a count of
+slots that the ring can grant again.
+
+Consumer operation
+------------------
+
+Waits
+~~~~~
+
+A wait names a ring, a slot, a number of lines ``n`` and an entry
+``cons_wait_id``. The entry wakes when its slot is taken and the slot's line
+count is at least ``n``. It is compared with the count when it is posted,
+including an update of the count in that same cycle, and wakes at once if
+the lines are already there. After that it is compared with every update of
+its slot's count. A wait with ``n`` = 0 wakes as soon as its slot is taken.
+
+A woken entry sets its bit of ``cons_wake`` for one cycle and is then empty.
+Several entries that wake in one cycle set their bits together. Posting to
+an entry that still holds a wait replaces that wait, which then never wakes.
+A wait on a slot that is not taken waits until the slot is granted and
+written.
+
+Wake latency: when the last line that a wait needs is written with no bank
+conflict, the wake is launched four edges after the edge that accepted the
+line's second beat. The wake is launched at the earliest four edges after
+the wait was accepted.
+
+Reads
+~~~~~
+
+A read names a ring, a slot and a line, and returns the 128-bit word at the
+line's bank and word address. The slice does not check whether the slot is
+taken or the line written. Reads of one port return in the order in which
+they were accepted, one ``cons_rd_data_valid`` cycle each. With no bank
+conflict, the data is launched four edges after the edge that accepted the
+read, and a port takes one read per cycle.
+
+A read of a line that a wait has reported as present returns the written
+data. A read and a write of the same line that have not been ordered by a
+wake may meet at the bank in either order, and the read then returns the old
+or the new line. The order is free.
+
+Frees
+~~~~~
+
+A free marks a taken slot free. The reserve counter's ``tail`` advances over
+every free slot in ring order, so frees may come out of order: the ring can
+grant a slot again only when every older slot is free as well. A free of a
+slot that is not taken is ignored and advances the error count. Two frees of
+the same slot in one cycle free it once and count one error.
+
+Credits count tail advances, not frees. The credit aggregator keeps a count
+per ring and sends a message when a ring's count reaches 4, or when it has
+been non-zero for 16 cycles. It sends at most one message per cycle,
+choosing among the rings that are due in round-robin order. The message's
+count is the ring's whole count, which keeps growing while ``crd_out_ready``
+is 0. Every tail advance is therefore sent exactly once.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+Each bank serves one access per cycle. Its arbiter chooses in round-robin
+order among the four producer ports' lines and the two consumer ports'
+reads that address it. A port that loses waits with its request, and the
+requests behind it on the same port wait too. A bank conflict adds one cycle
+per lost round to the latencies above.
+
+Credit crossbar
+---------------
+
+Each slice sends at most one credit message per cycle to the top. The top
+has one 16-entry queue for each destination slice, written by a round-robin
+arbiter over the eight sources. The queue stores the source slice beside the
+ring and count. Each queue drains one message per cycle into its
+destination's ``crd_in`` port. A full queue holds its sources back with
+``crd_out_ready``, so no credit is dropped. Messages from one source to one
+destination arrive in order. The order between sources is free.
+
+Register ring
+-------------
+
+The register ring carries configuration and status words on ``ring_clk``.
+Every word enters at ``ring_in_`` and leaves at ``ring_out_`` exactly ten
+``ring_clk`` edges later, through the top's head stage, slices 0, 1, 2, 3,
+7, 6, 5 and 4, and the top's tail stage. A word is taken when
+``ring_in_valid`` and ``ring_in_ready`` are both 1.
+
+Ring word format:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - [15:13]
+     - slice
+     - slice addressed
+   * - [12]
+     - read
+     - 1 read, 0 write
+   * - [11:9]
+     - ring
+     - ring addressed
+   * - [8:7]
+     - register
+     - 0 base, 1 size, 2 control, 3 command or status
+   * - [6:0]
+     - value
+     - written value, or the value read
+
+Registers of each ring, in the ``ring_clk`` domain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Reset
+     - Description
+   * - base
+     - [6:0]
+     - 0
+     - ``B``, the ring's first slot in the slice's slot space
+   * - size
+     - [4:0]
+     - 0
+     - ``S``, number of slots; 0 or above ``SLOTS_PER_RING`` disables the
+       ring
+   * - control
+     - [3] enable, [2:0] cluster
+     - 0
+     - enable, and the slice whose engines produce into the ring
+   * - command (write)
+     - [0] update
+     - none
+     - 1 copies the configuration of all eight rings into the ``clk``
+       domain; the ring field is ignored
+   * - status (read)
+     - [6] copy pending, [5:0] error count
+     - 0
+     - error count of the slice, saturating at 63, cleared by a ``clk``
+       reset; the ring field is ignored
+
+A slice applies a write addressed to it as the word passes and forwards the
+word unchanged. For a read it replaces bits [6:0] with the register's value.
+Words for other slices pass unchanged.
+
+Configuration written over the ring takes effect in the ``clk`` domain only
+when an update is written. The update copies all eight rings. A ring whose
+base, size or control changes by the update, or which is disabled by it, is
+reset: every slot becomes free with a line count of 0, ``head`` and
+``tail`` become 0 and ``free`` becomes ``S``, and its pending credits are
+dropped. Rings that the update leaves unchanged keep running. Traffic to a
+ring while it is being changed is the host's to avoid; its outcome is free.
+
+Resets
+------
+
+Every reset is asserted asynchronously at its pin. Inside, each domain's
+reset passes a synchronizer and two more register stages, so the logic
+enters and leaves reset on its own clock, at most four edges after the pin.
+A reset must be held for at least eight cycles of its clock, with the clock
+running. At power-up ``rst_n`` and ``ring_rst_n`` must both be low together
+for at least four ``ring_clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+     - Ports that refuse transfers
+   * - ``rst_n`` alone
+     - reserve counters, token table, line indexes, waits, lines and reads
+       in flight, pending credits, the credit crossbar's queues, the
+       ``clk`` copy of the configuration, the error count, the MBIST
+       sequencer and fail flags
+     - the ``ring_clk`` configuration, the register ring, the TAP
+     - every ``prod_`` and ``cons_`` ready is 0 in reset and stays 0 until
+       the ``clk`` side has received a full copy of the configuration,
+       which it asks for by itself after the reset ends
+   * - ``ring_rst_n`` alone
+     - the ring transport: stage registers and words in flight
+     - the configuration of every ring, the ``clk`` domain, the TAP; no
+       update is raised
+     - ``ring_in_ready`` is 0 in reset and until every ring stage is out
+       of reset
+   * - ``rst_n`` and ``ring_rst_n`` together
+     - the above, and the ``ring_clk`` configuration (all rings disabled)
+     - the TAP
+     - as above
+   * - ``jtag_trst_n`` alone
+     - TAP state (Test-Logic-Reset), instruction (IDCODE), MBIST_CTRL and
+       SCAN_CFG, so ``mbist_en`` and ``test_mode`` are 0; a running MBIST
+       test stops
+     - ``clk`` and ``ring_clk`` domains
+     - none; the TAP leaves Test-Logic-Reset only on ``jtag_tms``
+
+After ``rst_n`` alone, every ring is empty: all slots free and no credits
+pending. Engines must be reset with the unit's ``clk`` domain. The
+configuration copy after a ``clk`` reset resets no ring a second time.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. The
+instruction register captures ``0101``. ``jtag_tdo`` is launched from a
+register at the rising edge of ``jtag_tck`` that ends Shift-IR or Shift-DR's
+previous bit, so it holds each bit for one full ``jtag_tck`` period, from
+one rising edge to the next. The next device samples it at that next rising
+edge. The chip's TDO pin re-times it onto the falling edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+   * - ``0001``
+     - IDCODE (after reset)
+     - 32 bits, ``32'h1075_1001``: version 1, part ``7510``, manufacturer
+       code 0 to be assigned at chip integration, bit 0 set
+   * - ``1000``
+     - MBIST_CTRL
+     - 2 bits: [0] ``mbist_en``, [1] start; captures the current values
+   * - ``1001``
+     - MBIST_STATUS
+     - 66 bits, read only: [0] done, [1] running, [65:2] fail of macro
+       ``8s + b`` (slice ``s``, bank ``b``)
+   * - ``1010``
+     - SCAN_CFG
+     - 1 bit: [0] ``test_mode``; captures the current value
+   * - ``1111`` and every other code
+     - BYPASS
+     - 1 bit, captures 0
+
+Data registers shift least significant bit first. Writes to MBIST_CTRL and
+SCAN_CFG take effect at Update-DR.
+
+MBIST
+-----
+
+A test is started by writing MBIST_CTRL with ``mbist_en`` and start both 1.
+``mbist_en`` hands all 64 SRAMs to their collars and holds every ``prod_``
+and ``cons_`` ready at 0 while it is set. The sequencer runs March C-
+on all 64 macros in parallel, one operation per ``clk`` cycle::
+
+    up-or-down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up-or-down (r0)
+
+Each read is compared with the expected background, and a miscompare sets
+the macro's fail bit. A test clears every fail bit first. Done is set when
+the last compare has returned, and the test takes at most 3,000 ``clk``
+cycles from the start. Running is 1 from the start until done.
+
+Start is taken on its rising edge as seen in ``clk``. The sequencer
+acknowledges it with a level that stays set until it sees start at 0, so a
+start that is held for the whole test, or a stopped ``jtag_tck``, never
+starts a second test. To start again, write start as 0 and then as 1. After
+a ``clk`` reset, a start that is already 1 is acknowledged without running
+a test. Clearing ``mbist_en`` or a ``jtag_trst_n`` reset stops a running
+test. Done and the fail bits then keep their values, and running falls.
+
+The SRAM contents after a test are the last background written. Before
+functional traffic starts again, ``rst_n`` must be applied or every ring
+changed by an update.
