@@ -517,7 +517,8 @@ first beat.
 
 Each slot keeps a next line index. A completed line takes the index of its
 slot and advances it by one, so a port may interleave lines of several
-slots it holds. Lines of one slot from one port reach the SRAMs in the order
+slots it holds. When two ports complete lines of the same slot in one cycle,
+they take consecutive indexes in port order, lower port first. Lines of one slot from one port reach the SRAMs in the order
 in which they were sent. A line is dropped, and the slice's error count
 advanced, when its slot is not taken, its ring is disabled, its slot number
 is at or above ``S``, or the slot already has 16 lines.
@@ -573,7 +574,9 @@ conflict, the data is launched four edges after the edge that accepted the
 read, and a port takes one read per cycle.
 
 A read of a line that a wait has reported as present returns the written
-data. A read and a write of the same line that have not been ordered by a
+data. A wake for ``n`` lines means that ``n`` lines of the slot are in the
+SRAMs. They are lines 0 to ``n - 1`` when one port writes the slot, which is
+the normal use. A read and a write of the same line that have not been ordered by a
 wake may meet at the bank in either order, and the read then returns the old
 or the new line. The order is free.
 
@@ -697,6 +700,8 @@ Resets
 Every reset is asserted asynchronously at its pin. Inside, each domain's
 reset passes a synchronizer and two more register stages, so the logic
 enters and leaves reset on its own clock, at most four edges after the pin.
+From the fourth edge after the pin is asserted, the ready outputs listed
+below are 0.
 A reset must be held for at least eight cycles of its clock, with the clock
 running. At power-up ``rst_n`` and ``ring_rst_n`` must both be low together
 for at least four ``ring_clk`` cycles.

@@ -1,0 +1,179 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Each row below is a case that broke the plan as
+first written, with the fix now in the specification and the test or run that
+covers it. Rows R16 to R20 came from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Slot 3 of ring 0 gets its 16th line and its count reaches 16. A
+       consumer posts a wait for 16 lines afterwards. Waits only compared
+       with later count updates, so it never wakes, the slot is never freed
+       and the ring stops. A wait posted in the cycle of the last update read
+       the old count of 15 and hung the same way.
+     - serious
+     - A wait is compared with the count of its slot when it is inserted,
+       with updates of the same cycle bypassed in, and wakes at once when
+       its lines are there.
+     - ``slot_pipeline`` model, latency run (wait after completion, wait in
+       the cycle of the last line)
+   * - R2
+     - Cluster 0 produces into ring 2 of slice 1 and ring 2 of slice 5. A
+       credit "ring 2, count 1" reaches its engines, which cannot tell the
+       two rings apart.
+     - serious
+     - The crossbar queue stores the source slice, and the credit return
+       port carries source slice, ring and count.
+     - credit run (two sources with equal ring numbers into one destination)
+   * - R3
+     - The wake path used stages 0 to 5, exactly the five-cycle limit, so the
+       crossbar stage the plan allowed would have made it six.
+     - serious
+     - The count advances on the SRAM write edge and the wake is registered
+       one edge later, so wake and read both take four edges.
+     - latency run, ``wake_latency_cycles`` and ``read_latency_cycles``
+   * - R4
+     - A slice has 128 slots and frees at most two per cycle, so in any
+       window with busy consumers it grants at most 328 slots in 100 cycles,
+       short of 400.
+     - serious
+     - Reservations are measured from empty rings while each requested ring
+       has free slots. The sustained run measures line writes and reads only.
+     - burst run, ``reservations_per_100_cycles``
+   * - R5
+     - On a full ring freed one slot at a time, port 0 requesting every
+       cycle wins each freed slot under fixed port order, and port 3 never
+       gets one.
+     - serious
+     - Each ring ranks its requesters from the port after the one it granted
+       last, inside the one-cycle loop.
+     - conflict run (full ring freed one slot at a time), timing runs (loop
+       path)
+   * - R6
+     - With synchronous resets only and TCK stopped, ``test_mode`` or
+       ``mbist_en`` can power up set, forcing the clock gates on or taking
+       the SRAMs away from the ports.
+     - serious
+     - TAP controller, instruction register, SCAN_CFG and MBIST_CTRL are
+       non-scan flops cleared asynchronously by ``jtag_trst_n``.
+     - four-state reset simulation with TCK held still, reset_tck run
+   * - R7
+     - After ``rst_n`` alone the ``clk`` copy of the configuration was empty
+       and all rings read as disabled until the host wrote them again. A
+       toggle-based update could also load reset values into running rings
+       after a ``ring_clk`` reset.
+     - serious
+     - After its reset the ``clk`` side asks for a full copy and keeps the
+       port ready signals low until it arrives. A ``ring_clk`` reset alone clears the
+       ring transport and raises no update.
+     - reset_clk and reset_ring runs, each with an access in the first cycle
+       after the reset ends
+   * - R8
+     - TDO launched on the falling edge at 10 ns and sampled at 20 ns with a
+       10 ns output delay has to arrive at its own launch edge, about 0.17 ns
+       short at SS. Counting the delay from the falling edge would only hide
+       this.
+     - serious
+     - TDO is launched from a rising-edge register, and the chip re-times it
+       onto the falling edge at its pins.
+     - timing runs in jtag mode at SS and FF, ring_tap run
+   * - R9
+     - With bumps at 50 um and VDD and VSS alternating, each rail has a bump
+       about 70 um from the next, and the top grid alone is expected to drop about
+       1.3% at peak. The planned top share was smaller than that.
+     - serious
+     - The 2.4% at peak (3% at 1.25 times peak) is split 0.4% to the slice
+       and 2.0% to the top, with bumps modelled as pad areas.
+     - ir check of both levels on the MBIST workload
+   * - R10
+     - Four producers streaming into rings 0 to 3 from reset all start at
+       slot 0 and, with a bank from line and slot alone, hit the same bank on
+       each line.
+     - minor
+     - The bank adds the ring number.
+     - workload run, conflict run
+   * - R11
+     - With the word address as base plus slot plus the upper line bit, line
+       9 of slot 0 and line 0 of slot 1 both land in bank 1 word 1.
+     - minor
+     - Word = 2 x (base + slot) + line[3].
+     - random run against the reference model, map check in the reference
+       model over all rings, slots and lines
+   * - R12
+     - A credit sent for a free that came out of order let a producer reserve
+       before the tail had moved, and the reservation was refused.
+     - minor
+     - Credits count tail advances, not frees.
+     - credit run (frees out of order)
+   * - R13
+     - MBIST_CTRL lives in the ``tck`` domain and keeps start and
+       ``mbist_en`` set, so a ``clk`` reset after a test started it again.
+     - minor
+     - Start is acknowledged in ``clk`` (see R17), and the ports keep ready
+       low while the synchronized ``mbist_en`` is set.
+     - reset_clk run (reset after an MBIST test)
+   * - R14
+     - The cell estimate left out the SRAM input hold buffers, about five per
+       input on 138 inputs of 8 macros, some 5,000 cells per slice.
+     - minor
+     - Cells are reported at first synthesis and again on the routed
+       database.
+     - run table
+   * - R15
+     - The reserved M6 bands had no place. Over the crossbar band they would
+       cut its horizontal capacity to about what the crossbars need.
+     - minor
+     - The bands lie over the SRAM row.
+     - floorplan check in CI, congestion map at global route
+   * - R16
+     - A port holds slots 3 and 4 and sends line 0 of each in turn. With one
+       line index per port, the line for slot 4 takes index 1 and lands in
+       the place of line 1. A port that reuses a slot after the ring wraps
+       continues from a stale index in the same way.
+     - serious
+     - Each slot keeps its own next line index, cleared at grant and
+       advanced by each line.
+     - conflict run (interleaved slots, reuse after a wrap)
+   * - R17
+     - If TCK stops during a test, start stays set. An edge detector then
+       misses the next start, a level would repeat the test, and a later
+       ``clk`` reset sees a rising edge and starts one.
+     - serious
+     - Start is acknowledged by a level held until start is seen low. After
+       a ``clk`` reset a start that is already high is acknowledged without
+       a test.
+     - reset_clk and reset_tck runs
+   * - R18
+     - No reset ever cleared the ring configuration, so rings power up with
+       random base, size and enable.
+     - serious
+     - The ``ring_clk`` configuration is cleared only while both ``rst_n``
+       (synchronized into ``ring_clk``) and ``ring_rst_n`` are asserted, and
+       at power-up the two must overlap for at least four ``ring_clk``
+       cycles.
+     - four-state reset simulation, ring_tap run
+   * - R19
+     - The register ring input had no ready, so words sent during or just
+       after a ``ring_clk`` reset were lost.
+     - serious
+     - ``ring_in_ready`` is a register, low until all ring stages are out of
+       reset.
+     - reset_ring run
+   * - R20
+     - A reset asserted asynchronously next to an edge could let one
+       configuration register take a write while its neighbour was cleared.
+     - serious
+     - The synchronizer output passes two more registers without
+       asynchronous clear before it drives the synchronous resets, so
+       assertion is timed as well.
+     - reset_ring run, timing of the reset paths in every mode

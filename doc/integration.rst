@@ -1,0 +1,222 @@
+Integration notes
+=================
+
+The tensor sync unit (``tsu_top``) is one hard block of eight slices and a
+spine, about 830 um by 335 um at present, with 64 SRAM macros inside. It is
+delivered as GDS with the slices as hardened partitions. The outline is fixed
+at RTL freeze, and the sizes here are estimates until then.
+
+Ports
+-----
+
+Signals, widths, packing and behaviour are given in the Interface
+specification (sections Unit ports to Test access port). The table below only
+says where each interface sits and how it is timed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Pins
+     - Place
+     - Budget at the unit pin
+   * - ``prod_``, 32 producer ports
+     - ``clk``
+     - 2,784
+     - above slices 0 to 3 on the top edge and below slices 4 to 7 on the
+       bottom edge, left half of each slice
+     - inputs 500 ps, outputs 445 ps
+   * - ``prod_credit_``, 8 credit returns
+     - ``clk``
+     - 96
+     - beside the producer ports of the same slice
+     - 445 ps
+   * - ``cons_``, 16 consumer ports
+     - ``clk``
+     - 2,960
+     - as ``prod_``, right half of each slice
+     - inputs 500 ps, outputs 445 ps
+   * - ``ring_in_``, ``ring_out_``, ``ring_in_ready``
+     - ``ring_clk``
+     - 35
+     - left end of the spine
+     - 5 ns
+   * - ``jtag_``
+     - ``tck``
+     - 5
+     - left end of the spine
+     - 10 ns at the pin
+   * - ``scan_``
+     - ``clk``
+     - 33
+     - left end for chains 0 to 3 and 8 to 11 and ``scan_en``, right end for
+       the rest
+     - 40% of the period
+   * - clocks and resets
+     -
+     - 4
+     - left end of the spine
+     -
+
+The budgets assume a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load and count
+from the mean clock arrival at the registers. Minimum delays are 0. The chip
+decides which engines drive which producer port. A credit for a ring comes
+back on the credit return of the slice whose number is in the cluster field of
+the ring.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Relation
+   * - ``clk``
+     - ``clk``
+     - 900 MHz, 100 MHz in scan shift
+     - asynchronous to the other two
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 100 MHz
+     - asynchronous to the other two
+   * - ``tck``
+     - ``jtag_tck``
+     - 50 MHz
+     - asynchronous to the other two
+
+All crossings are synchronized inside the unit. In scan shift ``clk`` and
+``ring_clk`` must be driven with the same edges, because the chains pass
+through flops of both domains.
+
+Reset at power-up
+-----------------
+
+All three resets are active low and asserted asynchronously. With the clocks
+running, the chip should:
+
+1. assert ``rst_n``, ``ring_rst_n`` and ``jtag_trst_n`` together,
+2. hold each for at least eight cycles of its own clock, with ``rst_n`` and
+   ``ring_rst_n`` low together for at least four ``ring_clk`` cycles,
+3. release them in any order, and reset the engines with ``rst_n``,
+4. wait for ``ring_in_ready``, then read the status register of each slice
+   until copy pending is 0,
+5. write base, size and control of each ring over the register ring, then the
+   update command, and wait until copy pending is 0 again,
+6. start traffic once the ``prod_`` and ``cons_`` ready signals are high.
+
+A configuration write that arrives while copy pending is 1 is not applied,
+which is why steps 4 and 5 poll it.
+
+The ring configuration is cleared only when both ``rst_n`` and ``ring_rst_n``
+are low, so the overlap in step 2 matters. ``jtag_trst_n`` must be driven low
+at power-up even when TCK is not running, since that is the only way
+``test_mode`` and ``mbist_en`` are guaranteed to be 0. A weak pull-down at the
+pad is the usual way.
+
+A later reset of one domain alone is allowed. Its effect on each domain is in
+the Interface specification (section Resets).
+
+JTAG
+----
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``jtag_tdo``
+changes at the rising edge of ``jtag_tck`` and holds each bit for a full
+period. The chip must re-time it onto the falling edge in its TDO path before
+the pad, as IEEE 1149.1 asks at the chip pins. The unit meets its 10 ns budget
+only against the next rising edge, and a falling-edge launch inside the unit
+could not meet it at SS. The IDCODE manufacturer field is 0 and is assigned
+at chip integration.
+
+Floorplan and power
+-------------------
+
+The unit routes M1 to M7. M8 and M9 carry power only and are fed from bumps at
+50 um pitch over the whole unit, with VDD and VSS alternating. The unit has
+about 110 bumps and draws about 320 mW at peak, during MBIST, which is about
+10 mA per VDD bump at 1.25 times peak. The power figures rest on a typical-only
+SRAM model and are estimates. The IR-drop budget of the unit is 2.4% at peak
+(3% at 1.25 times peak), 2.0% in its top grid and 0.4% in the slices, counted
+from the bumps down. The drop of the chip above the bumps is not included.
+
+A horizontal M6 band is kept free over the SRAM row of each slice for the
+tile-network buses of the neighbouring clusters. Each band is a third of the
+slice height, 50 um at present (781 tracks at 64 nm), centred over the SRAM
+row next to the spine. The bands of one row of slices line up and run the full
+width of the unit, one in the top half and one in the bottom half. The chip may
+route its buses there on M6. The unit has no M6 wiring or power inside the
+bands, and its slice LEF leaves them open.
+
+Scan
+----
+
+The unit has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
+about 2,800 flops each (estimate), balanced within 5%. Chain ``2s + h`` runs
+through half of the chains of slice ``s`` and a sixteenth of the top's flops,
+so a chain fault points at one slice. A test is set up as follows:
+
+1. With ``jtag_trst_n`` high, load SCAN_CFG with ``test_mode`` = 1 through the
+   TAP. This forces the clock gates on and takes the resets straight from the
+   pins.
+2. Shift with ``scan_en`` high at up to 100 MHz, pulsing ``clk`` and
+   ``ring_clk`` together.
+3. Capture with ``scan_en`` low, at speed on ``clk`` (900 MHz), launched off
+   capture.
+
+The TAP is not scanned and keeps ``test_mode`` through the test.
+Synchronizer flops are not in the chains, so the test tool must treat them as
+non-scan. The chain definitions in the hand-off give each chain in shift
+order, with its lockup latches.
+
+MBIST
+-----
+
+March C- runs on all 64 macros at once through the TAP, in at most 3,000
+``clk`` cycles (3.3 us).
+
+1. Write MBIST_CTRL with ``mbist_en`` = 1 and start = 0, then with both 1.
+   While ``mbist_en`` is set, the ``prod_`` and ``cons_`` ready signals are
+   low.
+2. Read MBIST_STATUS until done (bit 0) is 1.
+3. Read the fail bits, bit ``2 + 8s + b`` for bank ``b`` of slice ``s``.
+4. Write MBIST_CTRL with 0, then apply ``rst_n`` or update every ring before
+   functional traffic.
+
+Instruction codes and data registers are in the Interface specification
+(sections Test access port and MBIST), which serves as the TAP and BIST
+instruction description.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the signed-off databases into
+``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Level
+     - Notes
+   * - GDS
+     - slice and unit
+     - unit GDS contains the slices
+   * - LEF
+     - slice
+     - M6 bands left open
+   * - Liberty
+     - slice
+     - one file per corner, SS and FF
+   * - netlist, SPEF and SDC
+     - slice and unit
+     - SDC for each mode, ``func``, ``shift``, ``capture``, ``mbist``, and
+       ``jtag`` at the unit only
+   * - scan chain definitions
+     - unit
+     - the 16 chains with their cells and lockup latches in shift order
+   * - TAP and BIST instruction description
+     - unit
+     - the Interface specification, sections Test access port and MBIST
