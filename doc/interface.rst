@@ -203,7 +203,7 @@ Credit return (``prod_credit_``), one per slice
    * - ``prod_credit_valid``
      - out
      - 1
-     - one credit message for this cluster's engines; no ready
+     - one credit message for this cluster's engines
    * - ``prod_credit_src``
      - out
      - 3
@@ -216,6 +216,10 @@ Credit return (``prod_credit_``), one per slice
      - out
      - 5
      - slots returned, 1 to 16
+   * - ``prod_credit_ready``
+     - in
+     - 1
+     - the engines take a credit message
 
 Consumer ports (``cons_``), two per slice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,7 +337,7 @@ Credit messages to and from the top (``crd_``)
    * - ``crd_in_valid``
      - in
      - 1
-     - credit message from the crossbar; no ready
+     - credit message from the crossbar
    * - ``crd_in_src``
      - in
      - 3
@@ -346,6 +350,10 @@ Credit messages to and from the top (``crd_``)
      - in
      - 5
      - slots returned
+   * - ``crd_in_ready``
+     - out
+     - 1
+     - the slice takes a credit message
 
 MBIST (``mbist_``)
 ~~~~~~~~~~~~~~~~~~
@@ -537,7 +545,10 @@ Credit return
 The credit return port of slice ``d`` carries the credit messages of every
 ring, in any slice, whose producer cluster is ``d``. Each message names the
 slice that holds the ring (``prod_credit_src``), the ring and a count of
-slots that the ring can grant again.
+slots that the ring can grant again. The engines can hold messages back
+with ``prod_credit_ready``. The messages then wait in the slice and in the
+destination's queue in the top, and once those are full the sources in every
+slice are held back, so no credit is lost.
 
 Consumer operation
 ------------------
@@ -610,19 +621,23 @@ Credit crossbar
 
 Each slice sends at most one credit message per cycle to the top. The top
 has one 16-entry queue for each destination slice, written by a round-robin
-arbiter over the eight sources. The queue stores the source slice beside the
+arbiter over the eight sources. Messages of one source leave it in order,
+so a message that waits for a busy destination also holds the source's later
+messages to other destinations. The queue stores the source slice beside the
 ring and count. Each queue drains one message per cycle into its
-destination's ``crd_in`` port. A full queue holds its sources back with
-``crd_out_ready``, so no credit is dropped. Messages from one source to one
+destination's ``crd_in`` port while the destination slice is ready, which
+follows its engines' ``prod_credit_ready``. A full queue holds its sources
+back with ``crd_out_ready``, so no credit is dropped. Messages from one source to one
 destination arrive in order. The order between sources is free.
 
 Register ring
 -------------
 
 The register ring carries configuration and status words on ``ring_clk``.
-Every word enters at ``ring_in_`` and leaves at ``ring_out_`` exactly ten
-``ring_clk`` edges later, through the top's head stage, slices 0, 1, 2, 3,
-7, 6, 5 and 4, and the top's tail stage. A word is taken when
+Every word passes ten registers: the top's head stage, slices 0, 1, 2, 3,
+7, 6, 5 and 4, and the top's tail stage, which drives ``ring_out_``. A word
+accepted at one edge is therefore launched at ``ring_out_`` nine edges
+later. A word is taken when
 ``ring_in_valid`` and ``ring_in_ready`` are both 1.
 
 Ring word format:
@@ -704,7 +719,8 @@ From the fourth edge after the pin is asserted, the ready outputs listed
 below are 0.
 A reset must be held for at least eight cycles of its clock, with the clock
 running. At power-up ``rst_n`` and ``ring_rst_n`` must both be low together
-for at least four ``ring_clk`` cycles.
+for at least four ``ring_clk`` cycles, and ``jtag_trst_n`` must be low at the
+same time, because ``test_mode`` selects the reset path of every domain.
 
 .. list-table::
    :header-rows: 1
@@ -732,7 +748,8 @@ for at least four ``ring_clk`` cycles.
      - the above, and the ``ring_clk`` configuration (all rings disabled)
      - the TAP
      - as above
-   * - ``jtag_trst_n`` alone
+   * - ``jtag_trst_n`` alone, or Test-Logic-Reset reached through
+       ``jtag_tms``
      - TAP state (Test-Logic-Reset), instruction (IDCODE), MBIST_CTRL and
        SCAN_CFG, so ``mbist_en`` and ``test_mode`` are 0; a running MBIST
        test stops
@@ -777,8 +794,10 @@ edge. The chip's TDO pin re-times it onto the falling edge.
      - BYPASS
      - 1 bit, captures 0
 
-Data registers shift least significant bit first. Writes to MBIST_CTRL and
-SCAN_CFG take effect at Update-DR.
+Data registers shift least significant bit first. The instruction and the
+writes to MBIST_CTRL and SCAN_CFG take effect at the rising edge of
+``jtag_tck`` that leaves Update-IR or Update-DR. While running is 1,
+MBIST_STATUS reads its fail field as 0.
 
 MBIST
 -----
@@ -800,8 +819,15 @@ acknowledges it with a level that stays set until it sees start at 0, so a
 start that is held for the whole test, or a stopped ``jtag_tck``, never
 starts a second test. To start again, write start as 0 and then as 1. After
 a ``clk`` reset, a start that is already 1 is acknowledged without running
-a test. Clearing ``mbist_en`` or a ``jtag_trst_n`` reset stops a running
-test. Done and the fail bits then keep their values, and running falls.
+a test. A start seen while ``mbist_en`` is 0, or while a test runs, is
+acknowledged and runs nothing. Clearing ``mbist_en`` or a ``jtag_trst_n``
+reset stops a running test. Done then stays 0, the fail bits keep their
+values, and running falls.
+
+At the slice, the compare of a read command sets ``mbist_fail`` at most
+eight ``clk`` edges after the command is at the slice's ``mbist_`` ports.
+The sequencer allows sixteen edges after its last command before it sets
+done.
 
 The SRAM contents after a test are the last background written. Before
 functional traffic starts again, ``rst_n`` must be applied or every ring
