@@ -259,11 +259,19 @@ the spine through two registers. ``crd_out_ready`` therefore comes from a
 register, and with six entries covering the six-cycle round trip a source can
 send a message every cycle. One round-robin arbiter per destination picks among the buffer
 heads bound for it and writes the message, with the source slice beside ring
-and count, into that destination's 16-entry queue. The queue drains one message
-per cycle through two registers into ``crd_in`` of the destination, which
-registers it and drives its credit return port. The source slice has to travel
-with the message because ring numbers are local to a slice. Credit latency is
-not a target.
+and count, into that destination's 16-entry queue. The source slice has to
+travel with the message because ring numbers are local to a slice.
+
+The queue drains into a five-place output buffer beside the destination slice,
+whose head register drives ``crd_in``. The engines can hold credits back with
+``prod_credit_ready``, which the slice turns into a registered ``crd_in_ready``.
+The output buffer returns its free places to the queue through two registers,
+so the queue sends only against a known free place and five places cover the
+round trip at one message per cycle. When the engines stall, the slice's own
+buffer, the output buffer and the queue fill in that order, and only then are
+the sources held back through ``crd_out_ready``. Up to 16 + 5 messages then
+wait in the top for the stalled destination, and six in each source buffer.
+Credit latency is not a target.
 
 Register ring
 -------------

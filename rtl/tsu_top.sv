@@ -43,6 +43,7 @@ module tsu_top (
   output logic [23:0]   prod_credit_src,
   output logic [23:0]   prod_credit_ring,
   output logic [39:0]   prod_credit_count,
+  input  logic [7:0]    prod_credit_ready,
 
   // Consumer ports
   input  logic [15:0]   cons_wait_valid,
@@ -82,6 +83,7 @@ module tsu_top (
   logic [7:0][2:0] crd_in_src;
   logic [7:0][2:0] crd_in_ring;
   logic [7:0][4:0] crd_in_count;
+  logic [7:0]      crd_in_ready;
 
   logic            mbist_cmd_valid;
   logic            mbist_cmd_write;
@@ -157,7 +159,8 @@ module tsu_top (
     .crd_in_valid  (crd_in_valid),
     .crd_in_src    (crd_in_src),
     .crd_in_ring   (crd_in_ring),
-    .crd_in_count  (crd_in_count)
+    .crd_in_count  (crd_in_count),
+    .crd_in_ready  (crd_in_ready)
   );
 
   // Register ring, head to slices 0, 1, 2, 3, 7, 6, 5, 4 to tail
@@ -235,6 +238,7 @@ module tsu_top (
     .prod_credit_src     (prod_credit_src[0 +: 3]),
     .prod_credit_ring    (prod_credit_ring[0 +: 3]),
     .prod_credit_count   (prod_credit_count[0 +: 5]),
+    .prod_credit_ready   (prod_credit_ready[0]),
     .cons_wait_valid     (cons_wait_valid[0 +: 2]),
     .cons_wait_id        (cons_wait_id[0 +: 8]),
     .cons_wait_ring      (cons_wait_ring[0 +: 6]),
@@ -262,6 +266,7 @@ module tsu_top (
     .crd_in_src          (crd_in_src[0]),
     .crd_in_ring         (crd_in_ring[0]),
     .crd_in_count        (crd_in_count[0]),
+    .crd_in_ready        (crd_in_ready[0]),
     .mbist_cmd_valid     (mbist_cmd_valid),
     .mbist_cmd_write     (mbist_cmd_write),
     .mbist_cmd_addr      (mbist_cmd_addr),
@@ -301,6 +306,7 @@ module tsu_top (
     .prod_credit_src     (prod_credit_src[3 +: 3]),
     .prod_credit_ring    (prod_credit_ring[3 +: 3]),
     .prod_credit_count   (prod_credit_count[5 +: 5]),
+    .prod_credit_ready   (prod_credit_ready[1]),
     .cons_wait_valid     (cons_wait_valid[2 +: 2]),
     .cons_wait_id        (cons_wait_id[8 +: 8]),
     .cons_wait_ring      (cons_wait_ring[6 +: 6]),
@@ -328,6 +334,7 @@ module tsu_top (
     .crd_in_src          (crd_in_src[1]),
     .crd_in_ring         (crd_in_ring[1]),
     .crd_in_count        (crd_in_count[1]),
+    .crd_in_ready        (crd_in_ready[1]),
     .mbist_cmd_valid     (mbist_cmd_valid),
     .mbist_cmd_write     (mbist_cmd_write),
     .mbist_cmd_addr      (mbist_cmd_addr),
@@ -367,6 +374,7 @@ module tsu_top (
     .prod_credit_src     (prod_credit_src[6 +: 3]),
     .prod_credit_ring    (prod_credit_ring[6 +: 3]),
     .prod_credit_count   (prod_credit_count[10 +: 5]),
+    .prod_credit_ready   (prod_credit_ready[2]),
     .cons_wait_valid     (cons_wait_valid[4 +: 2]),
     .cons_wait_id        (cons_wait_id[16 +: 8]),
     .cons_wait_ring      (cons_wait_ring[12 +: 6]),
@@ -394,6 +402,7 @@ module tsu_top (
     .crd_in_src          (crd_in_src[2]),
     .crd_in_ring         (crd_in_ring[2]),
     .crd_in_count        (crd_in_count[2]),
+    .crd_in_ready        (crd_in_ready[2]),
     .mbist_cmd_valid     (mbist_cmd_valid),
     .mbist_cmd_write     (mbist_cmd_write),
     .mbist_cmd_addr      (mbist_cmd_addr),
@@ -433,6 +442,7 @@ module tsu_top (
     .prod_credit_src     (prod_credit_src[9 +: 3]),
     .prod_credit_ring    (prod_credit_ring[9 +: 3]),
     .prod_credit_count   (prod_credit_count[15 +: 5]),
+    .prod_credit_ready   (prod_credit_ready[3]),
     .cons_wait_valid     (cons_wait_valid[6 +: 2]),
     .cons_wait_id        (cons_wait_id[24 +: 8]),
     .cons_wait_ring      (cons_wait_ring[18 +: 6]),
@@ -460,6 +470,7 @@ module tsu_top (
     .crd_in_src          (crd_in_src[3]),
     .crd_in_ring         (crd_in_ring[3]),
     .crd_in_count        (crd_in_count[3]),
+    .crd_in_ready        (crd_in_ready[3]),
     .mbist_cmd_valid     (mbist_cmd_valid),
     .mbist_cmd_write     (mbist_cmd_write),
     .mbist_cmd_addr      (mbist_cmd_addr),
@@ -499,6 +510,7 @@ module tsu_top (
     .prod_credit_src     (prod_credit_src[12 +: 3]),
     .prod_credit_ring    (prod_credit_ring[12 +: 3]),
     .prod_credit_count   (prod_credit_count[20 +: 5]),
+    .prod_credit_ready   (prod_credit_ready[4]),
     .cons_wait_valid     (cons_wait_valid[8 +: 2]),
     .cons_wait_id        (cons_wait_id[32 +: 8]),
     .cons_wait_ring      (cons_wait_ring[24 +: 6]),
@@ -526,6 +538,7 @@ module tsu_top (
     .crd_in_src          (crd_in_src[4]),
     .crd_in_ring         (crd_in_ring[4]),
     .crd_in_count        (crd_in_count[4]),
+    .crd_in_ready        (crd_in_ready[4]),
     .mbist_cmd_valid     (mbist_cmd_valid),
     .mbist_cmd_write     (mbist_cmd_write),
     .mbist_cmd_addr      (mbist_cmd_addr),
@@ -565,6 +578,7 @@ module tsu_top (
     .prod_credit_src     (prod_credit_src[15 +: 3]),
     .prod_credit_ring    (prod_credit_ring[15 +: 3]),
     .prod_credit_count   (prod_credit_count[25 +: 5]),
+    .prod_credit_ready   (prod_credit_ready[5]),
     .cons_wait_valid     (cons_wait_valid[10 +: 2]),
     .cons_wait_id        (cons_wait_id[40 +: 8]),
     .cons_wait_ring      (cons_wait_ring[30 +: 6]),
@@ -592,6 +606,7 @@ module tsu_top (
     .crd_in_src          (crd_in_src[5]),
     .crd_in_ring         (crd_in_ring[5]),
     .crd_in_count        (crd_in_count[5]),
+    .crd_in_ready        (crd_in_ready[5]),
     .mbist_cmd_valid     (mbist_cmd_valid),
     .mbist_cmd_write     (mbist_cmd_write),
     .mbist_cmd_addr      (mbist_cmd_addr),
@@ -631,6 +646,7 @@ module tsu_top (
     .prod_credit_src     (prod_credit_src[18 +: 3]),
     .prod_credit_ring    (prod_credit_ring[18 +: 3]),
     .prod_credit_count   (prod_credit_count[30 +: 5]),
+    .prod_credit_ready   (prod_credit_ready[6]),
     .cons_wait_valid     (cons_wait_valid[12 +: 2]),
     .cons_wait_id        (cons_wait_id[48 +: 8]),
     .cons_wait_ring      (cons_wait_ring[36 +: 6]),
@@ -658,6 +674,7 @@ module tsu_top (
     .crd_in_src          (crd_in_src[6]),
     .crd_in_ring         (crd_in_ring[6]),
     .crd_in_count        (crd_in_count[6]),
+    .crd_in_ready        (crd_in_ready[6]),
     .mbist_cmd_valid     (mbist_cmd_valid),
     .mbist_cmd_write     (mbist_cmd_write),
     .mbist_cmd_addr      (mbist_cmd_addr),
@@ -697,6 +714,7 @@ module tsu_top (
     .prod_credit_src     (prod_credit_src[21 +: 3]),
     .prod_credit_ring    (prod_credit_ring[21 +: 3]),
     .prod_credit_count   (prod_credit_count[35 +: 5]),
+    .prod_credit_ready   (prod_credit_ready[7]),
     .cons_wait_valid     (cons_wait_valid[14 +: 2]),
     .cons_wait_id        (cons_wait_id[56 +: 8]),
     .cons_wait_ring      (cons_wait_ring[42 +: 6]),
@@ -724,6 +742,7 @@ module tsu_top (
     .crd_in_src          (crd_in_src[7]),
     .crd_in_ring         (crd_in_ring[7]),
     .crd_in_count        (crd_in_count[7]),
+    .crd_in_ready        (crd_in_ready[7]),
     .mbist_cmd_valid     (mbist_cmd_valid),
     .mbist_cmd_write     (mbist_cmd_write),
     .mbist_cmd_addr      (mbist_cmd_addr),

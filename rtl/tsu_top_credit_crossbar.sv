@@ -1,10 +1,10 @@
 // 8x8 credit crossbar between the slices
 //
 // Each source slice feeds its own input buffer, and each destination has an
-// arbiter and a 16-entry queue. A buffer head is offered to the one arbiter
-// its destination names, so a source is popped by at most one arbiter per
-// cycle and its messages leave in the order they came, which keeps the order
-// from every source to every destination.
+// arbiter, a 16-entry queue and an output buffer beside the slice. A buffer
+// head is offered to the one arbiter its destination names, so a source is
+// popped by at most one arbiter per cycle and its messages leave in the order
+// they came, which keeps the order from every source to every destination.
 module tsu_top_credit_crossbar (
   input  logic            clk,
   input  logic            reset_n,
@@ -16,16 +16,22 @@ module tsu_top_credit_crossbar (
   output logic [7:0]      crd_in_valid,
   output logic [7:0][2:0] crd_in_src,
   output logic [7:0][2:0] crd_in_ring,
-  output logic [7:0][4:0] crd_in_count
+  output logic [7:0][4:0] crd_in_count,
+  input  logic [7:0]      crd_in_ready
 );
 
-  logic [7:0][7:0] head_request;
-  logic [7:0][2:0] head_ring;
-  logic [7:0][4:0] head_count;
-  logic [7:0]      head_pop;
-  logic [7:0][7:0] request;
-  logic [7:0][7:0] grant;
-  logic [7:0][7:0] grant_by_source;
+  localparam int OUTPUT_PLACES = 5;
+
+  logic [7:0][7:0]  head_request;
+  logic [7:0][2:0]  head_ring;
+  logic [7:0][4:0]  head_count;
+  logic [7:0]       head_pop;
+  logic [7:0][7:0]  request;
+  logic [7:0][7:0]  grant;
+  logic [7:0][7:0]  grant_by_source;
+  logic [7:0]       spine_valid;
+  logic [7:0][10:0] spine_message;
+  logic [7:0]       place_freed;
 
   // Source buffers
   for (genvar source = 0; source < 8; source++) begin : g_source
@@ -56,19 +62,35 @@ module tsu_top_credit_crossbar (
     assign head_pop[source] = |grant_by_source[source];
   end
 
-  // Destination queues
+  // Destination queues and output buffers
   for (genvar destination = 0; destination < 8; destination++) begin : g_destination
-    tsu_top_credit_queue u_queue (
-      .clk        (clk),
-      .reset_n    (reset_n),
-      .request    (request[destination]),
-      .head_ring  (head_ring),
-      .head_count (head_count),
-      .grant      (grant[destination]),
-      .in_valid   (crd_in_valid[destination]),
-      .in_src     (crd_in_src[destination]),
-      .in_ring    (crd_in_ring[destination]),
-      .in_count   (crd_in_count[destination])
+    tsu_top_credit_queue #(
+      .PLACES (OUTPUT_PLACES)
+    ) u_queue (
+      .clk           (clk),
+      .reset_n       (reset_n),
+      .request       (request[destination]),
+      .head_ring     (head_ring),
+      .head_count    (head_count),
+      .grant         (grant[destination]),
+      .spine_valid   (spine_valid[destination]),
+      .spine_message (spine_message[destination]),
+      .place_freed   (place_freed[destination])
+    );
+
+    tsu_top_credit_egress #(
+      .DEPTH (OUTPUT_PLACES)
+    ) u_egress (
+      .clk           (clk),
+      .reset_n       (reset_n),
+      .spine_valid   (spine_valid[destination]),
+      .spine_message (spine_message[destination]),
+      .in_valid      (crd_in_valid[destination]),
+      .in_src        (crd_in_src[destination]),
+      .in_ring       (crd_in_ring[destination]),
+      .in_count      (crd_in_count[destination]),
+      .in_ready      (crd_in_ready[destination]),
+      .place_freed   (place_freed[destination])
     );
   end
 
