@@ -545,7 +545,11 @@ Credit return
 The credit return port of slice ``d`` carries the credit messages of every
 ring, in any slice, whose producer cluster is ``d``. Each message names the
 slice that holds the ring (``prod_credit_src``), the ring and a count of
-slots that the ring can grant again. The engines can hold messages back
+slots that the ring can grant again. After a reset of a ring, the
+engines of its producer cluster hold ``S`` credits for it. When they reserve
+only against credits, their credits, the reservations in flight, the slots
+granted and not yet passed by ``tail``, the aggregator's count and the counts
+in flight always add up to ``S``. The engines can hold messages back
 with ``prod_credit_ready``. The messages then wait in the slice and in the
 destination's queue in the top, and once those are full the sources in every
 slice are held back, so no credit is lost.
@@ -567,7 +571,16 @@ A woken entry sets its bit of ``cons_wake`` for one cycle and is then empty.
 Several entries that wake in one cycle set their bits together. Posting to
 an entry that still holds a wait replaces that wait, which then never wakes.
 A wait on a slot that is not taken waits until the slot is granted and
-written.
+written. The grant of a slot is an update of its count to 0, so a wait for 0
+lines on a slot that is not taken wakes at the edge after the one that
+launches the slot's ``prod_grant_valid``.
+
+A wait is matched against the tile that its slot holds when the wait is
+compared. A wait and a free of one consumer port take effect in the order in
+which they were accepted, so a wait accepted in the same cycle as a free of
+its slot, or later, sees the slot as free and waits for its next grant. A
+wait for the slot's current tile must therefore be posted before the slot is
+freed, and a wait for its next tile after the free.
 
 Wake latency: when the last line that a wait needs is written with no bank
 conflict, the wake is launched four edges after the edge that accepted the
@@ -599,6 +612,11 @@ every free slot in ring order, so frees may come out of order: the ring can
 grant a slot again only when every older slot is free as well. A free of a
 slot that is not taken is ignored and advances the error count. Two frees of
 the same slot in one cycle free it once and count one error.
+
+A consumer must free a slot only after a wake has reported every line that
+the producer writes into it and the data of every read of the slot has
+returned. A line or a read that reaches the slice after the slot is granted
+again belongs to the next tile.
 
 Credits count tail advances, not frees. The credit aggregator keeps a count
 per ring and sends a message when a ring's count reaches 4, or when it has
