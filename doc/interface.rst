@@ -384,7 +384,8 @@ MBIST (``mbist_``)
    * - ``mbist_cmd_clear``
      - in
      - 1
-     - clears ``mbist_fail``
+     - clears ``mbist_fail`` at the next edge, with or without
+       ``mbist_cmd_valid``
    * - ``mbist_fail``
      - out
      - 8
@@ -528,7 +529,8 @@ slot and advances it by one, so a port may interleave lines of several
 slots it holds. When two ports complete lines of the same slot in one cycle,
 they take consecutive indexes in port order, lower port first. Lines of one slot from one port reach the SRAMs in the order
 in which they were sent. A line is dropped, and the slice's error count
-advanced, when its slot is not taken, its ring is disabled, its slot number
+advanced, when its slot is not taken at the edge that registers its first
+beat, or is freed before the line completes, its ring is disabled, its slot number
 is at or above ``S``, or the slot already has 16 lines.
 
 ``prod_ready`` is 1 while the port can take a beat. With no bank conflicts a
@@ -562,14 +564,18 @@ Waits
 
 A wait names a ring, a slot, a number of lines ``n`` and an entry
 ``cons_wait_id``. The entry wakes when its slot is taken and the slot's line
-count is at least ``n``. It is compared with the count when it is posted,
-including an update of the count in that same cycle, and wakes at once if
-the lines are already there. After that it is compared with every update of
+count is at least ``n``. A wait accepted at edge ``m`` is compared with its
+slot's count as it stands after edge ``m + 3``, which covers every line whose
+second beat was accepted at or before edge ``m`` without a bank conflict. If
+the lines are already there it wakes at once, exactly four edges after it
+was accepted. From edge ``m + 4`` on it is compared with every update of
 its slot's count. A wait with ``n`` = 0 wakes as soon as its slot is taken.
 
 A woken entry sets its bit of ``cons_wake`` for one cycle and is then empty.
 Several entries that wake in one cycle set their bits together. Posting to
 an entry that still holds a wait replaces that wait, which then never wakes.
+A wake launched by the edge that accepts the new post still belongs to the
+replaced wait.
 A wait on a slot that is not taken waits until the slot is granted and
 written. The grant of a slot is an update of its count to 0, so a wait for 0
 lines on a slot that is not taken wakes at the edge after the one that
@@ -584,8 +590,7 @@ freed, and a wait for its next tile after the free.
 
 Wake latency: when the last line that a wait needs is written with no bank
 conflict, the wake is launched four edges after the edge that accepted the
-line's second beat. The wake is launched at the earliest four edges after
-the wait was accepted.
+line's second beat.
 
 Reads
 ~~~~~
@@ -611,7 +616,8 @@ A free marks a taken slot free. The reserve counter's ``tail`` advances over
 every free slot in ring order, so frees may come out of order: the ring can
 grant a slot again only when every older slot is free as well. A free of a
 slot that is not taken is ignored and advances the error count. Two frees of
-the same slot in one cycle free it once and count one error.
+the same taken slot in one cycle free it once and count one error. Two frees
+of a slot that is not taken count two.
 
 A consumer must free a slot only after a wake has reported every line that
 the producer writes into it and the data of every read of the slot has
@@ -623,14 +629,16 @@ per ring and sends a message when a ring's count reaches 4, or when it has
 been non-zero for 16 cycles. It sends at most one message per cycle,
 choosing among the rings that are due in round-robin order. The message's
 count is the ring's whole count, which keeps growing while ``crd_out_ready``
-is 0. Every tail advance is therefore sent exactly once.
+is 0. A ring whose count reaches 16 stops its tail until the message is
+taken. Every tail advance is therefore sent exactly once.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
 Each bank serves one access per cycle. Its arbiter chooses in round-robin
 order among the four producer ports' lines and the two consumer ports'
-reads that address it. A port that loses waits with its request, and the
+reads that address it, in the order producer 0 to 3, consumer 0 and 1,
+starting after the last one served. A port that loses waits with its request, and the
 requests behind it on the same port wait too. A bank conflict adds one cycle
 per lost round to the latencies above.
 
@@ -716,7 +724,9 @@ Registers of each ring, in the ``ring_clk`` domain:
        reset; the ring field is ignored
 
 A slice applies a write addressed to it as the word passes and forwards the
-word unchanged. For a read it replaces bits [6:0] with the register's value.
+word unchanged. A write to base, size or control while copy pending is 1 is
+not applied. After a ``clk`` reset the copy carries the registers as they
+stand, including writes not yet followed by an update. For a read it replaces bits [6:0] with the register's value.
 Words for other slices pass unchanged.
 
 Configuration written over the ring takes effect in the ``clk`` domain only
@@ -724,7 +734,8 @@ when an update is written. The update copies all eight rings. A ring whose
 base, size or control changes by the update, or which is disabled by it, is
 reset: every slot becomes free with a line count of 0, ``head`` and
 ``tail`` become 0 and ``free`` becomes ``S``, and its pending credits are
-dropped. Rings that the update leaves unchanged keep running. Traffic to a
+dropped. A message for that ring that the crossbar has not taken yet is
+withdrawn, so ``crd_out_valid`` can fall without a transfer. Rings that the update leaves unchanged keep running. Traffic to a
 ring while it is being changed is the host's to avoid; its outcome is free.
 
 Resets
