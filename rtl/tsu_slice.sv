@@ -5,7 +5,7 @@
 // freed slots go back as credit messages. The configuration arrives over the
 // register ring on ring_clk and is copied into clk by an update.
 module tsu_slice #(
-  parameter int SLOTS_PER_RING = 16
+  parameter int SLOTS_PER_RING = 8
 ) (
   input  logic           clk,
   input  logic           rst_n,

@@ -6,7 +6,7 @@
 // the ports stay closed until the clk side has asked for a copy and received
 // it. Rings that an update changes or disables are reset.
 module tsu_slice_config #(
-  parameter int SLOTS_PER_RING = 16
+  parameter int SLOTS_PER_RING = 8
 ) (
   input  logic         clk,
   input  logic         reset_n,

@@ -5,7 +5,7 @@
 // refused when its ring or slot is not usable, its slot is not taken, or the
 // slot has had 16 lines. Grants and ring resets clear the index.
 module tsu_slice_line_index #(
-  parameter int SLOTS_PER_RING = 16
+  parameter int SLOTS_PER_RING = 8
 ) (
   input  logic                        clk,
   input  logic                        reset_n,

@@ -7,7 +7,7 @@
 // slots taken as the grants leave the port. A tail walker steps over up to two
 // freed slots per ring and cycle, and each step is a credit.
 module tsu_slice_reservation #(
-  parameter int SLOTS_PER_RING = 16
+  parameter int SLOTS_PER_RING = 8
 ) (
   input  logic                        clk,
   input  logic                        reset_n,

@@ -6,7 +6,7 @@
 // leaves a count event with the slot's new count for the wait match, and the
 // wait match looks up the table when it inserts a wait.
 module tsu_slice_token_table #(
-  parameter int SLOTS_PER_RING = 16
+  parameter int SLOTS_PER_RING = 8
 ) (
   input  logic                        clk,
   input  logic                        reset_n,

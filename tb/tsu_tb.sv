@@ -39,7 +39,7 @@ module tsu_tb;
   string       test_name = "";
   int unsigned seed = 1;
   real         clk_period = 1.111;
-  int          slots = 16;
+  int          slots = 8;
 
   // Clocks and resets
   logic clk = 1'b0;
