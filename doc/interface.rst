@@ -28,7 +28,7 @@ Sizes and names
      - 8 per slice
      - ring numbers are local to a slice
    * - ``SLOTS_PER_RING``
-     - 16 (legal 8 to 16)
+     - 8 (legal 8 to 16)
      - largest ring size; slot fields are always 4 bits wide
    * - lines per slot
      - 16
@@ -113,7 +113,9 @@ Clocks, resets, strap and test
      - in
      - 1
      - static, from SCAN_CFG; forces clock gates on and takes the
-       synchronous resets from ``rst_n`` and ``ring_rst_n`` directly
+       synchronous resets from ``rst_n`` and ``ring_rst_n`` directly;
+       function is not defined while it is 1, and ``rst_n`` and
+       ``ring_rst_n`` must be applied together after it returns to 0
    * - ``mbist_en``
      - in
      - 1

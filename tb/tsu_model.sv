@@ -41,6 +41,7 @@ package tsu_model_pkg;
     bit [6:0] reg_base [SLICES][RINGS];
     bit [4:0] reg_size [SLICES][RINGS];
     bit [3:0] reg_control [SLICES][RINGS];
+    bit       copy_requested [SLICES];
 
     // clk copy of the configuration
     bit [6:0] base [SLICES][RINGS];
@@ -88,11 +89,13 @@ package tsu_model_pkg;
     int     wait_lines [CONSUMER_PORTS][WAITS];
     longint wait_at [CONSUMER_PORTS][WAITS];
 
-    // Wakes for zero lines seen before the grant of their slot
-    int     early_slice[$];
-    int     early_ring[$];
-    int     early_slot[$];
-    longint early_deadline[$];
+    // A wait replaced by a post, which still owns a wake launched by the posting edge
+    bit     replaced_valid [CONSUMER_PORTS][WAITS];
+    int     replaced_ring [CONSUMER_PORTS][WAITS];
+    int     replaced_slot [CONSUMER_PORTS][WAITS];
+    int     replaced_lines [CONSUMER_PORTS][WAITS];
+    longint replaced_at [CONSUMER_PORTS][WAITS];
+    longint replaced_by [CONSUMER_PORTS][WAITS];
 
     read_record reads [CONSUMER_PORTS][$];
 
@@ -107,6 +110,10 @@ package tsu_model_pkg;
       wake_slack = 64;
       read_slack = 64;
       now = 0;
+      worst_wake = 0;
+      worst_read = 0;
+      wakes_measured = 0;
+      reads_measured = 0;
       version_count = 0;
       power_up();
     endfunction
@@ -161,6 +168,7 @@ package tsu_model_pkg;
 
     function void power_up();
       for (int slice = 0; slice < SLICES; slice++) begin
+        copy_requested[slice] = 1'b0;
         for (int ring = 0; ring < RINGS; ring++) begin
           reg_base[slice][ring] = '0;
           reg_size[slice][ring] = '0;
@@ -202,16 +210,13 @@ package tsu_model_pkg;
         reads[port].delete();
         for (int entry = 0; entry < WAITS; entry++) begin
           wait_valid[port][entry] = 1'b0;
+          replaced_valid[port][entry] = 1'b0;
         end
       end
       grant_port.delete();
       grant_ring.delete();
       grant_slot.delete();
       grant_error.delete();
-      early_slice.delete();
-      early_ring.delete();
-      early_slot.delete();
-      early_deadline.delete();
     endfunction
 
     function void add_error(int slice);
@@ -222,7 +227,9 @@ package tsu_model_pkg;
 
     // Register ring
 
-    // Returns the word expected at ring_out; status reads leave bits [6:0] open
+    // Returns the word expected at ring_out; status reads leave bits [6:0] open.
+    // The bench clears copy_requested only after the slice reports the copy
+    // done, so a write seen while it is set reaches a slice with a copy pending.
     function bit [15:0] ring_word(bit [15:0] word, output bit status_read, output bit update);
       int slice;
       int ring;
@@ -232,6 +239,9 @@ package tsu_model_pkg;
       result = word;
       status_read = 1'b0;
       update = 1'b0;
+      if (!word[12] && word[8:7] != 2'd3 && copy_requested[slice]) begin
+        return result;
+      end
       if (!word[12]) begin
         case (word[8:7])
           2'd0: reg_base[slice][ring] = word[6:0];
@@ -239,6 +249,9 @@ package tsu_model_pkg;
           2'd2: reg_control[slice][ring] = word[3:0];
           default: update = word[0];
         endcase
+        if (update) begin
+          copy_requested[slice] = 1'b1;
+        end
       end else begin
         case (word[8:7])
           2'd0: result[6:0] = reg_base[slice][ring];
@@ -252,6 +265,7 @@ package tsu_model_pkg;
 
     // The clk side has taken the copy that an update asked for
     function void apply_copy(int slice);
+      copy_requested[slice] = 1'b0;
       for (int ring = 0; ring < RINGS; ring++) begin
         if (base[slice][ring] != reg_base[slice][ring] || size[slice][ring] != reg_size[slice][ring]
             || control[slice][ring] != reg_control[slice][ring]) begin
@@ -381,14 +395,6 @@ package tsu_model_pkg;
           granted_at[slice][ring][slot] = stamp;
           last_port[slice][ring] = local_port;
           position++;
-          for (int early = early_slice.size() - 1; early >= 0; early--) begin
-            if (early_slice[early] == slice && early_ring[early] == ring && early_slot[early] == slot) begin
-              early_slice.delete(early);
-              early_ring.delete(early);
-              early_slot.delete(early);
-              early_deadline.delete(early);
-            end
-          end
         end
         head[slice][ring] = (head[slice][ring] + count) % slots;
         free_slots[slice][ring] = free_slots[slice][ring] > count ? free_slots[slice][ring] - count : 0;
@@ -459,6 +465,12 @@ package tsu_model_pkg;
     // Waits
 
     function void post_wait(int port, int entry, int ring, int slot, int lines, longint stamp);
+      replaced_valid[port][entry] = wait_valid[port][entry];
+      replaced_ring[port][entry] = wait_ring[port][entry];
+      replaced_slot[port][entry] = wait_slot[port][entry];
+      replaced_lines[port][entry] = wait_lines[port][entry];
+      replaced_at[port][entry] = wait_at[port][entry];
+      replaced_by[port][entry] = stamp;
       wait_valid[port][entry] = 1'b1;
       wait_ring[port][entry] = ring;
       wait_slot[port][entry] = slot;
@@ -466,24 +478,17 @@ package tsu_model_pkg;
       wait_at[port][entry] = stamp;
     endfunction
 
-    // Earliest legal wake edge of an entry, or 0 while its lines are missing
-    function longint wake_edge(int port, int entry);
-      int slice;
-      int ring;
-      int slot;
-      int lines;
+    // Earliest legal wake edge of a wait, or 0 while its lines are missing.
+    // A grant counts as an update of the slot's count to 0 at the edge that launches it.
+    function longint satisfied_at(int slice, int ring, int slot, int lines, longint posted);
       longint earliest;
-      slice = port / CONSUMERS;
-      ring = wait_ring[port][entry];
-      slot = wait_slot[port][entry];
-      lines = wait_lines[port][entry];
       if (!taken[slice][ring][slot]) begin
         return 0;
       end
-      earliest = wait_at[port][entry] + PIPELINE_EDGES;
+      earliest = posted + PIPELINE_EDGES;
       if (lines == 0) begin
-        if (granted_at[slice][ring][slot] - 1 > earliest) begin
-          earliest = granted_at[slice][ring][slot] - 1;
+        if (granted_at[slice][ring][slot] + 1 > earliest) begin
+          earliest = granted_at[slice][ring][slot] + 1;
         end
         return earliest;
       end
@@ -496,39 +501,46 @@ package tsu_model_pkg;
       return earliest;
     endfunction
 
+    function longint wake_edge(int port, int entry);
+      return satisfied_at(port / CONSUMERS, wait_ring[port][entry], wait_slot[port][entry], wait_lines[port][entry],
+                          wait_at[port][entry]);
+    endfunction
+
     function void wake(int port, int entry, longint stamp);
       int slice;
       int ring;
       int slot;
       int lines;
       longint earliest;
+      longint posted;
       now = stamp;
       slice = port / CONSUMERS;
-      if (!wait_valid[port][entry]) begin
+      if (replaced_valid[port][entry] && replaced_by[port][entry] == stamp) begin
+        replaced_valid[port][entry] = 1'b0;
+        ring = replaced_ring[port][entry];
+        slot = replaced_slot[port][entry];
+        lines = replaced_lines[port][entry];
+        posted = replaced_at[port][entry];
+      end else if (wait_valid[port][entry]) begin
+        wait_valid[port][entry] = 1'b0;
+        ring = wait_ring[port][entry];
+        slot = wait_slot[port][entry];
+        lines = wait_lines[port][entry];
+        posted = wait_at[port][entry];
+      end else begin
         fail($sformatf("consumer %0d wake of empty entry %0d", port, entry));
         return;
       end
-      wait_valid[port][entry] = 1'b0;
-      ring = wait_ring[port][entry];
-      slot = wait_slot[port][entry];
-      lines = wait_lines[port][entry];
-      earliest = wake_edge(port, entry);
+      earliest = satisfied_at(slice, ring, slot, lines, posted);
       if (earliest == 0) begin
-        if (lines == 0 && !taken[slice][ring][slot]) begin
-          early_slice.push_back(slice);
-          early_ring.push_back(ring);
-          early_slot.push_back(slot);
-          early_deadline.push_back(stamp + 3);
-        end else begin
-          fail($sformatf("consumer %0d entry %0d woke with %0d of %0d lines of ring %0d slot %0d written", port, entry,
-                         written[slice][ring][slot], lines, ring, slot));
-        end
+        fail($sformatf("consumer %0d entry %0d woke with %0d of %0d lines of ring %0d slot %0d written (taken %0d)", port,
+                       entry, written[slice][ring][slot], lines, ring, slot, taken[slice][ring][slot]));
         return;
       end
       if (stamp < earliest) begin
         fail($sformatf("consumer %0d entry %0d woke at %0d, earliest legal %0d", port, entry, stamp, earliest));
       end
-      if (lines > 0 && line_at[slice][ring][slot][lines - 1] >= wait_at[port][entry]) begin
+      if (lines > 0 && line_at[slice][ring][slot][lines - 1] >= posted) begin
         if (stamp - line_at[slice][ring][slot][lines - 1] > worst_wake) begin
           worst_wake = stamp - line_at[slice][ring][slot][lines - 1];
         end
@@ -681,22 +693,12 @@ package tsu_model_pkg;
           void'(reads[port].pop_front());
         end
       end
-      for (int early = early_slice.size() - 1; early >= 0; early--) begin
-        if (stamp > early_deadline[early]) begin
-          fail($sformatf("slice %0d ring %0d slot %0d: wait for 0 lines woke before the slot was granted",
-                         early_slice[early], early_ring[early], early_slot[early]));
-          early_slice.delete(early);
-          early_ring.delete(early);
-          early_slot.delete(early);
-          early_deadline.delete(early);
-        end
-      end
     endfunction
 
     // Requests, reads and satisfied waits still open
     function int pending();
       int count;
-      count = early_slice.size();
+      count = 0;
       for (int port = 0; port < PRODUCER_PORTS; port++) begin
         count += request_ring[port].size();
       end
@@ -709,6 +711,34 @@ package tsu_model_pkg;
         end
       end
       return count;
+    endfunction
+
+    // First few open items, for a failure message
+    function string describe_pending();
+      string text;
+      int shown;
+      text = "";
+      shown = 0;
+      for (int port = 0; port < PRODUCER_PORTS && shown < 6; port++) begin
+        if (request_ring[port].size() != 0) begin
+          text = {text, $sformatf(" producer %0d request for ring %0d since %0d;", port, request_ring[port][0],
+                                  request_at[port][0])};
+          shown++;
+        end
+      end
+      for (int port = 0; port < CONSUMER_PORTS && shown < 12; port++) begin
+        if (reads[port].size() != 0) begin
+          text = {text, $sformatf(" consumer %0d read since %0d;", port, reads[port][0].accepted)};
+          shown++;
+        end
+        for (int entry = 0; entry < WAITS; entry++) begin
+          if (wait_valid[port][entry] && wake_edge(port, entry) != 0 && shown < 12) begin
+            text = {text, $sformatf(" consumer %0d entry %0d due at %0d;", port, entry, wake_edge(port, entry))};
+            shown++;
+          end
+        end
+      end
+      return text;
     endfunction
 
     function bit wait_open(int port, int entry);

@@ -18,7 +18,7 @@ module tsu_tb;
   localparam int REG_SIZE = 1;
   localparam int REG_CONTROL = 2;
   localparam int REG_COMMAND = 3;
-  localparam real WATCHDOG_NS = 400000.0;
+  localparam real WATCHDOG_NS = 100000.0;
 
   // Loop bounds
   // These are variables, not parameters, so that Verilator keeps the loops
@@ -34,6 +34,7 @@ module tsu_tb;
   int bank_count = BANKS;
   int line_count_per_slot = LINES;
   int slot_limit = MAX_SLOTS;
+  int status_attempts = 10;
 
   // Run options
   string       test_name = "";
@@ -220,7 +221,6 @@ module tsu_tb;
 
   typedef struct {
     int     ring;
-    int     tag;
     longint at;
   } request_item;
 
@@ -230,7 +230,6 @@ module tsu_tb;
     int        slot;
     int        bank;
     bit        second;
-    int        tag;
     longint    at;
   } beat_item;
 
@@ -247,14 +246,12 @@ module tsu_tb;
     int     ring;
     int     slot;
     int     line;
-    int     tag;
     longint at;
   } read_item;
 
   typedef struct {
     int     ring;
     int     slot;
-    int     tag;
     longint at;
   } free_item;
 
@@ -292,9 +289,7 @@ module tsu_tb;
     int        ring;
     int        slot;
     int        lines;
-    int        producer;
     int        consumer;
-    int        entry;
     int        wait_field;
     int        wait_lines;
     int        readable;
@@ -436,11 +431,11 @@ module tsu_tb;
     return ((line % 8) + slot + ring) % BANKS;
   endfunction
 
-  function automatic void push_line(int port, int ring, int slot, int line, int tag);
+  function automatic void push_line(int port, int ring, int slot, int line);
     beat_queue[port].push_back('{data: random64(), ring: ring, slot: slot, bank: line_bank(ring, slot, line),
-                                 second: 1'b0, tag: 0, at: 0});
+                                 second: 1'b0, at: 0});
     beat_queue[port].push_back('{data: random64(), ring: ring, slot: slot, bank: line_bank(ring, slot, line),
-                                 second: 1'b1, tag: tag, at: 0});
+                                 second: 1'b1, at: 0});
   endfunction
 
   function automatic void producer_plan(int port);
@@ -452,7 +447,7 @@ module tsu_tb;
       if (ring < 0) begin
         ring = ring_choice[slice][pick(ring_choice[slice].size())];
       end
-      request_queue[port].push_back('{ring: ring, tag: 0, at: 0});
+      request_queue[port].push_back('{ring: ring, at: 0});
       outstanding[port]++;
     end
     if (stream_go && beat_queue[port].size() < 4 && owned[port].size() != 0) begin
@@ -463,15 +458,15 @@ module tsu_tb;
         second = owned[port].pop_front();
         for (int line = 0; line < line_count_per_slot; line++) begin
           if (line < first.lines) begin
-            push_line(port, first.ring, first.slot, line, 0);
+            push_line(port, first.ring, first.slot, line);
           end
           if (line < second.lines) begin
-            push_line(port, second.ring, second.slot, line, 0);
+            push_line(port, second.ring, second.slot, line);
           end
         end
       end else begin
         for (int line = 0; line < first.lines; line++) begin
-          push_line(port, first.ring, first.slot, line, 0);
+          push_line(port, first.ring, first.slot, line);
         end
       end
     end
@@ -496,9 +491,7 @@ module tsu_tb;
     job.ring = ring;
     job.slot = slot;
     job.lines = lines_low + pick(lines_high - lines_low + 1);
-    job.producer = port;
     job.consumer = consumer;
-    job.entry = -1;
     job.wait_lines = job.lines;
     job.wait_field = job.lines;
     if (random_mode && job.lines > 1 && chance(partial_wait_percent)) begin
@@ -573,7 +566,6 @@ module tsu_tb;
       if (entry >= 0) begin
         tile job;
         job = post_queue[port].pop_front();
-        job.entry = entry;
         entry_owner[port][entry] = job;
         wait_queue[port].push_back('{entry: entry, ring: job.ring, slot: job.slot, lines: job.wait_field, tag: 0, at: 0});
       end
@@ -592,7 +584,7 @@ module tsu_tb;
       end
       job.issued[line] = 1'b1;
       job.requested++;
-      read_queue[port].push_back('{ring: job.ring, slot: job.slot, line: line, tag: 0, at: 0});
+      read_queue[port].push_back('{ring: job.ring, slot: job.slot, line: line, at: 0});
       read_tiles[port].push_back(job);
       if (job.requested == job.readable) begin
         void'(read_list[port].pop_front());
@@ -607,7 +599,7 @@ module tsu_tb;
       index = random_mode ? pick(free_list[port].size()) : 0;
       job = free_list[port][index];
       free_list[port].delete(index);
-      free_queue[port].push_back('{ring: job.ring, slot: job.slot, tag: 0, at: 0});
+      free_queue[port].push_back('{ring: job.ring, slot: job.slot, at: 0});
     end
   endfunction
 
@@ -645,7 +637,7 @@ module tsu_tb;
               busy[bank] = 1'b1;
               job.issued[line] = 1'b1;
               job.requested++;
-              read_queue[port].push_back('{ring: job.ring, slot: job.slot, line: line, tag: 0, at: 0});
+              read_queue[port].push_back('{ring: job.ring, slot: job.slot, line: line, at: 0});
               read_tiles[port].push_back(job);
             end
           end
@@ -723,7 +715,7 @@ module tsu_tb;
             if (read_on_wake && job != null) begin
               entry_owner[port][entry] = null;
               for (int line = 0; line < job.wait_lines; line++) begin
-                read_queue[port].push_back('{ring: job.ring, slot: job.slot, line: line, tag: 0, at: 0});
+                read_queue[port].push_back('{ring: job.ring, slot: job.slot, line: line, at: 0});
                 read_tiles[port].push_back(null);
               end
             end else begin
@@ -764,9 +756,6 @@ module tsu_tb;
       if (prod_rsv_ready[port]) begin
         void'(request_queue[port].pop_front());
         model.reserve(port, item.ring, stamp);
-        if (item.tag != 0) begin
-          accepted_at[item.tag] = stamp;
-        end
       end
     end else if (random_mode) begin
       prod_rsv_ring[port*3 +: 3] = random32();
@@ -784,9 +773,6 @@ module tsu_tb;
       if (prod_ready[port]) begin
         void'(beat_queue[port].pop_front());
         model.beat(port, stamp, item.data, item.ring, item.slot);
-        if (item.tag != 0) begin
-          accepted_at[item.tag] = stamp;
-        end
         if (item.second) begin
           if (counting) begin
             line_count[slice]++;
@@ -843,9 +829,6 @@ module tsu_tb;
         job = read_tiles[port].size() != 0 ? read_tiles[port].pop_front() : null;
         model.read(port, item.ring, item.slot, item.line, stamp);
         read_owner[port].push_back(job);
-        if (item.tag != 0) begin
-          accepted_at[item.tag] = stamp;
-        end
         if (counting) begin
           read_count[slice]++;
         end
@@ -863,9 +846,6 @@ module tsu_tb;
       if (cons_free_ready[port]) begin
         void'(free_queue[port].pop_front());
         model.free(port, item.ring, item.slot, stamp);
-        if (item.tag != 0) begin
-          accepted_at[item.tag] = stamp;
-        end
       end
     end
   endfunction
@@ -1072,12 +1052,25 @@ module tsu_tb;
     end
   endtask
 
-  // Error counts and copy flags, read while no error can be in flight
+  // Error counts and copy flags. The count crosses into ring_clk with no stated
+  // latency, so the status is read again until it matches or 2 us have passed.
   task automatic check_status(bit [7:0] slices);
     int value [SLICES];
-    read_status(slices, value);
+    bit [7:0] open;
+    open = slices;
+    for (int attempt = 0; attempt < status_attempts && open != 0; attempt++) begin
+      if (attempt != 0) begin
+        ring_step(10);
+      end
+      read_status(open, value);
+      for (int slice = 0; slice < slice_count; slice++) begin
+        if (open[slice] && value[slice] == model.errors[slice]) begin
+          open[slice] = 1'b0;
+        end
+      end
+    end
     for (int slice = 0; slice < slice_count; slice++) begin
-      if (slices[slice] && value[slice] != model.errors[slice]) begin
+      if (open[slice]) begin
         fail($sformatf("slice %0d status %02h, expected copy pending 0 and error count %0d", slice, value[slice],
                        model.errors[slice]));
       end
@@ -1176,8 +1169,8 @@ module tsu_tb;
       waited++;
     end
     if (waited >= limit) begin
-      fail($sformatf("traffic did not settle: %0d requests, reads or woken waits open, agents idle %0d", model.pending(),
-                     agents_idle()));
+      fail($sformatf("traffic did not settle: %0d requests, reads or woken waits open, agents idle %0d:%s", model.pending(),
+                     agents_idle(), model.describe_pending()));
     end
   endtask
 
@@ -1209,7 +1202,7 @@ module tsu_tb;
 
   task automatic reserve(int port, int ring, output int slot);
     grant_event granted;
-    request_queue[port].push_back('{ring: ring, tag: 0, at: 0});
+    request_queue[port].push_back('{ring: ring, at: 0});
     next_grant(port, granted);
     if (granted.error) begin
       fail($sformatf("producer %0d reservation on ring %0d refused", port, ring));
@@ -1219,21 +1212,21 @@ module tsu_tb;
 
   task automatic write_lines(int port, int ring, int slot, int count);
     for (int line = 0; line < count; line++) begin
-      push_line(port, ring, slot, 0, 0);
+      push_line(port, ring, slot, 0);
     end
   endtask
 
-  function automatic void post(int port, int entry, int ring, int slot, int lines, longint at = 0);
-    wait_queue[port].push_back('{entry: entry, ring: ring, slot: slot, lines: lines, tag: 0, at: at});
+  function automatic void post(int port, int entry, int ring, int slot, int lines, longint at = 0, int tag = 0);
+    wait_queue[port].push_back('{entry: entry, ring: ring, slot: slot, lines: lines, tag: tag, at: at});
   endfunction
 
   function automatic void read_line(int port, int ring, int slot, int line, longint at = 0);
-    read_queue[port].push_back('{ring: ring, slot: slot, line: line, tag: 0, at: at});
+    read_queue[port].push_back('{ring: ring, slot: slot, line: line, at: at});
     read_tiles[port].push_back(null);
   endfunction
 
   function automatic void free_slot(int port, int ring, int slot, longint at = 0);
-    free_queue[port].push_back('{ring: ring, slot: slot, tag: 0, at: at});
+    free_queue[port].push_back('{ring: ring, slot: slot, at: at});
   endfunction
 
   task automatic expect_wake(int port, int entry, output longint stamp);
@@ -1334,7 +1327,7 @@ module tsu_tb;
     ring_leak_reported = 1'b0;
     ring_queue.delete();
     for (int index = ring_expected.size() - 1; index >= 0; index--) begin
-      if (ring_expected[index].due > ring_reset_edge + RESET_EDGES) begin
+      if (ring_expected[index].due >= ring_reset_edge + RESET_EDGES) begin
         ring_expected.delete(index);
       end
     end
@@ -1346,6 +1339,39 @@ module tsu_tb;
     @(ring_done);
     ring_reset_watch = 1'b0;
     ring_drive = 1'b1;
+  endtask
+
+  // rst_n and ring_rst_n together, which also disables every ring
+  task automatic reset_clk_and_ring();
+    engine_drive = 1'b0;
+    ring_drive = 1'b0;
+    #(0.7 + $itor(pick(900)) / 1000.0 * clk_period);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    clk_reset_edge = posedge_count;
+    ring_reset_edge = ring_posedge_count;
+    clk_reset_watch = 1'b1;
+    ring_reset_watch = 1'b1;
+    reset_leak_reported = 1'b0;
+    ring_leak_reported = 1'b0;
+    closed_reported = 1'b0;
+    ring_queue.delete();
+    ring_expected.delete();
+    model.power_up();
+    reset_agents();
+    #(100.0);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    @(engine_done);
+    clk_reset_watch = 1'b0;
+    @(ring_done);
+    ring_reset_watch = 1'b0;
+    engine_drive = 1'b1;
+    ring_drive = 1'b1;
+    wait_ports_open("after rst_n and ring_rst_n");
+    for (int waited = 0; waited < 100 && !ring_in_ready; waited++) begin
+      ring_step();
+    end
   endtask
 
   task automatic power_up();
@@ -1418,7 +1444,7 @@ module tsu_tb;
     end
   endtask
 
-  // Data scan, least significant bit first; update_time is the edge that enters Update-DR
+  // Data scan, least significant bit first; update_time is the edge that leaves Update-DR
   real update_time = 0.0;
 
   task automatic tap_dr(int length, bit [127:0] data_in, output bit [127:0] data_out);
@@ -1432,8 +1458,8 @@ module tsu_tb;
       data_out[index] = tdo;
     end
     tap_step(1'b1, 1'b0, tdo);
-    update_time = tap_edge_time;
     tap_step(1'b0, 1'b0, tdo);
+    update_time = tap_edge_time;
   endtask
 
   task automatic tap_expect(bit [3:0] code, int length, bit [127:0] data_in, bit [127:0] expected, string what);
@@ -1491,16 +1517,24 @@ module tsu_tb;
     return result;
   endfunction
 
-  task automatic finish_run();
+  task automatic final_checks();
     settle();
     drain_credits();
     check_status(8'hff);
+  endtask
+
+  task automatic verdict();
     if (model.failures == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d checks failed in test %s", model.failures, test_name);
     end
     $finish;
+  endtask
+
+  task automatic finish_run();
+    final_checks();
+    verdict();
   endtask
 
   // Sustained workload on distinct banks
@@ -1568,7 +1602,7 @@ module tsu_tb;
     end
     for (int port = 0; port < producer_port_count; port++) begin
       for (int index = 0; index < RINGS * slots / PRODUCERS; index++) begin
-        request_queue[port].push_back('{ring: index % RINGS, tag: 0, at: 0});
+        request_queue[port].push_back('{ring: index % RINGS, at: 0});
       end
     end
     wait_queues_empty();
@@ -1583,7 +1617,7 @@ module tsu_tb;
 
     // Full rings hold further requests until slots come back
     for (int port = 0; port < producer_port_count; port += 3) begin
-      request_queue[port].push_back('{ring: port % RINGS, tag: 0, at: 0});
+      request_queue[port].push_back('{ring: port % RINGS, at: 0});
     end
     step(40);
     for (int port = 0; port < producer_port_count; port++) begin
@@ -1608,7 +1642,7 @@ module tsu_tb;
 
     // Four producers per slice on rings 0 to 3, so that lines of one edge use four banks
     for (int port = 0; port < producer_port_count; port++) begin
-      request_queue[port].push_back('{ring: port % PRODUCERS, tag: 0, at: 0});
+      request_queue[port].push_back('{ring: port % PRODUCERS, at: 0});
     end
     for (int port = 0; port < producer_port_count; port++) begin
       grant_event granted;
@@ -1650,7 +1684,7 @@ module tsu_tb;
       for (int slice = 0; slice < slice_count; slice++) begin
         int port;
         port = slice * PRODUCERS + local_port;
-        request_queue[port].push_back('{ring: 4 + local_port, tag: 0, at: 0});
+        request_queue[port].push_back('{ring: 4 + local_port, at: 0});
       end
       for (int slice = 0; slice < slice_count; slice++) begin
         int port;
@@ -1877,6 +1911,7 @@ module tsu_tb;
     for (int index = 0; index < 30; index++) begin
       void'(ring_read_start(3, index % RINGS, index % 3));
     end
+    ring_write(2, 6, REG_SIZE, 3);
     step(50);
     set_producers(1'b0);
     set_consumers(1'b0);
@@ -1889,9 +1924,9 @@ module tsu_tb;
       for (int local_port = 0; local_port < producers_per_slice; local_port++) begin
         int port;
         port = slice * PRODUCERS + local_port;
-        request_queue[port].push_back('{ring: local_port, tag: 0, at: 0});
-        beat_queue[port].push_back('{data: random64(), ring: 3, slot: 5, bank: 0, second: 1'b0, tag: 0, at: 0});
-        beat_queue[port].push_back('{data: random64(), ring: 3, slot: 5, bank: 0, second: 1'b1, tag: 0, at: 0});
+        request_queue[port].push_back('{ring: local_port, at: 0});
+        beat_queue[port].push_back('{data: random64(), ring: 3, slot: 5, bank: 0, second: 1'b0, at: 0});
+        beat_queue[port].push_back('{data: random64(), ring: 3, slot: 5, bank: 0, second: 1'b1, at: 0});
       end
       for (int local_port = 0; local_port < consumers_per_slice; local_port++) begin
         int port;
@@ -1917,6 +1952,7 @@ module tsu_tb;
     wait_queues_empty();
     settle();
     check_status(8'hff);
+    free_everything(8'hff);
 
     // The TAP kept BYPASS and the ring kept its configuration
     tap_dr(4, 128'b1011, data_out);
@@ -1957,9 +1993,9 @@ module tsu_tb;
     end
     tap_dr(2, 128'b11, data_out);
     tap_ir(IR_MBIST_STATUS);
-    tap_dr(2, '0, data_out);
-    if (data_out[1:0] != 2'b10) begin
-      fail($sformatf("MBIST restart: done %0d running %0d, expected running", data_out[0], data_out[1]));
+    tap_dr(66, '0, data_out);
+    if (data_out[65:0] != 66'b10) begin
+      fail($sformatf("MBIST restart: status %017h, expected running alone", data_out[65:0]));
     end
     tap_ir(IR_MBIST_CTRL);
     tap_dr(2, 128'b00, data_out);
@@ -1986,6 +2022,12 @@ module tsu_tb;
     end
     free_slot(4 * CONSUMERS, 2, 9);
     free_slot(4 * CONSUMERS + 1, 2, 10);
+    tap_reset();
+    tap_ir(IR_BYPASS);
+
+    // A size written without an update shows up in the clk domain only if the ring reset raised one
+    ring_write(3, 7, REG_SIZE, 2);
+    ring_flush();
     start_traffic(20);
     step(100);
 
@@ -2004,6 +2046,13 @@ module tsu_tb;
         ring_read(slice, ring, REG_BASE + pick(3), value);
       end
     end
+    begin
+      bit [127:0] data_out;
+      tap_dr(4, 128'b1011, data_out);
+      if (data_out[3:0] != 4'b0110) begin
+        fail($sformatf("TAP lost BYPASS across ring_rst_n, scan returned %04b", data_out[3:0]));
+      end
+    end
     step(200);
     stop_traffic();
     check_status(8'hff);
@@ -2011,12 +2060,31 @@ module tsu_tb;
     finish_run();
   endtask
 
+  task automatic pulse_trst();
+    #(3.1 + $itor(pick(150)) / 10.0);
+    jtag_trst_n = 1'b0;
+    #(TCK_PERIOD * 10 + 7.7);
+    jtag_trst_n = 1'b1;
+  endtask
+
   task automatic test_reset_tck();
     bit [127:0] data_out;
     bit tdo;
-    bit done;
-    bit running_seen;
-    real done_time;
+
+    // Nothing is promised of the unit's state while test_mode is 1, so it is set
+    // while the unit is idle, and both resets restore the state afterwards.
+    tap_reset();
+    tap_ir(IR_SCAN_CFG);
+    tap_dr(1, 128'b1, data_out);
+    tap_dr(1, 128'b1, data_out);
+    if (data_out[0] != 1'b1) begin
+      fail("SCAN_CFG did not keep test_mode");
+    end
+    pulse_trst();
+    tap_step(1'b0, 1'b0, tdo);
+    tap_expect(IR_SCAN_CFG, 1, '0, '0, "SCAN_CFG after jtag_trst_n");
+    reset_clk_and_ring();
+
     configure_all(8);
     for (int slice = 0; slice < slice_count; slice++) begin
       ring_choice[slice].delete();
@@ -2025,27 +2093,27 @@ module tsu_tb;
       end
     end
     start_traffic(20);
-    tap_reset();
-    tap_ir(IR_SCAN_CFG);
-    tap_dr(1, 128'b1, data_out);
-    tap_dr(1, 128'b1, data_out);
-    if (data_out[0] != 1'b1) begin
-      fail("SCAN_CFG did not keep test_mode");
-    end
-    tap_ir(IR_MBIST_CTRL);
-    tap_dr(2, 128'b00, data_out);
 
-    // jtag_trst_n in the middle of an IDCODE scan
+    // A start without mbist_en runs nothing, and jtag_trst_n must clear it
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(2, 128'b10, data_out);
+    tap_dr(2, 128'b10, data_out);
+    if (data_out[1:0] != 2'b10) begin
+      fail($sformatf("MBIST_CTRL captured %02b, expected 10", data_out[1:0]));
+    end
+    tap_expect(IR_MBIST_STATUS, 2, '0, '0, "MBIST_STATUS after a start without mbist_en");
+
+    // jtag_trst_n in the middle of an IDCODE scan, with ring words in flight
+    for (int index = 0; index < 30; index++) begin
+      void'(ring_read_start(index % SLICES, index % RINGS, index % 3));
+    end
     tap_ir(IR_IDCODE);
     tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
     for (int index = 0; index < 12; index++) begin
       tap_step(1'b0, 1'b1, tdo);
     end
-    #(3.1);
-    jtag_trst_n = 1'b0;
-    #(TCK_PERIOD * 10 + 7.7);
-    jtag_trst_n = 1'b1;
+    pulse_trst();
 
     // The first TCK edge after the reset leaves Test-Logic-Reset
     tap_step(1'b0, 1'b0, tdo);
@@ -2065,17 +2133,15 @@ module tsu_tb;
     tap_dr(2, 128'b11, data_out);
     closed_from = cycle + 40;
     closed_to = -1;
+    closed_reported = 1'b0;
     tap_ir(IR_MBIST_STATUS);
     tap_dr(2, '0, data_out);
     if (data_out[1:0] != 2'b10) begin
       fail($sformatf("MBIST not running: done %0d running %0d", data_out[0], data_out[1]));
     end
     step(300);
-    #(4.4);
-    jtag_trst_n = 1'b0;
     closed_to = cycle;
-    #(TCK_PERIOD * 10);
-    jtag_trst_n = 1'b1;
+    pulse_trst();
     model.memory_unknown();
     tap_step(1'b0, 1'b0, tdo);
     step(100);
@@ -2098,6 +2164,7 @@ module tsu_tb;
     longint stamp;
     longint edges [$];
     longint start;
+    int tags [2];
     grant_event granted;
 
     slice = 0;
@@ -2146,14 +2213,14 @@ module tsu_tb;
     // Same-cycle reservations on one ring are ranked from the last port granted
     start = cycle + 3;
     for (int local_port = 0; local_port < producers_per_slice; local_port++) begin
-      request_queue[producer + local_port].push_back('{ring: 4, tag: 0, at: start});
+      request_queue[producer + local_port].push_back('{ring: 4, at: start});
     end
     for (int local_port = 0; local_port < producers_per_slice; local_port++) begin
       next_grant(producer + local_port, granted);
     end
     start = cycle + 3;
-    request_queue[producer + 1].push_back('{ring: 4, tag: 0, at: start});
-    request_queue[producer + 3].push_back('{ring: 4, tag: 0, at: start});
+    request_queue[producer + 1].push_back('{ring: 4, at: start});
+    request_queue[producer + 3].push_back('{ring: 4, at: start});
     next_grant(producer + 1, granted);
     next_grant(producer + 3, granted);
     settle();
@@ -2165,8 +2232,8 @@ module tsu_tb;
     post(consumer + 1, 4, 3, slot[1], 3);
     wait_queues_empty();
     for (int line = 0; line < 3; line++) begin
-      push_line(producer, 4, slot[0], line, 0);
-      push_line(producer, 3, slot[1], line, 0);
+      push_line(producer, 4, slot[0], line);
+      push_line(producer, 3, slot[1], line);
     end
     expect_wake(consumer, 4, stamp);
     expect_wake(consumer + 1, 4, stamp);
@@ -2194,20 +2261,28 @@ module tsu_tb;
 
     // Waits posted after the tile is complete, for zero lines, and above 16 lines
     step(10);
-    post(consumer, 3, 4, slot[2], 4);
-    post(consumer + 1, 3, 4, slot[2], 0);
+    tags[0] = new_tag();
+    tags[1] = new_tag();
+    post(consumer, 3, 4, slot[2], 4, 0, tags[0]);
+    post(consumer + 1, 3, 4, slot[2], 0, 0, tags[1]);
     expect_wake(consumer, 3, stamp);
+    if (stamp != accepted_at[tags[0]] + 4) begin
+      fail($sformatf("wait for a complete tile woke %0d edges after it was accepted", stamp - accepted_at[tags[0]]));
+    end
     expect_wake(consumer + 1, 3, stamp);
-    reserve(producer + 2, 4, slot[3]);
-    post(consumer, 5, 4, slot[3], 20);
+    if (stamp != accepted_at[tags[1]] + 4) begin
+      fail($sformatf("wait for 0 lines on a taken slot woke %0d edges after it was accepted", stamp - accepted_at[tags[1]]));
+    end
+    reserve(producer + 2, 3, slot[3]);
+    post(consumer, 5, 3, slot[3], 20);
     wait_queues_empty();
-    write_lines(producer + 2, 4, slot[3], 15);
+    write_lines(producer + 2, 3, slot[3], 15);
     wait_queues_empty();
     step(20);
     if (!model.wait_open(consumer, 5)) begin
       fail("wait for 20 lines woke before the 16th line");
     end
-    write_lines(producer + 2, 4, slot[3], 1);
+    write_lines(producer + 2, 3, slot[3], 1);
     expect_wake(consumer, 5, stamp);
 
     // Waits posted from the first beat of the last line to five edges after it
@@ -2217,7 +2292,7 @@ module tsu_tb;
     wait_queues_empty();
     step(10);
     start = cycle + 4;
-    push_line(producer + 3, 2, slot[0], 2, 0);
+    push_line(producer + 3, 2, slot[0], 2);
     beat_queue[producer + 3][0].at = start;
     for (int offset = 0; offset < 7; offset++) begin
       post(consumer + offset % 2, 8 + offset / 2, 2, slot[0], 3, start + offset);
@@ -2234,11 +2309,53 @@ module tsu_tb;
     if (!model.wait_open(consumer, 6) || !model.wait_open(consumer + 1, 6)) begin
       fail("a wait on a free slot woke");
     end
-    reserve(producer + 1, 2, slot[1]);
-    reserve(producer + 1, 2, slot[2]);
+    request_queue[producer + 1].push_back('{ring: 2, at: 0});
+    request_queue[producer + 1].push_back('{ring: 2, at: 0});
+    next_grant(producer + 1, granted);
+    slot[1] = granted.slot;
+    next_grant(producer + 1, granted);
+    slot[2] = granted.slot;
     expect_wake(consumer + 1, 6, stamp);
+    if (stamp != granted.stamp + 1) begin
+      fail($sformatf("wait for 0 lines woke %0d edges after the grant of its slot", stamp - granted.stamp));
+    end
     write_lines(producer + 1, 2, slot[1], 2);
     expect_wake(consumer, 6, stamp);
+
+    // Two ports complete lines of one slot in the same cycles
+    reserve(producer + 1, 2, slot[3]);
+    post(consumer, 7, 2, slot[3], 6);
+    wait_queues_empty();
+    step(4);
+    start = cycle + 2;
+    for (int local_port = 1; local_port < 3; local_port++) begin
+      write_lines(producer + local_port, 2, slot[3], 3);
+      beat_queue[producer + local_port][0].at = start;
+    end
+    expect_wake(consumer, 7, stamp);
+    for (int line = 0; line < 6; line++) begin
+      read_line(consumer + line % 2, 2, slot[3], line);
+    end
+
+    // A wake launched by the edge that accepts a new post belongs to the wait it replaces
+    reserve(producer, 0, slot[0]);
+    post(consumer, 0, 0, slot[0], 1);
+    wait_queues_empty();
+    step(4);
+    start = cycle + 2;
+    push_line(producer, 0, slot[0], 0);
+    beat_queue[producer][0].at = start;
+    post(consumer, 0, 0, (slot[0] + 1) % slots, 1, start + 5);
+    expect_wake(consumer, 0, stamp);
+    if (stamp != start + 5) begin
+      fail($sformatf("replaced wait woke at edge %0d, expected %0d", stamp, start + 5));
+    end
+    step(10);
+    if (!model.wait_open(consumer, 0)) begin
+      fail("the wait posted at the wake edge was taken as woken");
+    end
+    post(consumer, 0, 0, slot[0], 0);
+    expect_wake(consumer, 0, stamp);
 
     // A replaced wait never wakes
     reserve(producer + 2, 1, slot[3]);
@@ -2250,13 +2367,15 @@ module tsu_tb;
     write_lines(producer + 2, 1, slot[3], 14);
     wait_queues_empty();
     step(20);
+    post(consumer + 1, 7, 1, slot[3], 16);
+    expect_wake(consumer + 1, 7, stamp);
     settle();
 
     // Frees out of order return credits only as the tail moves
     for (int index = 0; index < 4; index++) begin
       reserve(producer, 6, slot[index]);
     end
-    request_queue[producer + 1].push_back('{ring: 6, tag: 0, at: 0});
+    request_queue[producer + 1].push_back('{ring: 6, at: 0});
     free_slot(consumer, 6, 2);
     free_slot(consumer + 1, 6, 1);
     step(60);
@@ -2298,7 +2417,7 @@ module tsu_tb;
       fail("a reused slot woke a wait on the line count of its last use");
     end
     start = cycle + 4;
-    push_line(producer + 2, 6, spare, 0, 0);
+    push_line(producer + 2, 6, spare, 0);
     beat_queue[producer + 2][0].at = start;
     for (int offset = 0; offset < 8; offset++) begin
       read_line(consumer + 1, 6, spare, 0, start + offset);
@@ -2314,7 +2433,7 @@ module tsu_tb;
     end
     for (int local_port = 0; local_port < producers_per_slice; local_port++) begin
       for (int index = 0; index < 3; index++) begin
-        request_queue[producer + local_port].push_back('{ring: 7, tag: 0, at: 0});
+        request_queue[producer + local_port].push_back('{ring: 7, at: 0});
       end
       grants_of[local_port] = 0;
       last_of[local_port] = -1;
@@ -2350,17 +2469,19 @@ module tsu_tb;
     settle();
 
     // Dropped lines, refused frees and a double free count as errors
-    push_line(producer, 4, 15, 0, 0);
-    push_line(producer + 1, 5, 0, 0, 0);
-    push_line(producer + 2, 6, 9, 0, 0);
-    push_line(producer + 3, 0, bank_slot[0], 0, 0);
-    free_slot(consumer, 1, 15);
+    push_line(producer, 1, 6, 0);
+    push_line(producer + 1, 5, 0, 0);
+    push_line(producer + 2, 6, 9, 0);
+    push_line(producer + 3, 0, bank_slot[0], 0);
+    free_slot(consumer, 1, 7);
     wait_queues_empty();
     step(10);
-    reserve(producer, 4, spare);
-    free_slot(consumer, 4, spare, cycle + 4);
-    free_slot(consumer + 1, 4, spare, cycle + 4);
-    request_queue[producer + 1].push_back('{ring: 5, tag: 0, at: 0});
+    reserve(producer, 3, spare);
+    free_slot(consumer, 3, spare, cycle + 4);
+    free_slot(consumer + 1, 3, spare, cycle + 4);
+    free_slot(consumer, 1, 5, cycle + 8);
+    free_slot(consumer + 1, 1, 5, cycle + 8);
+    request_queue[producer + 1].push_back('{ring: 5, at: 0});
     next_grant(producer + 1, granted);
     if (!granted.error || granted.slot != 0) begin
       fail("reservation on a disabled ring was not refused");
@@ -2395,10 +2516,10 @@ module tsu_tb;
     apply_plan(8'hff);
 
     for (int index = 0; index < 5; index++) begin
-      request_queue[1 * PRODUCERS].push_back('{ring: 2, tag: 0, at: 0});
+      request_queue[1 * PRODUCERS].push_back('{ring: 2, at: 0});
     end
     for (int index = 0; index < 7; index++) begin
-      request_queue[5 * PRODUCERS + 2].push_back('{ring: 2, tag: 0, at: 0});
+      request_queue[5 * PRODUCERS + 2].push_back('{ring: 2, at: 0});
     end
     wait_queues_empty();
     step(10);
@@ -2411,7 +2532,7 @@ module tsu_tb;
 
     for (int port = 0; port < producer_port_count; port++) begin
       for (int index = 0; index < RINGS * slots / PRODUCERS; index++) begin
-        request_queue[port].push_back('{ring: index % RINGS, tag: 0, at: 0});
+        request_queue[port].push_back('{ring: index % RINGS, at: 0});
       end
       grant_log[port].delete();
     end
@@ -2477,7 +2598,7 @@ module tsu_tb;
     for (int index = 0; index < 3; index++) begin
       reserve(2 * PRODUCERS + 1, 3, slot);
     end
-    request_queue[2 * PRODUCERS + 2].push_back('{ring: 3, tag: 0, at: 0});
+    request_queue[2 * PRODUCERS + 2].push_back('{ring: 3, at: 0});
     step(30);
     if (grant_log[2 * PRODUCERS + 2].size() != 0) begin
       fail("slice 2 ring 3 granted a fourth slot with size 3");
@@ -2492,11 +2613,17 @@ module tsu_tb;
     end
     apply_plan(8'b1111_1011);
 
+    // A write that reaches a slice while its copy is pending is not applied
+    ring_write(4, 0, REG_COMMAND, 1);
+    ring_write(4, 0, REG_BASE, 99);
+    wait_copies(8'b0001_0000);
+    ring_read(4, 0, REG_BASE, value);
+
     // Error count through the status word
     for (int index = 0; index < 3; index++) begin
       free_slot(6 * CONSUMERS + index % 2, 0, 5 + index);
     end
-    push_line(6 * PRODUCERS + 3, 1, 2, 0, 0);
+    push_line(6 * PRODUCERS + 3, 1, 2, 0);
     wait_queues_empty();
     step(30);
     check_status(8'hff);
@@ -2522,9 +2649,6 @@ module tsu_tb;
     tap_expect(4'b0111, 5, 128'b11101, 128'b11010, "BYPASS 0111");
     tap_expect(4'b1011, 5, 128'b00001, 128'b00010, "BYPASS 1011");
     tap_expect(IR_MBIST_STATUS, 66, '0, '0, "MBIST_STATUS after power-up");
-    tap_expect(IR_SCAN_CFG, 1, 128'b1, 128'b0, "SCAN_CFG write");
-    tap_expect(IR_SCAN_CFG, 1, 128'b0, 128'b1, "SCAN_CFG read back");
-    tap_expect(IR_SCAN_CFG, 1, 128'b0, 128'b0, "SCAN_CFG cleared");
     tap_expect(IR_MBIST_CTRL, 2, 128'b01, 128'b00, "MBIST_CTRL write");
     closed_from = cycle + 40;
     closed_to = -1;
@@ -2541,7 +2665,17 @@ module tsu_tb;
       fail($sformatf("IDCODE after a reset through TMS read %08h", data_out[31:0]));
     end
     free_everything(8'hff);
-    finish_run();
+    final_checks();
+
+    // Nothing is promised of the unit's state while test_mode is 1, so SCAN_CFG
+    // is exercised after the last functional check.
+    tap_expect(IR_SCAN_CFG, 1, 128'b1, 128'b0, "SCAN_CFG write");
+    tap_expect(IR_SCAN_CFG, 1, 128'b1, 128'b1, "SCAN_CFG read back");
+    tap_expect(IR_MBIST_CTRL, 2, 128'b10, 128'b00, "MBIST_CTRL start without mbist_en");
+    tap_reset();
+    tap_expect(IR_SCAN_CFG, 1, 128'b0, 128'b0, "SCAN_CFG after Test-Logic-Reset through TMS");
+    tap_expect(IR_MBIST_CTRL, 2, 128'b00, 128'b00, "MBIST_CTRL after Test-Logic-Reset through TMS");
+    verdict();
   endtask
 
   // Seeded random traffic against the model
@@ -2587,6 +2721,11 @@ module tsu_tb;
       end
     end
     for (int slice = 0; slice < slice_count; slice++) begin
+      for (int ring = 0; ring < ring_count; ring++) begin
+        plan_base[slice][ring] = 0;
+        plan_size[slice][ring] = 0;
+        plan_control[slice][ring] = 0;
+      end
       next_consumer[slice] = 0;
       line_count[slice] = 0;
       read_count[slice] = 0;
