@@ -4,3 +4,89 @@ design = "designs/tsu_slice.json"
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+
+[files]
+synth = "build/tsu_slice/results/asap7/tsu_slice/base/1_2_yosys.v"
+odb = "build/tsu_slice/results/asap7/tsu_slice/base/6_final.odb"
+gds = "build/tsu_slice/results/asap7/tsu_slice/base/6_final.gds"
+
+# Each mode reads its case analysis first, then the shared constraints.
+[[mode]]
+name = "func"
+sdc = ["sdc/tsu_slice_func.sdc", "sdc/tsu_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/tsu_slice_shift.sdc", "sdc/tsu_slice.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/tsu_slice_capture.sdc", "sdc/tsu_slice.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/tsu_slice_mbist.sdc", "sdc/tsu_slice.sdc"]
+
+# Slice port budgets, derived from the unit's in the plan (Timing budgets)
+[[timing.port]]
+name = ["prod_*", "cons_*"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.495]
+
+[[timing.port]]
+name = ["crd_*", "mbist_cmd_*", "mbist_fail*", "scan_*", "ring_in_*", "ring_out_*"]
+input_pct = [0.0, 65.0]
+output_pct = [0.0, 65.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "mbist"]
+reason = "asserted at the pin, released through tsu_reset_sync in clk and ring_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode takes the synchronizers out, so the tester drives the synchronous resets from the pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "MBIST_CTRL in the TAP, on tck, through tsu_sync into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.copy_request", "u_config.copy_taken", "u_config.error_request", "u_ring_stage.copy_publish", "u_ring_stage.error_acknowledge"]
+reason = "handshake levels of the configuration copy and the error count, each through tsu_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_stage.copy_data"]
+to = ["u_config.control_q", "u_config.ring_base", "u_config.ring_cluster", "u_config.ring_reset", "u_config.ring_size", "u_config.ring_usable"]
+reason = "the ring_clk snapshot holds still while publish is up, and the clk side loads it on the synchronized publish"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.error_sample"]
+to = ["u_ring_stage.error_q"]
+reason = "the clk side holds its error sample while the request is up, and ring_clk loads it on the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["slice_id", "test_mode"]
+reason = "slice_id is tied at the top; test_mode is written through the TAP before the scan clocks start and held for the whole test"
+
+# Scan is added after synthesis: flops swapped after the floorplan, chains
+# stitched after global placement.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

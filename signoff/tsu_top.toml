@@ -4,3 +4,54 @@ design = "design.json"
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
+
+[files]
+synth = "build/tsu_top/results/asap7/tsu_top/base/1_2_yosys.v"
+odb = "build/tsu_top/results/asap7/tsu_top/base/6_final.odb"
+gds = "build/tsu_top/results/asap7/tsu_top/base/6_final.gds"
+
+# Each mode reads its case analysis first, then the shared constraints.
+[[mode]]
+name = "func"
+sdc = ["sdc/tsu_top_func.sdc", "sdc/tsu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/tsu_top_shift.sdc", "sdc/tsu_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["sdc/tsu_top_capture.sdc", "sdc/tsu_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["sdc/tsu_top_mbist.sdc", "sdc/tsu_top.sdc"]
+
+[[mode]]
+name = "jtag"
+sdc = ["sdc/tsu_top_jtag.sdc", "sdc/tsu_top.sdc"]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func", "mbist", "jtag"]
+reason = "asserted at the pin, released through tsu_reset_sync in clk and ring_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode takes the synchronizers out, so the tester drives the synchronous resets from the pins"
+
+[[crossing]]
+scheme = "other"
+from = ["jtag_trst_n"]
+reason = "clears the TAP registers directly; TMS held high keeps Test-Logic-Reset across a release next to a TCK edge"
+
+# Scan is added after synthesis, with lockup latches between clock branches.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,68 @@
+# tsu_slice on ASAP7, OpenROAD-flow-scripts settings
+export DESIGN_NAME     = tsu_slice
+export DESIGN_NICKNAME = tsu_slice
+export PLATFORM        = asap7
+
+TSU_ROOT  ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TSU_FLOW   = $(TSU_ROOT)/flow
+export TSU_ROOT
+
+# Synthesis
+export VERILOG_FILES ?= $(filter-out $(TSU_ROOT)/rtl/tsu_top%,$(sort $(wildcard $(TSU_ROOT)/rtl/*.sv)))
+export SDC_FILE       = $(TSU_ROOT)/sdc/tsu_slice.sdc
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 1111
+export CORNER                  = WC
+
+# LVT comes first, so flops and clock buffers are LVT. ICGx1_ASAP7_75t_R in
+# the RTL needs RVT loaded. SLVT is loaded for repair only: with SLVT offered
+# to ABC, 38% of the cells came out SLVT against a limit of 28%, so flow.mk
+# bars it from synthesis.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Timing corners for every stage after synthesis
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export DIE_AREA  = 0 0 198.18 187.11
+export CORE_AREA = 1.08 1.08 197.10 186.03
+export MACRO_PLACEMENT_TCL = $(TSU_FLOW)/tsu_slice/macros.tcl
+export POST_FLOORPLAN_TCL  = $(TSU_FLOW)/lib/scan_swap.tcl
+export MACRO_PLACE_HALO    = 1.0 1.0
+export TAPCELL_TCL         = $(TSU_FLOW)/tsu_slice/tapcell.tcl
+export PDN_TCL             = $(TSU_FLOW)/tsu_slice/pdn.tcl
+
+# Routing layers, which placement and repair estimate with too
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(TSU_FLOW)/tsu_slice/pins.tcl
+export IO_PLACER_H          = M4
+export IO_PLACER_V          = M5
+export PLACE_DENSITY        = 0.60
+export GPL_TIMING_DRIVEN    = 1
+# Routability mode inflated cells for five rounds without reaching its target
+# and cost two minutes. The congestion it saw was crossbar logic in a
+# channel mouth, which the fences now keep out.
+export GPL_ROUTABILITY_DRIVEN = 0
+# The stock step limit of 1.05 diverged (GPL-0307) once the channel fences
+# were in, and 1.0 took 8 minutes.
+export MAX_PLACE_STEP_COEF    = 1.03
+export POST_RESIZE_TCL        = $(TSU_FLOW)/lib/place_repair.tcl
+export TNS_END_PERCENT        = 5
+export PRE_DETAIL_PLACE_TCL   = $(TSU_FLOW)/lib/fence_join.tcl
+export POST_DETAIL_PLACE_TCL  = $(TSU_FLOW)/lib/supply_connect.tcl
+
+# Threads, pinned so runs compare
+export NUM_CORES = 8

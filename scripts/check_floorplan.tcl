@@ -1,0 +1,216 @@
+# Holds the placed slice (CHECK_ODB) and its flow settings (CHECK_CONFIG) to
+# the floorplan and scan rules of the plan. Prints a line per rule and exits
+# with 1 if any rule fails.
+
+source flow/lib/synchronizers.tcl
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+
+set failures 0
+proc rule {name ok detail} {
+    global failures
+    if {$ok} {
+        puts "pass  $name: $detail"
+    } else {
+        puts "FAIL  $name: $detail"
+        incr failures
+    }
+}
+proc um {value} {
+    global dbu
+    return [format %.2f [expr {double($value) / $dbu}]]
+}
+
+# Flow settings
+set settings {}
+set config [open $::env(CHECK_CONFIG)]
+foreach line [split [read $config] "\n"] {
+    if {[regexp {^\s*export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> key value]} {
+        dict set settings $key $value
+    }
+}
+close $config
+foreach {key wanted} {MIN_ROUTING_LAYER M2 MAX_ROUTING_LAYER M6 MIN_CLK_ROUTING_LAYER M4} {
+    set found [expr {[dict exists $settings $key] ? [dict get $settings $key] : "unset"}]
+    rule "routing layers" [expr {$found eq $wanted}] "$key is $found, the slice routes M1 to M6"
+}
+
+# Utilization
+# Cells, taps and macros over the core, as sign-off counts it.
+set used 0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    }
+}
+set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+rule utilization [expr {abs($utilization - 53.0) <= 4.0}] [format "%.1f%% of the core, 53%% planned (4 points allowed)" $utilization]
+
+# SRAM row and mirrored pairs
+# place_macro puts the pins on the M4 tracks, which can lift a macro by less
+# than a row.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set banks {}
+foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [regexp {bank\D*(\d+)} [$inst getName] -> index]} {
+        lappend banks [list $index $inst]
+    }
+}
+rule "SRAM count" [expr {[llength $banks] == 8}] "[llength $banks] banks of fakeram_256x128"
+set banks [lsort -integer -index 0 $banks]
+foreach {even odd} $banks {
+    lassign $even even_index left
+    lassign $odd odd_index right
+    set left_box [$left getBBox]
+    set right_box [$right getBBox]
+    set facing [expr {[$left getOrient] eq "MY" && [$right getOrient] eq "R0" && [$left_box xMax] < [$right_box xMin]}]
+    rule "SRAM pair $even_index/$odd_index" $facing \
+        "[$left getOrient] and [$right getOrient], channel [um [expr {[$right_box xMin] - [$left_box xMax]}]] um"
+    foreach inst [list $left $right] {
+        set offset [expr {[[$inst getBBox] yMin] - [$core yMin]}]
+        rule "SRAM on the spine edge" [expr {$offset >= 0 && $offset < $row_height}] \
+            "[$inst getName] at y [um [[$inst getBBox] yMin]] um, core edge at [um [$core yMin]] um"
+    }
+}
+
+# Keep-outs
+# No standard cell within 1 um of an SRAM, which also keeps the gaps between
+# pairs empty.
+set halo [expr {round(1.0 * $dbu)}]
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+        continue
+    }
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMin] < [$keep xMax] + $halo && [$box xMax] > [$keep xMin] - $halo
+            && [$box yMin] < [$keep yMax] + $halo && [$box yMax] > [$keep yMin] - $halo} {
+            incr intruders
+            break
+        }
+    }
+}
+rule "SRAM keep-out" [expr {$intruders == 0}] "$intruders cells within 1 um of an SRAM"
+
+# Reserved M6 band
+# One band of a third of the slice's M6 tracks, over the SRAM row, with no
+# supply strap in it.
+set m6 [$tech findLayer M6]
+set wanted_tracks [expr {([$die dy] / [$m6 getPitchY] + 2) / 3}]
+set sram_bottom [$core yMax]
+set sram_top [$core yMin]
+foreach inst $macros {
+    set sram_bottom [expr {min($sram_bottom, [[$inst getBBox] yMin])}]
+    set sram_top [expr {max($sram_top, [[$inst getBBox] yMax])}]
+}
+set bands {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M6"} {
+        lappend bands $box
+    }
+}
+rule "M6 band" [expr {[llength $bands] == 1}] "[llength $bands] M6 blockages"
+foreach box $bands {
+    set tracks [expr {([$box yMax] - [$box yMin]) / [$m6 getPitchY]}]
+    rule "M6 band size" [expr {$tracks == $wanted_tracks && [$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax]}] \
+        "$tracks tracks across [um [expr {[$box xMax] - [$box xMin]}]] um, a third of the slice is $wanted_tracks"
+    rule "M6 band place" [expr {[$box yMin] >= $sram_bottom && [$box yMax] <= $sram_top}] \
+        "y [um [$box yMin]] to [um [$box yMax]] um, SRAM row [um $sram_bottom] to [um $sram_top] um"
+    set straps 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach wire [$net getSWires] {
+            foreach shape [$wire getWires] {
+                if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M6"} {
+                    continue
+                }
+                if {[$shape yMin] < [$box yMax] && [$shape yMax] > [$box yMin]} {
+                    incr straps
+                }
+            }
+        }
+    }
+    rule "M6 band open" [expr {$straps == 0}] "$straps M6 supply shapes inside the band"
+}
+
+# Pin sides
+# Producers on the left half of the outer edge, consumers on its right half,
+# the rest on the spine edge, clk within 1 um of its middle.
+set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+set misplaced {}
+set highest 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} {
+        lappend misplaced "$name unplaced"
+        continue
+    }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set layer [[$box getTechLayer] getRoutingLevel]
+    set highest [expr {max($highest, $layer)}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set on_top [expr {[$box yMax] >= [$die yMax]}]
+    set on_bottom [expr {[$box yMin] <= [$die yMin]}]
+    if {[string match prod_* $name]} {
+        set ok [expr {$on_top && $x <= $middle}]
+    } elseif {[string match cons_* $name]} {
+        set ok [expr {$on_top && $x >= $middle}]
+    } elseif {$name eq "clk"} {
+        set ok [expr {$on_bottom && abs($x - $middle) <= $dbu}]
+    } else {
+        set ok $on_bottom
+    }
+    if {!$ok} {
+        lappend misplaced "$name at ([um $x], [um [$box yMin]])"
+    }
+}
+rule "pin sides" [expr {![llength $misplaced]}] "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
+rule "pin layers" [expr {$highest <= 6}] "highest pin layer M$highest"
+
+# Scan
+# Before stitching every register but the synchronizers is a scan flop on
+# scan_en, and no synchronizer stage is one.
+set synchronizers [synchronizer_stages $block]
+set plain 0
+set scan 0
+set loose 0
+set scanned_sync 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    set synchronizer [expr {[$inst getName] in $synchronizers}]
+    if {[string match SDFH* $name]} {
+        incr scan
+        set scanned_sync [expr {$scanned_sync + $synchronizer}]
+        set enable [[$inst findITerm SE] getNet]
+        if {$enable eq "NULL"} {
+            incr loose
+        }
+    } elseif {[string match DFFHQN* $name] && !$synchronizer} {
+        incr plain
+    }
+}
+rule "scan flops" [expr {$scan > 0 && $plain == 0}] "$scan scan flops, $plain plain flops outside synchronizers"
+rule "scan enable" [expr {$loose == 0}] "$loose scan flops without a scan enable net"
+rule "synchronizers" [expr {$scanned_sync == 0}] "$scanned_sync synchronizer stages are scan flops"
+
+if {$failures} {
+    puts "FLOORPLAN CHECK FAIL ($failures rules)"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASS"

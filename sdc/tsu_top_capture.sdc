@@ -1,0 +1,10 @@
+# tsu_top at-speed capture mode, read ahead of tsu_top.sdc
+set tsu_mode capture
+
+# SCAN_CFG sets test_mode for the whole scan test.
+set_case_analysis 1 [get_pins -of_objects [get_nets test_mode] -filter {direction == output}]
+# The capture cycles run with scan_en low.
+set_case_analysis 0 [get_ports scan_en]
+
+# mbist_en is not held: MBIST_CTRL is independent of SCAN_CFG, so both of its
+# values are timed in this mode.
