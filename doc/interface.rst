@@ -554,7 +554,8 @@ engines of its producer cluster hold ``S`` credits for it. When they reserve
 only against credits, their credits, the reservations in flight, the slots
 granted and not yet passed by ``tail``, the aggregator's count and the counts
 in flight always add up to ``S``. The engines can hold messages back
-with ``prod_credit_ready``. The messages then wait in the slice and in the
+with ``prod_credit_ready``, which acts at the edge where it is sampled like
+any ready, so it is the one slice input that enters logic before a register. The messages then wait in the slice and in the
 destination's queue in the top, and once those are full the sources in every
 slice are held back, so no credit is lost.
 

@@ -359,6 +359,24 @@ module tsu_tb;
     posedge_count <= posedge_count + 1;
   end
 
+  // Credit handshake at the rising edge
+  // The bench drives prod_credit_ready itself and changes it between the
+  // edge and the sample at the falling edge, so the transfer is taken from
+  // what stood at the rising edge.
+  logic [7:0]  edge_credit_valid = '0;
+  logic [7:0]  edge_credit_ready = '0;
+  logic [23:0] edge_credit_src;
+  logic [23:0] edge_credit_ring;
+  logic [39:0] edge_credit_count;
+
+  always @(posedge clk) begin
+    edge_credit_valid <= prod_credit_valid;
+    edge_credit_ready <= prod_credit_ready;
+    edge_credit_src <= prod_credit_src;
+    edge_credit_ring <= prod_credit_ring;
+    edge_credit_count <= prod_credit_count;
+  end
+
   function automatic void reset_agents();
     for (int port = 0; port < producer_port_count; port++) begin
       request_queue[port].delete();
@@ -731,9 +749,9 @@ module tsu_tb;
     end
 
     for (int target = 0; target < slice_count; target++) begin
-      if (prod_credit_valid[target] && prod_credit_ready[target]) begin
-        model.credit(target, int'(prod_credit_src[target*3 +: 3]), int'(prod_credit_ring[target*3 +: 3]),
-                     int'(prod_credit_count[target*5 +: 5]), cycle);
+      if (edge_credit_valid[target] && edge_credit_ready[target]) begin
+        model.credit(target, int'(edge_credit_src[target*3 +: 3]), int'(edge_credit_ring[target*3 +: 3]),
+                     int'(edge_credit_count[target*5 +: 5]), cycle);
         credit_messages[target]++;
       end
     end
