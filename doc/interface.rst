@@ -418,7 +418,7 @@ Register ring (``ring_in_``, ``ring_out_``), on ``ring_clk``
    * - ``ring_out_data``
      - out
      - 16
-     - ring word
+     - ring word; 0 while ``ring_out_valid`` is 0
 
 Unit ports
 ----------

@@ -944,6 +944,7 @@ module tsu_tb;
     if (ring_on) begin
       ring_monitor();
       ring_in_valid = 1'b0;
+      ring_in_data = 16'($urandom());
       if (ring_drive && ring_queue.size() != 0) begin
         ring_item item;
         item = ring_queue[0];
@@ -994,6 +995,8 @@ module tsu_tb;
       end
     end else if (ring_out_valid) begin
       fail($sformatf("unexpected ring word %04h at ring edge %0d", ring_out_data, ring_cycle));
+    end else if (ring_out_data != '0) begin
+      fail($sformatf("ring_out_data %04h without ring_out_valid at ring edge %0d", ring_out_data, ring_cycle));
     end
   endfunction
 
@@ -2631,6 +2634,25 @@ module tsu_tb;
     end
     apply_plan(8'b1111_1011);
 
+    // A ring enabled with size 0 is disabled, and a new size alone resets it
+    plan_ring(2, 6, 96, 0, 1'b1, 2);
+    apply_plan(8'b0000_0100);
+    request_queue[2 * PRODUCERS + 3].push_back('{ring: 6, at: 0});
+    begin
+      grant_event granted;
+      next_grant(2 * PRODUCERS + 3, granted);
+      if (!granted.error) begin
+        fail("slice 2 ring 6 granted a slot with size 0");
+      end
+    end
+    plan_ring(2, 6, 96, slots, 1'b1, 2);
+    apply_plan(8'b0000_0100);
+    reserve(2 * PRODUCERS + 3, 6, slot);
+    if (slot != 0) begin
+      fail($sformatf("slice 2 ring 6 granted slot %0d first after its size was set", slot));
+    end
+    free_slot(2 * CONSUMERS, 6, slot);
+
     // A write that reaches a slice while its copy is pending is not applied
     ring_write(4, 0, REG_COMMAND, 1);
     ring_write(4, 0, REG_BASE, 99);
@@ -2666,6 +2688,10 @@ module tsu_tb;
     tap_expect(4'b0000, 5, 128'b10011, 128'b00110, "BYPASS 0000");
     tap_expect(4'b0111, 5, 128'b11101, 128'b11010, "BYPASS 0111");
     tap_expect(4'b1011, 5, 128'b00001, 128'b00010, "BYPASS 1011");
+    tap_expect(4'b0101, 5, 128'b10110, 128'b01100, "BYPASS 0101");
+    tap_expect(4'b1100, 5, 128'b10011, 128'b00110, "BYPASS 1100");
+    tap_expect(4'b1101, 5, 128'b11101, 128'b11010, "BYPASS 1101");
+    tap_expect(4'b1110, 5, 128'b00001, 128'b00010, "BYPASS 1110");
     tap_expect(IR_MBIST_STATUS, 66, '0, '0, "MBIST_STATUS after power-up");
     tap_expect(IR_MBIST_CTRL, 2, 128'b01, 128'b00, "MBIST_CTRL write");
     closed_from = cycle + 40;
