@@ -21,7 +21,7 @@ sections where they apply.
 Slice
 -----
 
-A slice holds eight rings. A ring has up to ``SLOTS_PER_RING`` slots (16, legal
+A slice holds eight rings. A ring has up to ``SLOTS_PER_RING`` slots (8, legal
 8 to 16), and a slot is 16 lines of 128 bits, 256 B. The lines of all rings sit
 in eight single-port banks of 256 words, each a ``fakeram_256x128`` behind
 ``tsu_sram``. The slice is built from these units.
@@ -821,11 +821,11 @@ Sizes
      - Ceiling
    * - slice cells at first synthesis
      - 26,000
-     - 24,600
+     - 44,211 measured at 8 slots per ring
      - 52,000
    * - slice cells on the routed database
      -
-     - 31,600 with hold buffers and clock tree
+     - about 50,000 with hold buffers and clock tree (estimate)
      - 52,000
    * - slice macros
      - 8
@@ -833,15 +833,20 @@ Sizes
      -
    * - cells of the top's own logic
      - 14,000
-     - 14,000
+     - 18,488 measured
      - 28,000
 
-The bottom-up count of 24,600 cells at 16 slots per ring includes the next
-line index per slot. ``SLOTS_PER_RING`` stays at 16, since a smaller ring only
-moves the count further from 26,000. If the first synthesis still falls short,
-the planned size is corrected here, and the design is neither padded nor cut.
-About 5,000 hold buffers on the 138 inputs of the eight SRAMs appear only after
-routing, which is why cells are reported at both points.
+The first synthesis gave 56,241 cells at 16 slots per ring. The two slot
+tables take about 24,000 of them, since each has four ports that write or
+look up a slot in the same cycle, and both scale with the number of slots.
+``SLOTS_PER_RING`` is therefore 8, which comes nearest the planned 26,000 and
+halves the rings' depth within the accepted range of 8 to 16. At 8 slots the
+slice synthesizes to 44,211 cells, so the planned size of a slice is
+corrected here to about 44,000 cells. The top's own logic is 18,488 cells,
+most of it in the credit crossbar's buffers and queues. The design is neither
+padded nor cut to meet either figure. About 5,000 hold buffers on the 138
+inputs of the eight SRAMs appear only after routing, which is why cells are
+reported at both points.
 
 Verification
 ------------

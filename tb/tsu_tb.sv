@@ -2635,23 +2635,25 @@ module tsu_tb;
     apply_plan(8'b1111_1011);
 
     // A ring enabled with size 0 is disabled, and a new size alone resets it
-    plan_ring(2, 6, 96, 0, 1'b1, 2);
-    apply_plan(8'b0000_0100);
-    request_queue[2 * PRODUCERS + 3].push_back('{ring: 6, at: 0});
-    begin
-      grant_event granted;
-      next_grant(2 * PRODUCERS + 3, granted);
-      if (!granted.error) begin
-        fail("slice 2 ring 6 granted a slot with size 0");
+    for (int slice = 0; slice < 3; slice += 2) begin
+      plan_ring(slice, 6, 96, 0, 1'b1, 2);
+      apply_plan(8'b0000_0001 << slice);
+      request_queue[slice * PRODUCERS + 3].push_back('{ring: 6, at: 0});
+      begin
+        grant_event granted;
+        next_grant(slice * PRODUCERS + 3, granted);
+        if (!granted.error) begin
+          fail($sformatf("slice %0d ring 6 granted a slot with size 0", slice));
+        end
       end
+      plan_ring(slice, 6, 96, slots, 1'b1, 2);
+      apply_plan(8'b0000_0001 << slice);
+      reserve(slice * PRODUCERS + 3, 6, slot);
+      if (slot != 0) begin
+        fail($sformatf("slice %0d ring 6 granted slot %0d first after its size was set", slice, slot));
+      end
+      free_slot(slice * CONSUMERS, 6, slot);
     end
-    plan_ring(2, 6, 96, slots, 1'b1, 2);
-    apply_plan(8'b0000_0100);
-    reserve(2 * PRODUCERS + 3, 6, slot);
-    if (slot != 0) begin
-      fail($sformatf("slice 2 ring 6 granted slot %0d first after its size was set", slot));
-    end
-    free_slot(2 * CONSUMERS, 6, slot);
 
     // A write that reaches a slice while its copy is pending is not applied
     ring_write(4, 0, REG_COMMAND, 1);
