@@ -24,21 +24,34 @@ help:
 lock:
 	$(SIGNOFF) lock
 
-# Function
+# Function, one sign-off folder per level and check group
+JOBS ?= 6
+
 bench:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench --out build/signoff/bench_$$level; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(JOBS) --out build/signoff/bench_$$level; \
 	done
 
 mutants:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only mutants --out build/signoff/mutants_$$level; \
+	  $(SIGNOFF) run signoff/$$level.toml --only mutants -j $(JOBS) --out build/signoff/mutants_$$level; \
 	done
 
 coverage:
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only coverage --out build/signoff/coverage_$$level; \
+	  $(SIGNOFF) run signoff/$$level.toml --only coverage -j $(JOBS) --out build/signoff/coverage_$$level; \
 	done
 
-# Every landing
-ci: bench mutants place-slice early check-floorplan
+# Every landing: each level's function checks and the slice flow run side by
+# side, so make is started with -j3 by ci.
+.PHONY: ci-function-tsu_slice ci-function-tsu_top ci-flow
+ci-function-tsu_slice:
+	$(SIGNOFF) run signoff/tsu_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_tsu_slice
+
+ci-function-tsu_top:
+	$(SIGNOFF) run signoff/tsu_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_tsu_top
+
+ci-flow: early check-floorplan
+
+ci:
+	$(MAKE) -j3 ci-function-tsu_slice ci-function-tsu_top ci-flow
