@@ -92,7 +92,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/tsu_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "tsu_slice"
   ],
   "platform": "asap7",
   "flow": {

@@ -9,54 +9,62 @@ SLICE_RESULTS = $(SLICE_WORK)/results/asap7/tsu_slice/base
 TOP_RESULTS   = $(TOP_WORK)/results/asap7/tsu_top/base
 
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
-# DFFHQx4 has no scan twin, and the rest is the platform's own list. SLVT
-# is kept out of synthesis and left to timing repair.
-FLOW_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
-SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
+# DFFHQx4 has no scan twin, and the rest is the platform's own list.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS_SLICE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/tsu_slice/config.mk) WORK_HOME=$(SLICE_WORK)
-ORFS_TOP   = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/tsu_top/config.mk) WORK_HOME=$(TOP_WORK)
+ORFS_SLICE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/tsu_slice/config.mk) \
+	WORK_HOME=$(SLICE_WORK) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+ORFS_TOP   = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/tsu_top/config.mk) \
+	WORK_HOME=$(TOP_WORK) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 OPENROAD   = openroad -no_init -no_splash -exit
 
-.PHONY: synth-slice place-slice synth-top early check-floorplan slice-picture
+.PHONY: synth-slice place-slice synth-top early check-floorplan slice-picture slice-report
 
 synth-slice:
-	$(ORFS_SLICE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+	$(ORFS_SLICE) synth
 	COUNT_IN=$(SLICE_RESULTS)/1_synth.odb COUNT_OUT=$(SLICE_WORK)/cells_synth.txt \
 		$(OPENROAD) -threads 1 flow/lib/count_cells.tcl
 
 # Through detailed placement, then the placed checks. A stage that fails
-# stops make, and so does any finding of the checks. The floorplan's timing
-# repair runs before any wire is known, and given SLVT it made 36% of the
-# cells SLVT, so it runs without.
+# stops make, and so does any finding of the checks. The stamp lets the
+# later targets use a placement that passed without checking it again.
 place-slice: synth-slice
-	$(ORFS_SLICE) DONT_USE_CELLS="$(SYNTH_DONT_USE)" floorplan
-	$(ORFS_SLICE) DONT_USE_CELLS="$(FLOW_DONT_USE)" place
+	rm -f $(SLICE_WORK)/placed.ok
+	$(ORFS_SLICE) place
 	COUNT_IN=$(SLICE_RESULTS)/3_place.odb COUNT_OUT=$(SLICE_WORK)/cells_placed.txt \
 		$(OPENROAD) -threads 1 flow/lib/count_cells.tcl
 	PLACED_ODB=$(SLICE_RESULTS)/3_place.odb PLACED_SDC=sdc/tsu_slice.sdc \
 		$(OPENROAD) -threads 8 flow/lib/check_placed.tcl | tee $(SLICE_WORK)/check_placed.log
 	grep -q '^PLACED CHECKS PASS' $(SLICE_WORK)/check_placed.log
+	touch $(SLICE_WORK)/placed.ok
+
+$(SLICE_WORK)/placed.ok:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) place-slice
 
 # The top's slices are black boxes, so synthesis stops at the netlist.
 synth-top:
-	$(ORFS_TOP) DONT_USE_CELLS="$(SYNTH_DONT_USE)" $(TOP_RESULTS)/1_2_yosys.v
+	$(ORFS_TOP) $(TOP_RESULTS)/1_2_yosys.v
 	COUNT_IN=$(TOP_RESULTS)/1_2_yosys.v COUNT_OUT=$(TOP_WORK)/cells_synth.txt \
 		$(OPENROAD) -threads 1 flow/lib/count_cells.tcl
 
 # The slice is judged on its placed database, the top on its netlist. The
 # two runs share the 8 cores.
-early: place-slice synth-top
+early: $(SLICE_WORK)/placed.ok synth-top
 	signoff run signoff/tsu_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j 4 & slice=$$!; \
 	top=0; signoff run signoff/tsu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 4 || top=1; \
 	wait $$slice && test $$top -eq 0
 
-check-floorplan: place-slice
+check-floorplan: $(SLICE_WORK)/placed.ok
 	CHECK_ODB=$(SLICE_RESULTS)/3_place.odb CHECK_CONFIG=flow/tsu_slice/config.mk \
 		$(OPENROAD) -threads 1 scripts/check_floorplan.tcl
 
 # Picture of the placed slice, cells coloured by unit
-slice-picture: place-slice
+slice-picture: $(SLICE_WORK)/placed.ok
 	BOXES_ODB=$(SLICE_RESULTS)/3_place.odb BOXES_OUT=$(SLICE_WORK)/placed_boxes.txt \
 		$(OPENROAD) -threads 1 flow/lib/layout_boxes.tcl
 	python3 flow/lib/layout_picture.py $(SLICE_WORK)/placed_boxes.txt runs/tsu_slice_placed.png
+
+# Placed timing by unit and a global-route congestion estimate, outside CI
+slice-report: $(SLICE_WORK)/placed.ok
+	PLACED_ODB=$(SLICE_RESULTS)/3_place.odb PLACED_SDC=sdc/tsu_slice.sdc REPORT_DIR=$(SLICE_WORK)/placed_reports \
+		$(OPENROAD) -threads 8 flow/lib/report_placed.tcl

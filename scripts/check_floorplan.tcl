@@ -1,6 +1,4 @@
-# Holds the placed slice (CHECK_ODB) and its flow settings (CHECK_CONFIG) to
-# the floorplan and scan rules of the plan. Prints a line per rule and exits
-# with 1 if any rule fails.
+# Floorplan and scan rules on the placed slice (CHECK_ODB) and its settings (CHECK_CONFIG)
 
 source flow/lib/synchronizers.tcl
 read_db $::env(CHECK_ODB)

@@ -27,7 +27,7 @@ sdc = ["sdc/tsu_slice_capture.sdc", "sdc/tsu_slice.sdc"]
 name = "mbist"
 sdc = ["sdc/tsu_slice_mbist.sdc", "sdc/tsu_slice.sdc"]
 
-# Slice port budgets, derived from the unit's in the plan (Timing budgets)
+# Slice port budgets, as the plan's Timing budgets section derives them
 [[timing.port]]
 name = ["prod_*", "cons_*"]
 input_ns = [0.0, 0.55]
@@ -68,9 +68,9 @@ reason = "handshake levels of the configuration copy and the error count, each t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_stage.copy_data"]
-to = ["u_config.control_q", "u_config.ring_base", "u_config.ring_cluster", "u_config.ring_reset", "u_config.ring_size", "u_config.ring_usable"]
-reason = "the ring_clk snapshot holds still while publish is up, and the clk side loads it on the synchronized publish"
+from = ["u_ring_stage.base_q", "u_ring_stage.size_q", "u_ring_stage.control_q"]
+to = ["u_config.base_q", "u_config.size_q", "u_config.control_q", "u_config.ring_reset", "u_config.ring_usable"]
+reason = "the ring_clk configuration holds still while publish is up, and the clk side loads it on the synchronized publish"
 
 [[crossing]]
 scheme = "qualified"
@@ -83,8 +83,7 @@ scheme = "static"
 from = ["slice_id", "test_mode"]
 reason = "slice_id is tied at the top; test_mode is written through the TAP before the scan clocks start and held for the whole test"
 
-# Scan is added after synthesis: flops swapped after the floorplan, chains
-# stitched after global placement.
+# Scan
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

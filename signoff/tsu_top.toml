@@ -35,23 +35,36 @@ sdc = ["sdc/tsu_top_jtag.sdc", "sdc/tsu_top.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-modes = ["func", "mbist", "jtag"]
+modes = ["func", "mbist"]
 reason = "asserted at the pin, released through tsu_reset_sync in clk and ring_clk"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode takes the synchronizers out, so the tester drives the synchronous resets from the pins"
+modes = ["shift", "capture", "jtag"]
+reason = "with test_mode set, or free as in jtag mode, the pins drive the synchronous resets past the synchronizers, as the tester needs"
 
 [[crossing]]
 scheme = "other"
 from = ["jtag_trst_n"]
 reason = "clears the TAP registers directly; TMS held high keeps Test-Logic-Reset across a release next to a TCK edge"
 
-# Scan is added after synthesis, with lockup latches between clock branches.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.control_q", "u_mbist_sequencer.done", "u_mbist_sequencer.running"]
+reason = "MBIST_CTRL into clk, and MBIST done and running back into tck, each through tsu_sync"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.test_mode"]
+reason = "SCAN_CFG is written through the TAP before the scan clocks start and held for the whole test"
+
+# Scan
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[macro]]
+name = "tsu_slice"

@@ -1,8 +1,4 @@
-# Placed-design checks that fail the CI flow
-#
-# Reads PLACED_ODB and PLACED_SDC at the slow corner, then prints one line per
-# finding and PLACED CHECKS PASS or FAIL last. Ports and endpoints that only
-# set_max_delay reaches count as bounded, as they do at sign-off.
+# Placed checks on PLACED_ODB and PLACED_SDC, at the slow corner
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*]] {
@@ -31,6 +27,8 @@ foreach line [split $sdc_log "\n"] {
 estimate_parasitics -placement
 
 # Unconstrained endpoints and inputs
+# Ports and endpoints that only a set_max_delay reaches count as bounded, as
+# they do at sign-off.
 proc bounded_to {pin} {
     return [expr {[llength [find_timing_paths -to $pin -path_delay max]] > 0}]
 }

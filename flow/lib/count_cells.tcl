@@ -1,8 +1,4 @@
-# Cell count of a database or a synthesized netlist (COUNT_IN), written to
-# COUNT_OUT
-#
-# Macros, black boxes, taps and fill are counted apart from the logic cells.
-# The Vt shares are taken over the logic cells.
+# Cell count of COUNT_IN, a database or a netlist, written to COUNT_OUT
 
 set masters {}
 if {[file extension $::env(COUNT_IN)] eq ".v"} {
@@ -28,6 +24,8 @@ if {[file extension $::env(COUNT_IN)] eq ".v"} {
     set design [$block getName]
 }
 
+# Macros, black boxes, taps and fill are counted apart from the logic
+# cells, over which the Vt shares are taken.
 set db [ord::get_db]
 set total 0
 set macros 0

@@ -1,9 +1,4 @@
-# Fences ahead of legalization
-# Buffers from port buffering and repair join no group. One that stands in a
-# fence joins its group. One in the SRAM row, over a macro at the middle of a
-# long wire, joins the nearest channel, so that it is legalized there and
-# not pushed out of reach. The end caps of the channel rows join too, since
-# they stand inside the fences.
+# Fence groups ahead of legalization
 
 set block [ord::get_db_block]
 set fences {}
@@ -14,6 +9,12 @@ foreach region [$block getRegions] {
     }
 }
 
+# Loose cells
+# Buffers from port buffering and repair join no group. One that stands in a
+# fence joins its group. One in the SRAM row, over a macro at the middle of a
+# long wire, joins the nearest channel, so that it is legalized there and
+# not pushed out of reach. The end caps of the channel rows join too, since
+# they stand inside the fences.
 set joined 0
 foreach inst [$block getInsts] {
     if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {

@@ -1,5 +1,4 @@
-# Boxes of a placed database for the layout picture: die, core, M6 band,
-# macros, pins and every cell with its unit (first level of hierarchy).
+# Boxes of BOXES_ODB for the layout picture, each cell with its unit
 read_db $::env(BOXES_ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]

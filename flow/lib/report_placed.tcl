@@ -1,8 +1,4 @@
-# Placed timing by unit, and a global-route congestion estimate
-#
-# Reads PLACED_ODB and PLACED_SDC at the slow corner and writes its reports
-# to REPORT_DIR: setup.rpt (worst paths), units.rpt (worst slack and path
-# count between units) and congestion.rpt.
+# Placed timing by unit and a congestion estimate, written to REPORT_DIR
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*]] {
@@ -19,10 +15,12 @@ file mkdir $out
 # Worst paths
 report_worst_slack -max -digits 1 > $out/setup.rpt
 report_tns -digits 1 >> $out/setup.rpt
-report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 >> $out/setup.rpt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 >> $out/setup.rpt
 
 # Units
-# The unit of a pin is its first level of hierarchy, or "ports".
+# The worst path to each endpoint within 150 ps of failing, by the units it
+# starts and ends in. The unit of a pin is its first level of hierarchy, or
+# "ports".
 proc unit_of {pin} {
     set name [get_full_name $pin]
     if {[string first / $name] < 0} {
@@ -30,7 +28,7 @@ proc unit_of {pin} {
     }
     return [lindex [split $name /] 0]
 }
-set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0]
+set paths [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 150]
 set table {}
 foreach path $paths {
     set start [unit_of [get_property $path startpoint]]

@@ -1,11 +1,4 @@
-# Scan flop swap
-#
-# The stock scan commands fail on ASAP7, so every DFFHQNx<n> becomes an
-# SDFHx<n> of the same Vt here, by odb. SE joins scan_en. Until the chains are
-# stitched after global placement, each SI is looped back to its own QN,
-# which loads the flop as a stitched neighbour will and adds no pins elsewhere.
-# Both registers of every tsu_sync stay plain, so that no chain can end on a
-# first stage.
+# Scan flop swap by odb, since the stock scan commands fail on ASAP7
 
 source [file join [file dirname [info script]] synchronizers.tcl]
 
@@ -16,6 +9,8 @@ if {$scan_enable eq "NULL"} {
     error "scan_en has no net to join the scan enables to"
 }
 
+# Both registers of every tsu_sync stay plain, so that no chain can end on a
+# first stage.
 set synchronizers [synchronizer_stages $block]
 set swapped 0
 set kept 0
@@ -45,6 +40,9 @@ foreach inst [$block getInsts] {
             [$scan_inst findITerm $pin] connect $net
         }
     }
+    # Until the chains are stitched after global placement, SI is looped back
+    # to the flop's own QN. It loads the flop as a stitched neighbour will and
+    # adds no pins elsewhere.
     [$scan_inst findITerm SE] connect $scan_enable
     set output [dict get $nets QN]
     if {$output eq "NULL"} {

@@ -19,22 +19,26 @@ export ABC_CLOCK_PERIOD_IN_PS  = 1111
 export CORNER                  = WC
 
 # LVT comes first, so flops and clock buffers are LVT. ICGx1_ASAP7_75t_R in
-# the RTL needs RVT loaded. SLVT is loaded for repair only: with SLVT offered
-# to ABC, 38% of the cells came out SLVT against a limit of 28%, so flow.mk
-# bars it from synthesis.
-export ASAP7_USE_VT = LVT RVT SLVT
+# the RTL needs RVT loaded.
+export ASAP7_USE_VT = LVT RVT
 
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_GDS  = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 # Timing corners for every stage after synthesis
+# SLVT joins here, for timing repair only. Offered to ABC, it made 36% of the
+# cells SLVT against a limit of 28%.
 export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(WC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
 
 # Floorplan
-export DIE_AREA  = 0 0 198.18 187.11
-export CORE_AREA = 1.08 1.08 197.10 186.03
+# The core is 196 um along the spine and holds the first synthesis at 53%
+# utilization, as the plan's Slice outline section derives.
+export DIE_AREA  = 0 0 198.18 173.88
+export CORE_AREA = 1.08 1.08 197.10 172.80
+export PRE_FLOORPLAN_TCL   = $(TSU_FLOW)/lib/dont_use.tcl
 export MACRO_PLACEMENT_TCL = $(TSU_FLOW)/tsu_slice/macros.tcl
 export POST_FLOORPLAN_TCL  = $(TSU_FLOW)/lib/scan_swap.tcl
 export MACRO_PLACE_HALO    = 1.0 1.0
@@ -53,8 +57,8 @@ export IO_PLACER_V          = M5
 export PLACE_DENSITY        = 0.60
 export GPL_TIMING_DRIVEN    = 1
 # Routability mode inflated cells for five rounds without reaching its target
-# and cost two minutes. The congestion it saw was crossbar logic in a
-# channel mouth, which the fences now keep out.
+# and cost two minutes. The congestion it saw came from crossbar cells in the
+# SRAM row, which the fences and the crossbar strip now keep out.
 export GPL_ROUTABILITY_DRIVEN = 0
 # The stock step limit of 1.05 diverged (GPL-0307) once the channel fences
 # were in, and 1.0 took 8 minutes.

@@ -1,10 +1,4 @@
-# SRAM row of tsu_slice
-#
-# The eight banks stand in one row on the spine edge (the bottom of the core),
-# in four mirrored pairs. In a pair the even bank is flipped (MY) so that its
-# pins face the odd bank's across a shared channel, where the bank registers
-# and collars go. A 2 um gap at each end of the row and between pairs takes
-# the spine-edge pins that do not sit at a channel mouth.
+# SRAM row, channel fences and crossbar strip of tsu_slice
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,7 +20,10 @@ if {[llength $banks] != 8} {
 }
 set banks [lsort -integer -index 0 $banks]
 
-# Pair pitch
+# Mirrored pairs on the spine edge
+# The even bank of a pair is flipped (MY), so that its pins face the odd
+# bank's across the channel. A 2 um gap at each end of the row and between
+# pairs takes the spine-edge pins that do not sit at a channel mouth.
 set macro_width [[[lindex $banks 0 1] getMaster] getWidth]
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
 set gap [expr {round(2.0 * $dbu / $site) * $site}]
@@ -51,14 +48,11 @@ foreach entry $banks {
 
 # Channel fences
 # Each channel is an exclusive region for the bank registers and collars
-# (g_bank[n].u_collar) of its pair. Left open, the channels and their mouths
-# filled with crossbar cells, which brought the lines of every bank into one
-# channel. The fences keep the crossbars in the band above the row, and the
-# logic of the spine-edge pins goes there too.
-# A fence starts on the first whole row beside the SRAMs, so that no row
-# straddles its edge. Note that the placer counts every placement blockage of
-# the die inside every fence (GPL-0301), so the gaps are left to the missing
-# rows alone.
+# (g_bank[n].u_collar) of its pair, so that other logic stays out. A fence
+# starts on the first whole row beside the SRAMs, so that no row straddles
+# its edge. Note that the placer counts every placement blockage of the die
+# inside every fence (GPL-0301), so the 2 um gaps are kept empty by their
+# missing rows alone.
 set halo [expr {round(1.0 * $dbu)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 foreach {even odd} $banks {

@@ -1,4 +1,4 @@
-# tsu_slice power grid and reserved M6 bands
+# tsu_slice power grid and reserved M6 band
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -1,8 +1,4 @@
 # tsu_slice pin sides
-#
-# The outer edge (top) faces the engines: producers on its left half,
-# consumers on its right half. Everything else faces the spine (bottom), with
-# clk in the middle.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,11 +10,11 @@ proc port_names {pattern} {
     return [lmap port [get_ports $pattern] {get_name $port}]
 }
 
-# Outer edge
+# Outer edge, facing the engines
 set_io_pin_constraint -region top:0-$middle -pin_names [port_names prod_*]
 set_io_pin_constraint -region top:$middle-$width -pin_names [port_names cons_*]
 
-# Spine edge
+# Spine edge, clk in its middle
 set_io_pin_constraint -region bottom:[expr {$middle - 1}]-[expr {$middle + 1}] -pin_names clk
 set spine_ports [port_names {crd_* ring_* mbist_* scan_* test_mode slice_id* rst_n ring_clk ring_rst_n}]
 set_io_pin_constraint -region bottom:* -pin_names $spine_ports

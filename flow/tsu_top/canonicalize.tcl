@@ -1,4 +1,10 @@
-# The slices are black boxes whose instances carry their default
-# SLOTS_PER_RING. The timer's netlist reader cannot parse a parameter on a
-# cell, so it is dropped here.
-setparam -unset SLOTS_PER_RING t:tsu_slice
+# The timer's netlist reader cannot parse a parameter on a cell, and the
+# reader leaves the slice's defaults and even its genvars on every tsu_slice
+# instance. All of them are dropped, since the slices are black boxes.
+set names {}
+foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} [tee -q -s result.string dump t:tsu_slice]] {
+    lappend names $name
+}
+foreach name [lsort -unique $names] {
+    setparam -unset $name t:tsu_slice
+}

@@ -8,7 +8,8 @@ export TSU_ROOT
 
 # Synthesis
 # The slices are hardened apart, so tsu_slice is read for its ports and kept
-# as a black box.
+# as a black box. The reader still needs every module below it, the SRAM's
+# Liberty cell among them.
 export VERILOG_FILES ?= $(sort $(wildcard $(TSU_ROOT)/rtl/*.sv))
 export SYNTH_BLACKBOXES        = tsu_slice
 export SYNTH_CANONICALIZE_TCL  = $(TSU_ROOT)/flow/tsu_top/canonicalize.tcl
@@ -21,3 +22,5 @@ export ADDER_MAP_FILE          =
 export ABC_CLOCK_PERIOD_IN_PS  = 1111
 export CORNER                  = WC
 export ASAP7_USE_VT            = LVT RVT
+export ADDITIONAL_LEFS         = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
