@@ -177,3 +177,30 @@ covers it. Rows R16 to R20 came from a second reading of the plan.
        asynchronous clear before it drives the synchronous resets, so
        assertion is timed as well.
      - reset_ring run, timing of the reset paths in every mode
+   * - R21
+     - Each destination queue of the credit crossbar was written by one
+       arbiter at most once per cycle and drained once per cycle without a
+       ready, so it never held more than one message and its 16 entries
+       served nothing.
+     - minor
+     - The engines can hold credits back with ``prod_credit_ready``, the
+       slice passes it on as ``crd_in_ready``, and the queue drains only
+       into a ready slice. A stalled engine now fills its queue before the
+       sources are held.
+     - credit run (one destination stalled for 600 cycles in a storm)
+   * - R22
+     - Test-Logic-Reset reached through TMS reset only the TAP's state and
+       instruction, so ``mbist_en`` or ``test_mode`` could stay set although
+       the TAP reported reset.
+     - minor
+     - Test-Logic-Reset clears MBIST_CTRL and SCAN_CFG like
+       ``jtag_trst_n``.
+     - ring_tap run (reset through TMS)
+   * - R23
+     - ``test_mode`` selects the reset path of every domain, so a power-up
+       with ``jtag_trst_n`` high leaves the resets undefined until the TAP
+       is reset.
+     - serious
+     - ``jtag_trst_n`` must be low at power-up together with the other
+       resets; the integration notes and the interface say so.
+     - four-state reset simulation (not yet written)

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The tensor sync unit (``tsu_top``) is one hard block of eight slices and a
-spine, about 830 um by 335 um at present, with 64 SRAM macros inside. It is
+spine, about 830 um by 380 um at present, with 64 SRAM macros inside. It is
 delivered as GDS with the slices as hardened partitions. The outline is fixed
 at RTL freeze, and the sizes here are estimates until then.
 
@@ -144,7 +144,7 @@ from the bumps down. The drop of the chip above the bumps is not included.
 
 A horizontal M6 band is kept free over the SRAM row of each slice for the
 tile-network buses of the neighbouring clusters. Each band is a third of the
-slice height, 50 um at present (781 tracks at 64 nm), centred over the SRAM
+slice height, 58 um at present (906 tracks at 64 nm), centred over the SRAM
 row next to the spine. The bands of one row of slices line up and run the full
 width of the unit, one in the top half and one in the bottom half. The chip may
 route its buses there on M6. The unit has no M6 wiring or power inside the

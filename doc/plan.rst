@@ -599,41 +599,34 @@ Slice outline
 ~~~~~~~~~~~~~
 
 Utilization counts standard cells and macros over the core area and is 53%.
-The present cell area is an estimate from the unit table above.
+The cell area below is measured on the placed slice at 8 slots per ring, with
+scan flops and placement repair in, and the later stages are estimated.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Cells
      - Area (um2)
-   * - scan flops at 0.365 um2 (``SDFHx1``)
-     - 5,280
-     - 1,930
-   * - other RTL logic at about 0.11 um2
-     - 19,320
-     - 2,130
-   * - SRAM input hold buffers at 0.058 um2
-     - 5,000
+   * - placed cells, with scan flops and repair (43,482 cells)
+     - 6,002
+   * - SRAM input hold buffers, about 5,000 at 0.058 um2 (estimate)
      - 290
-   * - clock tree, lockup latches and repair at about 0.08 um2
-     - 2,000
-     - 160
+   * - clock tree and lockup latches (estimate)
+     - 290
    * - total cells
-     - 31,600
-     - 4,510
+     - 6,580
    * - SRAMs, 8 x 16.72 x 84 um
-     - 8
      - 11,240
 
-The core is (11,240 + 4,510) / 0.53 = 29,720 um2. We take 196 um along the
-spine by 150 um (29,400 um2), about 1% less, which is well inside the error
-of the estimate. Along the spine the SRAM row is 8 x 16.72 = 133.8 um, and the
-remaining 62.2 um give four pair channels of about 13 um and five gaps of
-2 um. Across, the SRAM row takes 84 um from the
-spine edge and leaves about 64 um for the crossbar and control band. With the
-1.08 um margin around the core, the slice is about 198 um by 152 um, and the
-unit comes to about 830 um by 335 um.
+The core is (11,240 + 6,580) / 0.53 = 33,620 um2. We keep 196 um along the
+spine, which the SRAM row needs, and take 171.7 um across (33,660 um2).
+Along the spine the SRAM row is 8 x 16.72 = 133.8 um, and the remaining
+62.2 um give four pair channels of 13 um and the gaps between pairs. Across,
+the SRAM row takes 84 um from the spine edge and leaves about 86 um for the
+crossbar strip, the control band and the port logic. With the 1.08 um margin
+around the core, the slice is 198.2 um by 173.9 um, and the unit comes to
+about 830 um by 380 um. The placed slice reads 51.6% before the tree and
+hold buffers are added.
 
 The outline is fixed at RTL freeze from the cell area measured then, and these
 figures move with it.
@@ -656,7 +649,7 @@ Routing layers and reserved bands
 
 A third of the M6 tracks over each slice is kept free for the tile-network
 buses of the neighbouring clusters. M6 is horizontal at a 64 nm pitch, so on a
-150 um slice this is one band 50 um high (781 tracks). It lies over the SRAM
+171.7 um slice this is one band of 906 tracks, 58 um high. It lies over the SRAM
 row, where the slice hardly routes horizontally, and is centred on the row,
 about 17 um in from either long edge of it. The crossbar band keeps all of its
 M6. The band is blocked in the slice flow and left open in the slice LEF. The
