@@ -8,13 +8,16 @@ TOP_WORK      = $(abspath build/tsu_top)
 SLICE_RESULTS = $(SLICE_WORK)/results/asap7/tsu_slice/base
 TOP_RESULTS   = $(TOP_WORK)/results/asap7/tsu_top/base
 
+# The flow's own rules are not safe in parallel (one recipe writes both a
+# stage's database and its SDC), so it always runs with -j1, also when CI
+# starts this make beside the function checks.
 # The platform overwrites DONT_USE_CELLS, so it goes on the command line.
 # DFFHQx4 has no scan twin, and the rest is the platform's own list.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS_SLICE = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/tsu_slice/config.mk) \
+ORFS_SLICE = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/tsu_slice/config.mk) \
 	WORK_HOME=$(SLICE_WORK) DONT_USE_CELLS="$(FLOW_DONT_USE)"
-ORFS_TOP   = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/tsu_top/config.mk) \
+ORFS_TOP   = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/tsu_top/config.mk) \
 	WORK_HOME=$(TOP_WORK) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 OPENROAD   = openroad -no_init -no_splash -exit
 

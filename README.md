@@ -18,8 +18,8 @@ routing, GDS and the full sign-off runs are the next stage of work.
 
 ## Targets and results
 
-Figures come from the runs of commit `HEAD` of this landing unless a row
-says otherwise: the testbench figures from `make bench` (Verilator, RTL with
+Figures come from runs of commit 219fd3d, whose RTL, bench and flow files are
+those of this landing: the testbench figures from `make bench` (Verilator, RTL with
 the project's SRAM model), cell counts and placed timing from `make
 place-slice` (OpenROAD-flow-scripts, ASAP7, SS corner, 5% derates, 33 ps
 setup uncertainty, ideal clocks). Figures that rest on the typical-only SRAM
@@ -45,7 +45,6 @@ Liberty are estimates.
 | skew | 80 ps in a slice, 100 ps across the unit | not yet measured | needs the clock tree |
 | static IR drop at 1.25 times peak | under 3% per rail (0.4% slice, 2.0% top) | not yet measured | needs the routed grid |
 | scan chains | 16 top chains within 5% | not yet stitched | scan flops are swapped in after floorplan |
-
 
 ## What is closed and what is open
 
