@@ -9,6 +9,7 @@ LEVELS := tsu_slice tsu_top
 
 # Flow stages, constraints and floorplan checks
 include flow/flow.mk
+include flow/top.mk
 
 # Protocol models, outside CI
 include model/model.mk
@@ -46,10 +47,10 @@ coverage:
 # side, so make is started with -j3 by ci.
 .PHONY: ci-function-tsu_slice ci-function-tsu_top ci-flow
 ci-function-tsu_slice:
-	$(SIGNOFF) run signoff/tsu_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_tsu_slice
+	$(SIGNOFF) run signoff/tsu_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tsu_slice
 
 ci-function-tsu_top:
-	$(SIGNOFF) run signoff/tsu_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci_tsu_top
+	$(SIGNOFF) run signoff/tsu_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tsu_top
 
 ci-flow: early check-floorplan
 

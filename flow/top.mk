@@ -1,0 +1,1 @@
+# Top-level flow targets, included by the top Makefile
