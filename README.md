@@ -38,7 +38,7 @@ Liberty are estimates.
 | slice placed setup slack at SS | within 5% of the period (-55 ps) | +5.2 ps, TNS 0 | `make place-slice` |
 | SLVT share | under 28% of cells | 0.3% on the placed slice | `make place-slice` |
 | slice utilization | 53% | 51.6% in a 196.0 x 171.7 um core (outline not yet fixed) | `make place-slice` |
-| coverage of lines and branches | 90% | passes at both levels | `make coverage` |
+| coverage of lines and branches | 90% | passes at both levels | `make coverage`, and in CI |
 | mutants caught | 26 of 30 and 14 of 20 | passes at both levels | `make mutants` |
 | protocol models | no error, under 5 minutes | both pass, 15 s and 115 s | `make model` |
 | setup and hold in five modes at SS and FF | clean | not yet measured | needs the routed database |
@@ -80,7 +80,8 @@ Open, in the order they will be worked:
 ## Using the repository
 
 The test command is `.ci/run`, which installs what it needs and runs
-`make ci`: lock, design and testbench checks at both levels, mutants, the
+`make ci`: lock, design and testbench checks at both levels, line and
+branch coverage, mutants, the
 slice flow through global placement with its placed checks, `signoff run
 --early` on both levels, and the floorplan check.
 
