@@ -21,7 +21,7 @@ ORFS_TOP   = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/tsu_top/co
 	WORK_HOME=$(TOP_WORK) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 OPENROAD   = openroad -no_init -no_splash -exit
 
-.PHONY: synth-slice place-slice synth-top early check-floorplan slice-picture slice-report
+.PHONY: synth-slice place-slice synth-top early check-floorplan slice-picture slice-report cts-slice route-slice slice-views
 
 synth-slice:
 	$(ORFS_SLICE) synth
@@ -71,3 +71,31 @@ slice-picture: $(SLICE_WORK)/placed.ok
 slice-report: $(SLICE_WORK)/placed.ok
 	PLACED_ODB=$(SLICE_RESULTS)/3_place.odb PLACED_SDC=sdc/tsu_slice.sdc REPORT_DIR=$(SLICE_WORK)/placed_reports \
 		$(OPENROAD) -threads 8 flow/lib/report_placed.tcl
+
+# Clock tree, on a placement that passed its checks
+cts-slice: $(SLICE_WORK)/placed.ok
+	$(ORFS_SLICE) cts
+
+# Global route (which stops on overflow), detailed route, fill, the final
+# report and the GDS
+route-slice: $(SLICE_WORK)/placed.ok
+	$(ORFS_SLICE) finish
+
+# Hand-off views for the top, from the routed slice. Each Liberty corner is
+# written in a session of its own.
+SLICE_VIEWS = $(SLICE_WORK)/views
+slice-views: route-slice
+	mkdir -p $(SLICE_VIEWS)
+	for view in slow:SS typical:TT fast:FF; do \
+	  VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_SDC=sdc/tsu_slice.sdc \
+	  VIEW_CORNER=$${view#*:} VIEW_LIB=$(SLICE_VIEWS)/tsu_slice_$${view%:*}.lib \
+	    $(OPENROAD) -threads 8 flow/lib/block_liberty.tcl || exit 1; \
+	done
+	VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_LEF=$(SLICE_VIEWS)/tsu_slice.lef \
+		$(OPENROAD) -threads 1 flow/lib/block_abstract.tcl
+	CHECK_ODB=$(SLICE_RESULTS)/6_final.odb CHECK_LEF=$(SLICE_VIEWS)/tsu_slice.lef \
+		$(OPENROAD) -threads 1 flow/lib/check_band_open.tcl
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/tsu_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/tsu_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/tsu_slice.spef
+	test -s $(SLICE_VIEWS)/tsu_slice.chains

@@ -207,6 +207,132 @@ rule "scan flops" [expr {$scan > 0 && $plain == 0}] "$scan scan flops, $plain pl
 rule "scan enable" [expr {$loose == 0}] "$loose scan flops without a scan enable net"
 rule "synchronizers" [expr {$scanned_sync == 0}] "$scanned_sync synchronizer stages are scan flops"
 
+# Scan chains
+# Each chain is traced in the database from scan_in[i] to scan_out[i],
+# through buffers, scan flops (SI to QN) and lockup latches (D to Q). Every
+# scan flop lies on exactly one chain, lengths differ by one flop at most,
+# and a lockup latch stands wherever the clock root changes.
+if {[info exists ::env(CHECK_EDIT)]} {
+    source $::env(CHECK_EDIT)
+}
+proc clock_source {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set upstream "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                foreach pin {CLK A} {
+                    set input [[$iterm getInst] findITerm $pin]
+                    if {$input ne "NULL"} {
+                        set upstream [$input getNet]
+                        break
+                    }
+                }
+            }
+        }
+        if {$upstream eq "NULL"} {
+            return "none"
+        }
+        set net $upstream
+    }
+    return "none"
+}
+# Next chain element after a net: the scan inputs and latch inputs reached
+# through buffers, since repair may buffer a flop output that also drives
+# logic. The scan output port counts as a sink.
+proc chain_sink {net end} {
+    set sinks {}
+    set pending [list $net]
+    for {set visited 0} {[llength $pending] && $visited < 200} {incr visited} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[$end getNet] eq $net} {
+            lappend sinks $end
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set master [[[$iterm getInst] getMaster] getName]
+            if {($pin eq "SI" && [string match SDFH* $master]) || ($pin eq "D" && [string match DLL* $master])} {
+                lappend sinks $iterm
+            } elseif {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
+                set output [[[$iterm getInst] findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return $sinks
+}
+set chain_count 8
+set lengths {}
+set on_chain [dict create]
+set missing_lockups 0
+set broken {}
+for {set index 0} {$index < $chain_count} {incr index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    set end [$block findBTerm "scan_out\[$index\]"]
+    if {$port eq "NULL" || $end eq "NULL"} {
+        lappend broken "chain $index has no ports"
+        continue
+    }
+    set net [$port getNet]
+    set flops 0
+    set domain ""
+    set latched 0
+    set reached 0
+    for {set step 0} {$step < 20000} {incr step} {
+        set sinks [chain_sink $net $end]
+        if {[llength $sinks] != 1} {
+            lappend broken "chain $index stops at [$net getName] with [llength $sinks] chain sinks"
+            break
+        }
+        set sink [lindex $sinks 0]
+        if {$sink eq $end} {
+            set reached 1
+            break
+        }
+        set inst [$sink getInst]
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            set source [clock_source [[$inst findITerm CLK] getNet]]
+            if {$domain ne "" && $source ne $domain && !$latched} {
+                incr missing_lockups
+            }
+            set domain $source
+            set latched 0
+            incr flops
+            dict incr on_chain [$inst getName]
+            set net [[$inst findITerm QN] getNet]
+        } else {
+            set latched 1
+            set net [[$inst findITerm Q] getNet]
+        }
+        if {$net eq "NULL"} {
+            lappend broken "chain $index ends on an unconnected output of [$inst getName]"
+            break
+        }
+    }
+    if {$reached} {
+        lappend lengths $flops
+    }
+}
+set twice [llength [dict filter $on_chain value 2*]]
+set shortest [expr {[llength $lengths] ? [tcl::mathfunc::min {*}$lengths] : 0}]
+set longest [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] : 0}]
+rule "scan chains" [expr {![llength $broken] && [llength $lengths] == $chain_count}] \
+    "[llength $lengths] of $chain_count chains traced from scan_in to scan_out [lrange $broken 0 2]"
+rule "chain cover" [expr {[dict size $on_chain] == $scan && $twice == 0}] \
+    "[dict size $on_chain] of $scan scan flops on a chain, $twice on more than one"
+rule "chain balance" [expr {[llength $lengths] && $longest - $shortest <= 1}] "lengths $shortest to $longest flops"
+rule "lockup latches" [expr {$missing_lockups == 0}] "$missing_lockups clock-root changes without a lockup latch"
+
 if {$failures} {
     puts "FLOORPLAN CHECK FAIL ($failures rules)"
     exit 1

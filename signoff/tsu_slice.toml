@@ -89,3 +89,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, at each hop from ring_clk to clk flops, open while the launching clock is low"
+
+# Peak power is MBIST with every SRAM cycling, each taken at 4 mW, as the
+# specification's IR-drop target asks.
+[power]
+mode = "mbist"
+workload = "test=mbist"
+macro_mw.fakeram_256x128 = 4.0

@@ -34,10 +34,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(WC_NLDM_LI
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(subst PLACEHOLDER,SL,$(BC_NLDM_LIB_FILES_T)) $(ADDITIONAL_LIBS)
 
 # Floorplan
-# The core is 196 um along the spine and holds the first synthesis at 53%
-# utilization, as the plan's Slice outline section derives.
-export DIE_AREA  = 0 0 198.18 173.88
-export CORE_AREA = 1.08 1.08 197.10 172.80
+# The core is 240 um along the spine, which gives each SRAM pair a 24 um
+# channel, and keeps the placed cells near 53% utilization, as the plan's
+# Slice outline section derives. A 13 um channel had about 700 nets to take
+# out of the SRAM row on M3 and M5, against about 470 tracks, and global
+# routing overflowed there.
+export DIE_AREA  = 0 0 242.136 142.29
+export CORE_AREA = 1.08 1.08 241.056 141.21
 export PRE_FLOORPLAN_TCL   = $(TSU_FLOW)/lib/dont_use.tcl
 export MACRO_PLACEMENT_TCL = $(TSU_FLOW)/tsu_slice/macros.tcl
 export POST_FLOORPLAN_TCL  = $(TSU_FLOW)/lib/scan_swap.tcl
@@ -67,6 +70,29 @@ export POST_RESIZE_TCL        = $(TSU_FLOW)/lib/place_repair.tcl
 export TNS_END_PERCENT        = 5
 export PRE_DETAIL_PLACE_TCL   = $(TSU_FLOW)/lib/fence_join.tcl
 export POST_DETAIL_PLACE_TCL  = $(TSU_FLOW)/lib/supply_connect.tcl
+
+# Scan chains, stitched by placement once global placement is done, so that
+# resizing and legalization see them
+export POST_GLOBAL_PLACE_TCL = $(TSU_FLOW)/lib/scan_stitch.tcl
+export SCAN_CHAIN_COUNT      = 8
+export SCAN_IN_PORT          = scan_in
+export SCAN_OUT_PORT         = scan_out
+export SCAN_CHAIN_FILE       = $(WORK_HOME)/views/tsu_slice.chains
+
+# Clock tree
+# The stock repair after the tree times the ports against an ideal clock,
+# so it is skipped and cts_finish.tcl repairs once the SDC is read again on
+# the built tree.
+export PRE_CTS_TCL            = $(TSU_FLOW)/lib/cts_prepare.tcl
+export POST_CTS_TCL           = $(TSU_FLOW)/lib/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TSU_SDC                = $(TSU_ROOT)/sdc/tsu_slice.sdc
+# In ps. The top's flat timing reads hold inside a slice 4 to 6 ps worse
+# than the slice alone, and the margin covers that.
+export HOLD_SLACK_MARGIN      = 10
+
+# Final report
+export POST_FINAL_REPORT_TCL = $(TSU_FLOW)/lib/final_corners.tcl
 
 # Threads, pinned so runs compare
 export NUM_CORES = 8
