@@ -14,6 +14,10 @@ include flow/top.mk
 # Protocol models, outside CI
 include model/model.mk
 
+# Own simulations and checks on the final views, outside CI
+include scripts/sim.mk
+include scripts/checks.mk
+
 .PHONY: help ci lock bench mutants coverage
 
 help:
@@ -21,6 +25,9 @@ help:
 	@echo "make bench     lock, design and testbench at both levels"
 	@echo "make mutants   mutant runs at both levels"
 	@echo "make model     Murphi protocol models"
+	@echo "make checks    own checks on the final views of both levels"
+	@echo "make check-cases  the own checks on their failing inputs"
+	@echo "make scan-sim mbist-sim reset-sim  own simulations"
 
 lock:
 	$(SIGNOFF) lock
