@@ -148,18 +148,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     set share [lrange $main_sorted $position [expr {$position + [lindex $room $chain] - 1}]]
     incr position [lindex $room $chain]
-    lappend groups [list $main_domain $share]
 
     # Up the left half of the strip and down the right half, so that both
-    # ends of the chain lie near the spine edge
-    set order {}
+    # ends of the chain lie near the spine edge. Smaller domains go between
+    # the halves, so every chain starts and ends on the main clock and the
+    # top joins chains of one slice without a lockup latch.
+    set half [expr {([llength $share] + 1) / 2}]
+    set order [snake [lrange $share 0 [expr {$half - 1}]] $bin_height 1]
     foreach group $groups {
         lassign $group domain members
         set members [lsort -integer -index 1 $members]
-        set half [expr {([llength $members] + 1) / 2}]
-        lappend order {*}[snake [lrange $members 0 [expr {$half - 1}]] $bin_height 1]
-        lappend order {*}[snake [lrange $members $half end] $bin_height 0]
+        set middle [expr {([llength $members] + 1) / 2}]
+        lappend order {*}[snake [lrange $members 0 [expr {$middle - 1}]] $bin_height 1]
+        lappend order {*}[snake [lrange $members $middle end] $bin_height 0]
     }
+    lappend order {*}[snake [lrange $share $half end] $bin_height 0]
     lappend orders $order
 }
 

@@ -91,6 +91,9 @@ export TSU_SDC                = $(TSU_ROOT)/sdc/tsu_slice.sdc
 # than the slice alone, and the margin covers that.
 export HOLD_SLACK_MARGIN      = 10
 
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TSU_FLOW)/lib/route_adjust.tcl
+
 # Final report
 export POST_FINAL_REPORT_TCL = $(TSU_FLOW)/lib/final_corners.tcl
 
