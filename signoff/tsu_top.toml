@@ -68,3 +68,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [[macro]]
 name = "tsu_slice"
+lef = "build/tsu_slice/views/tsu_slice.lef"
+gds = "build/tsu_slice/views/tsu_slice.gds"
+lib = { slow = "build/tsu_slice/views/tsu_slice_slow.lib", typical = "build/tsu_slice/views/tsu_slice_typical.lib", fast = "build/tsu_slice/views/tsu_slice_fast.lib" }
+
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches that the scan stitching puts at every hop between clock branches, transparent while clk is low"

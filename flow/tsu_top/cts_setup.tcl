@@ -1,0 +1,102 @@
+# clk trunk and slice branches of tsu_top, ahead of clock tree synthesis
+
+# Clock wires are estimated on M5, where the tree is routed, and not with the
+# platform's 51 ohm/um average, which would make the tree twice as deep.
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+# A net never takes its driver's name: the SPEF reader takes NAME:N for a
+# pin of instance NAME and drops the net's parasitics (STA-1652).
+proc add_clock_buffer {name input_net output_name x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block $::clock_buffer $name]
+    set output [odb::dbNet_create $block $output_name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+# Loads of clk
+set clk_port [$block findBTerm clk]
+set clk_net [$clk_port getNet]
+set slice_pins {}
+set register_pins {}
+foreach iterm [$clk_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend slice_pins $iterm
+    } else {
+        lappend register_pins $iterm
+    }
+}
+if {[llength $slice_pins] != 8} {
+    error "clk reaches [llength $slice_pins] slice clock pins, not 8"
+}
+
+# Spine middle
+# The slice clock pins sit in the middle of each slice's spine edge, so they
+# form four columns, one pin above and one below the spine in each.
+set columns {}
+set pin_y {}
+foreach iterm $slice_pins {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    dict lappend columns $x $iterm
+    lappend pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set column_x [lsort -integer [dict keys $columns]]
+if {[llength $column_x] != 4} {
+    error "slice clock pins stand in [llength $column_x] columns, not 4"
+}
+set spine_y [expr {([tcl::mathfunc::min {*}$pin_y] + [tcl::mathfunc::max {*}$pin_y]) / 2}]
+set middle_x [expr {([lindex $column_x 0] + [lindex $column_x 3]) / 2}]
+
+foreach iterm [concat $slice_pins $register_pins] {
+    $iterm disconnect
+}
+
+# Trunk
+# Buffers at most 100 um apart carry clk from the pin at the left end of the
+# spine to its middle.
+set port_box [[lindex [$clk_port getBPins] 0] getBBox]
+set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set stages [expr {int(ceil(double($middle_x - $start_x) / (100 * $dbu)))}]
+set net $clk_net
+for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$start_x + ($middle_x - $start_x) * $stage / double($stages)}]
+    set net [add_clock_buffer clk_trunk_$stage $net clk_trunk_net_$stage $x $spine_y]
+}
+set tap $net
+
+# Register root
+# The tree builder only sees the top's registers and lockup latches, below
+# this buffer.
+set register_net [add_clock_buffer clk_register_root $tap clk_registers $middle_x $spine_y]
+foreach iterm $register_pins {
+    $iterm connect $register_net
+}
+
+# Slice branches
+# Middle, quarter and column buffers give every slice pin the same three
+# stages and the same wire lengths, so the eight slices match each other
+# without balancing.
+set slice_net [add_clock_buffer clk_slice_root $tap clk_slices $middle_x $spine_y]
+foreach half {0 1} {
+    set left [lindex $column_x [expr {2 * $half}]]
+    set right [lindex $column_x [expr {2 * $half + 1}]]
+    set half_net [add_clock_buffer clk_slice_half_$half $slice_net clk_slice_half_net_$half [expr {($left + $right) / 2}] $spine_y]
+    foreach x [list $left $right] {
+        set column [lsearch -exact $column_x $x]
+        set column_net [add_clock_buffer clk_slice_column_$column $half_net clk_slice_column_net_$column $x $spine_y]
+        foreach iterm [dict get $columns $x] {
+            $iterm connect $column_net
+        }
+    }
+}
+puts [format "clk trunk: %d buffers to x %.1f um, then 7 buffers to the slice pins and a root for %d registers" \
+    $stages [expr {double($middle_x) / $dbu}] [llength $register_pins]]
