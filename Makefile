@@ -18,13 +18,14 @@ include model/model.mk
 include scripts/sim.mk
 include scripts/checks.mk
 
-.PHONY: help ci lock bench mutants coverage
+.PHONY: help ci lock bench mutants coverage signoff
 
 help:
 	@echo "make ci        checks that run on every landing"
 	@echo "make bench     lock, design and testbench at both levels"
 	@echo "make mutants   mutant runs at both levels"
 	@echo "make model     Murphi protocol models"
+	@echo "make signoff   both levels to GDS, the sign-off runs and the own checks"
 	@echo "make checks    own checks on the final views of both levels"
 	@echo "make check-cases  the own checks on their failing inputs"
 	@echo "make scan-sim mbist-sim reset-sim  own simulations"
@@ -63,3 +64,22 @@ ci-flow: early check-floorplan
 
 ci:
 	$(MAKE) -j3 ci-function-tsu_slice ci-function-tsu_top ci-flow
+
+# Sign-off
+# Both levels are built to GDS with their views, each level gets a full
+# signoff run, and the own checks and simulations run on the final views.
+# Every step runs, and any failure fails the whole.
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_JOBS ?= 8
+
+signoff:
+	$(MAKE) slice-views
+	$(MAKE) top-views
+	failed=""; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_$$level || failed="$$failed $$level"; \
+	done; \
+	for target in checks scan-sim mbist-sim reset-sim reset-sim-gate; do \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; echo "MAKE SIGNOFF PASS"

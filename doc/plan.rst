@@ -591,45 +591,44 @@ the outer edge, and the port logic runs along the outer edge.
        ``test_mode``, ``mbist_en``, ``slice_id``, clocks and resets
      - 105
 
-On a half edge of 98 um, 370 pins need a pitch of 0.26 um, about one pin per
-five or six M5 tracks (48 nm). The spine-edge pins sit at the channel mouths
+On a half edge of 121 um, 370 pins need a pitch of 0.33 um, about one pin per
+seven M5 tracks (48 nm). The spine-edge pins sit at the channel mouths
 and between the pairs.
 
 Slice outline
 ~~~~~~~~~~~~~
 
 Utilization counts standard cells and macros over the core area and is 53%.
-The cell area below is measured on the placed slice at 8 slots per ring, with
-scan flops and placement repair in, and the later stages are estimated.
+The cell area below is measured at 8 slots per ring, on the placed slice and
+after the clock tree with its hold repair. Routing adds a few hundred more
+hold buffers.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Area (um2)
-   * - placed cells, with scan flops and repair (43,482 cells)
-     - 6,002
-   * - SRAM input hold buffers, about 5,000 at 0.058 um2 (estimate)
-     - 290
-   * - clock tree and lockup latches (estimate)
-     - 290
-   * - total cells
-     - 6,580
+   * - placed cells, with scan flops, lockup latches and repair (44,164 cells)
+     - 6,073
+   * - after the clock tree and hold repair (50,359 cells)
+     - 6,780
    * - SRAMs, 8 x 16.72 x 84 um
      - 11,240
 
-The core is (11,240 + 6,580) / 0.53 = 33,620 um2. We keep 196 um along the
-spine, which the SRAM row needs, and take 171.7 um across (33,660 um2).
-Along the spine the SRAM row is 8 x 16.72 = 133.8 um, and the remaining
-62.2 um give four pair channels of 13 um and the gaps between pairs. Across,
-the SRAM row takes 84 um from the spine edge and leaves about 86 um for the
-crossbar strip, the control band and the port logic. With the 1.08 um margin
-around the core, the slice is 198.2 um by 173.9 um, and the unit comes to
-about 830 um by 380 um. The placed slice reads 51.6% before the tree and
-hold buffers are added.
+The core is (11,240 + 6,780) / 0.53 = 34,000 um2. Its width comes from the
+SRAM channels. Each channel takes about 700 nets out of the SRAM row on M3
+and M5, where only the channel itself has tracks, since the SRAMs block M1
+to M4 and the reserved band takes M6 over most of the row. A 13 um channel
+has about 470 tracks after the router's margin and overflowed. A 24 um
+channel has about 1,000. Along the spine the SRAM row is 8 x 16.72 = 133.8
+um, five 2 um gaps take 10 um and four 24 um channels 96 um, so the core is
+240.0 um wide, and 140.1 um across it gives 33,630 um2. The placed slice
+reads 51.8% and the slice after the clock tree 53.6%.
 
-The outline is fixed at RTL freeze from the cell area measured then, and these
-figures move with it.
+Across, the SRAM row takes 84 um from the spine edge and leaves 55 um for the
+crossbar strip, the control band and the port logic. With the 1.08 um margin
+around the core, the slice is 242.1 um by 142.3 um, and the unit comes to
+about 1,005 um by 310 um. This outline is fixed at RTL freeze.
 
 Routing layers and reserved bands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -649,9 +648,9 @@ Routing layers and reserved bands
 
 A third of the M6 tracks over each slice is kept free for the tile-network
 buses of the neighbouring clusters. M6 is horizontal at a 64 nm pitch, so on a
-171.7 um slice this is one band of 906 tracks, 58 um high. It lies over the SRAM
-row, where the slice hardly routes horizontally, and is centred on the row,
-about 17 um in from either long edge of it. The crossbar band keeps all of its
+142.3 um slice this is one band of 741 tracks, 47.4 um high. It lies over the
+SRAM row, where the slice hardly routes horizontally, and is centred on the
+row, about 18 um in from either long edge of it. The crossbar band keeps all of its
 M6. The band is blocked in the slice flow and left open in the slice LEF. The
 bands of the four slices in a row line up, and the top keeps them free across
 the channels, so each band runs the full width of the unit.
