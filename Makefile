@@ -18,7 +18,7 @@ include model/model.mk
 include scripts/sim.mk
 include scripts/checks.mk
 
-.PHONY: help ci lock bench mutants coverage signoff
+.PHONY: help ci lock bench mutants coverage signoff handoff
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -26,6 +26,7 @@ help:
 	@echo "make mutants   mutant runs at both levels"
 	@echo "make model     Murphi protocol models"
 	@echo "make signoff   both levels to GDS, the sign-off runs and the own checks"
+	@echo "make handoff   the hand-off views of both levels in build/handoff"
 	@echo "make checks    own checks on the final views of both levels"
 	@echo "make check-cases  the own checks on their failing inputs"
 	@echo "make scan-sim mbist-sim reset-sim  own simulations"
@@ -83,3 +84,16 @@ signoff:
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; echo "MAKE SIGNOFF PASS"
+
+# Hand-off views
+HANDOFF = build/handoff
+
+handoff: slice-views top-views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/tsu_slice $(HANDOFF)/tsu_top
+	cp $(SLICE_VIEWS)/tsu_slice.gds $(SLICE_VIEWS)/tsu_slice.lef $(SLICE_VIEWS)/tsu_slice_*.lib \
+	  $(SLICE_VIEWS)/tsu_slice.v $(SLICE_VIEWS)/tsu_slice.spef $(SLICE_VIEWS)/tsu_slice.chains $(HANDOFF)/tsu_slice/
+	cp sdc/tsu_slice*.sdc $(HANDOFF)/tsu_slice/
+	cp $(TOP_VIEWS)/tsu_top.gds $(TOP_VIEWS)/tsu_top.v $(TOP_VIEWS)/tsu_top.spef $(TOP_VIEWS)/tsu_top.chains $(HANDOFF)/tsu_top/
+	cp sdc/tsu_top*.sdc doc/interface.rst doc/integration.rst $(HANDOFF)/tsu_top/
+	ls -l $(HANDOFF)/tsu_slice $(HANDOFF)/tsu_top

@@ -136,7 +136,7 @@ Floorplan and power
 
 The unit routes M1 to M7. M8 and M9 carry power only and are fed from bumps at
 50 um pitch over the whole unit, with VDD and VSS alternating. The unit has
-about 110 bumps and draws about 320 mW at peak, during MBIST, which is about
+about 120 bumps and draws about 320 mW at peak, during MBIST, which is about
 10 mA per VDD bump at 1.25 times peak. The power figures rest on a typical-only
 SRAM model and are estimates. The IR-drop budget of the unit is 2.4% at peak
 (3% at 1.25 times peak), 2.0% in its top grid and 0.4% in the slices, counted
@@ -144,7 +144,7 @@ from the bumps down. The drop of the chip above the bumps is not included.
 
 A horizontal M6 band is kept free over the SRAM row of each slice for the
 tile-network buses of the neighbouring clusters. Each band is a third of the
-slice height, 58 um at present (906 tracks at 64 nm), centred over the SRAM
+slice height, 47.4 um (741 tracks at 64 nm), centred over the SRAM
 row next to the spine. The bands of one row of slices line up and run the full
 width of the unit, one in the top half and one in the bottom half. The chip may
 route its buses there on M6. The unit has no M6 wiring or power inside the
@@ -192,8 +192,10 @@ instruction description.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the signed-off databases into
-``build/handoff/``.
+``make handoff`` builds the views from the routed databases into
+``build/handoff/``. The SDC files source the ``signoff`` command's
+``sdc.tcl``, which measures the clock arrival that the port budgets count
+from, so they need that file at integration too.
 
 .. list-table::
    :header-rows: 1
@@ -209,7 +211,7 @@ Hand-off views
      - M6 bands left open
    * - Liberty
      - slice
-     - one file per corner, SS and FF
+     - one file per corner, SS, TT and FF
    * - netlist, SPEF and SDC
      - slice and unit
      - SDC for each mode, ``func``, ``shift``, ``capture``, ``mbist``, and

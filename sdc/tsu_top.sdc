@@ -67,6 +67,14 @@ if {$tsu_mode eq "flow"} {
     set shift_inside [expr {$scan_budget + 0.6 * 10000}]
     set_max_delay $shift_inside -from [get_ports {scan_en scan_in*}]
     set_max_delay $shift_inside -to [get_ports scan_out*]
+
+    # With scan_en free, the scan hops between clk and ring_clk flops are
+    # timed here between a 1.111 ns and a 10 ns clock, whose closest edges
+    # lie 1 ps apart. The hops only move in shift, where both clocks share
+    # the tester's 10 ns edges and the shift mode signs them off, so the flow
+    # bounds them to one clk period.
+    set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 }
 
 # Resets
