@@ -63,3 +63,48 @@ with the clock tree and routing stages.
      - not run
      - 6,001.8
      - slice_placement.rst
+   * - slice route 1, 196.0 x 171.7 um core
+     - global route, stopped
+     - -76.6 after the tree
+     - not kept
+     - 3,317 hold buffers
+     - about 1,260 gcells
+     - not run
+     - not kept
+     - slice_route.rst
+   * - slice route 2, 240.0 x 140.1 um core
+     - global route, stopped
+     - +0.4 after the tree
+     - not kept
+     - 865 hold buffers
+     - 1,222 gcells
+     - not run
+     - not kept
+     - slice_route.rst
+   * - slice route 3, router margin 10% on M3 to M6
+     - detailed route, 6 passes
+     - +2.0 after global route
+     - 0
+     - 5,208 hold buffers, hold met
+     - 0
+     - 4,870 after 6 passes
+     - 6,780 after the tree
+     - slice_route.rst
+   * - top A, first slice outline, estimated slice views
+     - detailed route
+     - -173.9 at global route
+     - -10.1
+     - met, +10.0
+     - 0
+     - 0
+     - not kept
+     - top_flow.rst
+   * - top C, present outline, estimated slice views
+     - detailed route
+     - -246.9 at global route
+     - -9.6
+     - met, +9.5
+     - 0
+     - 0
+     - not kept
+     - top_flow.rst

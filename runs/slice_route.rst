@@ -1,0 +1,107 @@
+Slice clock tree and routing
+============================
+
+Three runs took the placed slice through the clock tree into routing. The
+first two stopped in global routing, and the third routed.
+
+Run 1: 13 um channels
+---------------------
+
+On the 196.0 x 171.7 um core, the clock tree and its repair gave:
+
+.. code-block:: text
+
+   [INFO RSZ-0099] Repairing 6 out of 138 (5.00%) violating endpoints...
+   [INFO RSZ-0032] Inserted 3317 hold buffers.
+   worst slack max -76.6
+   worst slack min 7.2
+
+Setup repair after the tree ran on 5% of the failing endpoints, because it
+took the placement setting, and hold repair then put HB4 delay cells (238 ps
+at SS) on port inputs that had 390 ps of budget. The worst path was
+``mbist_cmd_addr[3]`` into its register, at -60 ps. We now repair setup over
+every failing endpoint after the tree and free only the smallest delay cell
+(HB1xp67) for hold.
+
+Global routing then stayed at about 1,260 overflowing gcells for 25 rounds.
+The congestion sat in the pair channels and over the SRAMs next to them. Each
+13 um channel had about 700 nets to take out of the SRAM row, counted on the
+database, while M3 and M5 give it about 470 tracks after the router's
+margin. The SRAMs block M1 to M4 and the reserved band takes M6 over the row,
+so nets cannot leave sideways. The core was widened to 240.0 um, which gives
+24 um channels, and shortened to 140.1 um to keep the utilization.
+
+Run 2: 24 um channels
+---------------------
+
+The tree now met setup (WNS +0.4 ps) with 865 hold buffers. Global routing
+fell to 681 overflowing gcells after 15 rounds and rose again to 1,222 after
+25. The overflow was now horizontal, in a column about 40 um wide in the
+middle of the slice, through the crossbar strip and over the middle SRAM
+pair. The producers' write bus and the read data of the left banks cross the
+middle there, and the platform takes a quarter off every layer. Run 2 was
+stopped.
+
+Run 3: router margin
+--------------------
+
+The router's margin was set to 10% on M3 to M6, keeping the platform's 25% on
+M2 for pin access. Run 3 also has the chain order that puts the ring_clk
+flops in the middle of one chain.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   Total          3525388       1071517           30.39%             0 /  0 /  0
+   Took 123 seconds: global_route
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS (ps)
+     - Hold buffers
+     - Overflow
+   * - 1, 13 um channels
+     - global route, stopped
+     - -76.6 after the tree
+     - 3,317
+     - about 1,260 gcells
+   * - 2, 24 um channels
+     - global route, stopped
+     - +0.4 after the tree
+     - 865
+     - 1,222 gcells
+   * - 3, router margin 10%
+     - detailed route, 6 passes
+     - +2.0 after global route
+     - 4,942 after the tree, 266 after global route
+     - 0
+
+Run 3 needed more hold buffers after the tree than run 2 (4,942 against
+865), with the same settings for the tree. Most of them sit on scan inputs
+and SRAM write data. We have not yet found out why the two trees differ so
+much.
+
+Detailed routing of run 3 ran six passes in two hours on 8 threads, with 25
+GB at its peak, and was then stopped by the machine running out of memory
+while other jobs ran beside it.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 47152.
+   [INFO DRT-0199]   Number of violations = 23406.
+   [INFO DRT-0199]   Number of violations = 21942.
+   [INFO DRT-0199]   Number of violations = 8580.
+   [INFO DRT-0199]   Number of violations = 5894.
+   [INFO DRT-0199]   Number of violations = 4870.
+
+Of the 4,870 violations after the sixth pass, 4,680 lie between x = 80 and
+160 um, in the crossbar strip just above the SRAM row (y 80 to 100 um) and
+in the token table along the outer edge (y 120 to 140 um). Most are end of
+line keep-outs and shorts on M2 and M3. The middle of the slice is where the
+write bus and the read data cross, and the cells there are packed to the
+placement density while the channels beside the SRAMs stand almost empty.
+The next run will give the middle more room before the router's margin is
+cut.

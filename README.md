@@ -12,18 +12,21 @@ in ASAP7 for 900 MHz at the slow corner.
 
 ![placed slice](runs/tsu_slice_placed.png)
 
-The design is **not signed off**. The RTL, testbench, protocol models,
-constraints and the slice flow through placement are in place. Clock tree,
-routing, GDS and the full sign-off runs are the next stage of work.
+The design is **not signed off**. RTL, testbench, protocol models and
+constraints are complete, and the RTL is frozen (below). The slice runs
+through clock tree and global routing with no overflow, and its detailed
+routing has not yet converged. The top runs through detailed routing on slice
+views estimated from the slice's clock-tree database. No full `signoff run`
+has been made at either level.
 
 ## Targets and results
 
-Figures come from runs of commit 219fd3d, whose RTL, bench and flow files are
-those of this landing: the testbench figures from `make bench` (Verilator, RTL with
-the project's SRAM model), cell counts and placed timing from `make
-place-slice` (OpenROAD-flow-scripts, ASAP7, SS corner, 5% derates, 33 ps
-setup uncertainty, ideal clocks). Figures that rest on the typical-only SRAM
-Liberty are estimates.
+Each figure names the run that gave it. Testbench figures come from `make
+bench` (Verilator, RTL with the project's SRAM model) at commit 219fd3d,
+whose RTL and bench are those of this landing. Layout figures come from the
+runs recorded in `runs/` at commits 5979d6a (slice) and c5afcf6 (top), at SS
+with 5% derates and 33 ps setup uncertainty. Figures that rest on the
+typical-only SRAM Liberty or on estimated slice views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,19 +35,29 @@ Liberty are estimates.
 | reservations per 100 cycles, per slice | at least 400 | 400 | bench run `burst` |
 | wake latency | at most 5 cycles | 4 | bench run `latency` |
 | read latency | at most 5 cycles | 4 | bench run `latency` |
-| MBIST March C- on 64 macros, through the TAP | at most 3,000 clk cycles | 2,719 (upper bound: the TAP is polled every 6 TCK) | bench run `mbist` |
-| slice cells at first synthesis | planned 26,000, ceiling 52,000 | 44,211 at `SLOTS_PER_RING` = 8 | `make synth-slice`, runs/synthesis_slots_per_ring.rst |
-| top's own cells at first synthesis | planned 14,000, ceiling 28,000 | 18,488 | `make synth-top` |
-| slice placed setup slack at SS | within 5% of the period (-55 ps) | +5.2 ps, TNS 0 | `make place-slice` |
-| SLVT share | under 28% of cells | 0.3% on the placed slice | `make place-slice` |
-| slice utilization | 53% | 51.6% in a 196.0 x 171.7 um core (outline not yet fixed) | `make place-slice` |
+| MBIST March C- on 64 macros, through the TAP | at most 3,000 clk cycles | 2,719 on RTL (upper bound: the TAP is polled every 6 TCK); 2,500 to 2,626 on stand-in netlists | bench run `mbist`; `make mbist-sim` on stand-ins |
+| slice cells | planned 26,000, ceiling 52,000 | 44,211 at synthesis, 50,359 after the clock tree | runs/slice_route.rst, run 3 |
+| top's own cells | planned 14,000, ceiling 28,000 | 18,488 at synthesis, 28,492 after global route (estimate) | runs/top_flow.rst, run C |
+| slice setup slack at SS | clean | +2.0 ps, TNS 0 after global route | runs/slice_route.rst, run 3 |
+| top setup slack at SS | clean | -246.9 ps after global route (estimate) | runs/top_flow.rst, run C |
+| setup and hold in five modes at SS and FF, extracted | clean | not yet measured | needs the routed slice |
+| SLVT share | under 28% of cells | 0.4% on the slice after the clock tree | runs/slice_route.rst, run 3 |
+| slice utilization | 53% | 51.8% placed, 53.6% after the clock tree | runs/slice_route.rst, run 3 |
+| skew | 80 ps in a slice, 100 ps across the unit | not yet measured on a routed slice; about 250 to 340 ps across the unit at global route (estimate) | runs/top_flow.rst |
+| static IR drop at 1.25 times peak | under 3% per rail (0.4% slice, 2.0% top) | not yet measured | needs the routed grids |
+| scan chains | 8 per slice, 16 top chains within 5% | slice: 8 chains of 730 and 731 flops, 2 lockup latches; top: 16 chains of 3,122 and 3,123 flops, 26 lockup latches (run A) | `make check-floorplan`; runs/top_flow.rst |
 | coverage of lines and branches | 90% | passes at both levels | `make coverage`, and in CI |
 | mutants caught | 26 of 30 and 14 of 20 | passes at both levels | `make mutants` |
 | protocol models | no error, under 5 minutes | both pass, 15 s and 115 s | `make model` |
-| setup and hold in five modes at SS and FF | clean | not yet measured | needs the routed database |
-| skew | 80 ps in a slice, 100 ps across the unit | not yet measured | needs the clock tree |
-| static IR drop at 1.25 times peak | under 3% per rail (0.4% slice, 2.0% top) | not yet measured | needs the routed grid |
-| scan chains | 16 top chains within 5% | not yet stitched | scan flops are swapped in after floorplan |
+
+## RTL freeze
+
+The RTL is frozen at this landing. The slice outline follows from the cell
+area measured after the clock tree (6,780 um2) and the SRAMs (11,240 um2) at
+53% utilization, with the width set by the SRAM channels: the slice die is
+242.136 x 142.29 um with a 240.0 x 140.1 um core, and the unit is 1,006.8 x
+308.3 um. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## What is closed and what is open
 
@@ -53,29 +66,34 @@ Closed:
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), design
   review table (`doc/design_review.rst`), integration notes and the protocol
   models with their findings (`doc/protocol_models.rst`).
-- RTL of both levels, full size: eight slices with all their units and eight
-  SRAMs each, and the top with the credit crossbar, TAP, MBIST sequencer and
-  register ring. `SLOTS_PER_RING` is 8 (see runs/synthesis_slots_per_ring.rst).
-- The self-checking testbench with its reference model: all twelve runs pass
-  at both levels, and so do coverage and mutants.
-- Constraints for every mode at both levels, synthesis of both levels, and
-  the slice through detailed placement on its designed floorplan.
+- RTL of both levels, full size, with `SLOTS_PER_RING` at 8
+  (runs/synthesis_slots_per_ring.rst), and the self-checking testbench with
+  its reference model: all twelve runs pass at both levels, and so do
+  coverage and mutants.
+- Constraints for every mode at both levels. Slice scan stitching by
+  placement, with the floorplan check tracing every chain in CI. Slice clock
+  tree with SRAM clock pins on the register tree, and global routing with no
+  overflow. The top's floorplan, grid, scan stitching, clock trunk and tree,
+  and routing scripts.
+- The own simulations and checks, each seen to fail on its bad input (`make
+  check-cases`, `make sim-failing-cases`), run so far on stand-in netlists.
 
-Open, in the order they will be worked:
+Open:
 
-- Clock tree, routing, GDS and the views of the slice, then the top's
-  floorplan, grid, clock and routing. Until then every layout, timing and
-  deck check of a full `signoff run` stands in `signoff/pending`.
-- Scan stitching, lockup latches and the scan shift simulation; the four-state
-  reset simulation and flat timing across both levels.
-- RTL freeze, which fixes the slice outline. The core is now 196.0 x 171.7 um,
-  sized for 53% with the expected scan, hold-buffer and clock-tree area.
-- The slice's size is 44,211 cells against the planned 26,000, and the top's
-  own logic 18,488 against 14,000; the specification was corrected to the
-  measured sizes.
+- Slice detailed routing. After six passes 4,870 violations remained, in the
+  crossbar strip and the token table in the middle of the slice, where the
+  producers' write bus and the read data of the left banks cross. The cells
+  there need more room, or the crossbars a layout that keeps their wires
+  off the middle (runs/slice_route.rst).
+- The slice's hand-off views, then the top on those views, its GDS, and full
+  `signoff run` at both levels. Every such check stands in `signoff/pending`.
+- Top timing: engine inputs against the slice's input hold arc (about 163 ps
+  at FF, the slice's clock insertion), for which we plan to clock the slice's
+  port registers from an early branch; resets to the far slices; the top's
+  cells over their ceiling from hold buffers (runs/top_flow.rst).
+- The own checks and simulations on the final netlists of both levels.
 - `crd_out_ready` and `prod_credit_ready` enter the slice's logic without an
   input register, since they act as ready at the edge where they are sampled.
-
 
 ## Using the repository
 
@@ -94,7 +112,13 @@ slice flow through global placement with its placed checks, `signoff run
 | `make synth-slice`, `make place-slice` | slice synthesis, and the flow through placement |
 | `make synth-top` | top synthesis with the slice as a black box |
 | `make early` | `signoff run --early` on the placed slice and the top's netlist |
-| `make check-floorplan` | placed slice and flow settings against the floorplan and scan rules |
+| `make check-floorplan` | placed slice and flow settings against the floorplan and scan rules, chains traced |
+| `make route-slice`, `make slice-views` | slice clock tree, routing and GDS, then its LEF, Liberty (SS, TT, FF), netlist, SPEF and chains |
+| `make place-top`, `make grt-top`, `make route-top`, `make top-views` | the top on the slice's views, to global route, to GDS, and its views |
+| `make signoff` | both levels to GDS, `signoff run` at both levels, then the own checks and simulations |
+| `make handoff` | the hand-off views of both levels in `build/handoff/` |
+| `make checks`, `make check-cases` | the own checks on the final views, and on their failing inputs |
+| `make scan-sim`, `make mbist-sim`, `make reset-sim`, `make reset-sim-gate` | the own simulations |
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off, configured in `signoff/`), OpenROAD with
@@ -109,8 +133,8 @@ goes to `build/`, which starts empty.
 | `tb/` | self-checking testbench and its transaction-level reference model |
 | `model/` | Murphi models of the slot protocol and the wake pipeline |
 | `sdc/` | constraints by level and mode |
-| `flow/` | flow settings and Tcl for synthesis, floorplan, power grid and placement |
-| `scripts/` | the project's own checks |
+| `flow/` | flow settings and Tcl for synthesis, floorplan, power grid, placement, scan, clock tree, routing and views |
+| `scripts/` | the project's own checks and simulations |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
 | `runs/` | run table, run records and layout pictures |
