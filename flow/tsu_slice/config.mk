@@ -57,7 +57,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_IO_PLACEMENT_TCL = $(TSU_FLOW)/tsu_slice/pins.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
-export PLACE_DENSITY        = 0.60
+# The middle of the slice, where the write bus and the read data cross,
+# fills to the target density, and at 0.60 detailed routing did not converge
+# there. 0.45 leaves its cells room.
+export PLACE_DENSITY        = 0.45
 export GPL_TIMING_DRIVEN    = 1
 # Routability mode inflated cells for five rounds without reaching its target
 # and cost two minutes. The congestion it saw came from crossbar cells in the

@@ -83,8 +83,10 @@ foreach {even odd} $banks {
 # The crossbars take or give a line of every bank. Left free, the placer
 # pulls their muxes down to the SRAM pins, from where each needs horizontal
 # wires across the macros, where M2 and M4 are blocked and the reserved band
-# has taken M6 (24,000 global-route overflows). An exclusive strip of 50 rows
-# right above the SRAM row holds them instead.
+# has taken M6 (24,000 global-route overflows). An exclusive strip of 80 rows
+# right above the SRAM row holds them instead. At 50 rows the crossbars
+# packed into the middle of the strip, where detailed routing left 4,870
+# violations after six passes.
 set sram_top 0
 foreach entry $banks {
     set sram_top [expr {max($sram_top, [[[lindex $entry 1] getBBox] yMax])}]
@@ -92,7 +94,7 @@ foreach entry $banks {
 set rows [expr {($sram_top + $halo - [$core yMin] + $row_height - 1) / $row_height}]
 set strip_bottom [expr {[$core yMin] + $rows * $row_height}]
 set region [odb::dbRegion_create $block crossbars]
-odb::dbBox_create $region [$core xMin] $strip_bottom [$core xMax] [expr {$strip_bottom + 50 * $row_height}]
+odb::dbBox_create $region [$core xMin] $strip_bottom [$core xMax] [expr {$strip_bottom + 80 * $row_height}]
 $region setRegionType EXCLUSIVE
 set group [odb::dbGroup_create $region crossbars]
 set members 0
