@@ -103,5 +103,41 @@ in the token table along the outer edge (y 120 to 140 um). Most are end of
 line keep-outs and shorts on M2 and M3. The middle of the slice is where the
 write bus and the read data cross, and the cells there are packed to the
 placement density while the channels beside the SRAMs stand almost empty.
-The next run will give the middle more room before the router's margin is
-cut.
+
+Run 4: room in the middle
+-------------------------
+
+Run 4 placed the slice at a density of 0.45 in place of 0.60, with an
+80-row crossbar strip in place of 50 rows. Placement still met timing (WNS
++8.4 ps), and global routing at the platform's full 25% margin, which run 2
+could not bring under 1,199 overflowing gcells, came down to 23 after 20
+rounds (a check run, stopped there). With the 10% margin on M3 to M6, run 4
+routed globally with 0 overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Density, strip
+     - Overflow at 25% margin
+     - Hold buffers after the tree
+     - Setup after global route (ps)
+     - Violations after the first detailed pass
+   * - 2
+     - 0.60, 50 rows
+     - 1,199 after 20 rounds
+     - 865
+     -
+     -
+   * - 3
+     - 0.60, 50 rows
+     - not run
+     - 4,942
+     - +2.0, TNS 0
+     - 47,152
+   * - 4
+     - 0.45, 80 rows
+     - 23 after 20 rounds
+     - 1,298
+     - -10.4, TNS -63.5
+     - see below
