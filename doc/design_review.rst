@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Each row below is a case that broke the plan as
 first written, with the fix now in the specification and the test or run that
-covers it. Rows R16 to R20 came from a second reading of the plan.
+covers it. Rows R16 to R20 came from a second reading of the plan, and rows
+R24 to R29 from a reading of the changed slice and unit outline.
 
 .. list-table::
    :header-rows: 1
@@ -203,4 +204,61 @@ covers it. Rows R16 to R20 came from a second reading of the plan.
      - serious
      - ``jtag_trst_n`` must be low at power-up together with the other
        resets; the integration notes and the interface say so.
-     - four-state reset simulation (not yet written)
+     - four-state reset simulation (``make reset-sim``, run on RTL and on
+       the synthesized netlists)
+   * - R24
+     - The core of 240.0 x 140.1 um is 33,630 um2, 370 um2 short of the
+       (11,240 + 6,780) / 0.53 = 34,000 um2 that the plan asks for, so the
+       slice reads 53.6% after the clock tree, and the plan did not say at
+       which stage 53% holds.
+     - minor
+     - Utilization is counted with the tap cells, as the floorplan check
+       does, on the placed slice (51.8%), with 4 points allowed. The slice
+       after the tree and routing is reported beside it.
+     - floorplan check in CI, utilization script on the routed slice
+   * - R25
+     - The plan gave three figures for the routed slice's cells. With about
+       5,000 SRAM hold buffers on the 50,359 cells after the tree, the slice
+       would have 55,359 cells, over the ceiling of 52,000.
+     - serious
+     - Hold repair now frees only HB1xp67 and repairs setup first. Run 4
+       added 1,298 hold buffers at the tree and 829 at global route. The
+       routed count is read from the routed database before the outline is
+       signed off.
+     - signoff size check on the routed slice (pending)
+   * - R26
+     - The slice's port registers sit behind the slice's own clock insertion
+       (about 160 ps at FF), while the unit's input budgets count from the
+       mean arrival of the top's registers. An engine input with a minimum
+       delay of 0 then misses hold at the slice register by about the
+       insertion, and delaying the top's registers to cover it costs twice
+       as much setup at SS.
+     - serious
+     - Clock the slice's port registers from an early branch of its tree,
+       so that the input hold arc of the slice model shrinks.
+     - top setup and hold on engine inputs (runs/top_flow.rst, pending)
+   * - R27
+     - The unit section still gave 12 um channels, a 24 um spine and a 3 um
+       strip, which put slices 1 to 3 off the site and M5 grid (a pitch of
+       254.136 um is 4,706.2 sites) and do not add up to the stated outline.
+     - minor
+     - Channels of 11.88 um, the widest under 12 um on the 0.432 um grid of
+       sites and M5 tracks, a spine of 10.8 um and strips of 5.4 um (40 and
+       20 rows). The unit is 1,006.8 x 308.3 um.
+     - top floorplan check
+   * - R28
+     - 56% of each SRAM lies under the reserved band, where the slice has no
+       M6 straps. About 3.6 mA a macro at peak then flows on M5 from up to
+       23.7 um away, and the plan gave no stripe sizes to show that the
+       0.4% share holds.
+     - minor
+     - The slice grid's M5 stripes over the macros are judged by the ir
+       check on the MBIST workload, with each macro at 4 mW.
+     - signoff ir check on the routed slice (pending)
+   * - R29
+     - Over the slices the top has only M7, so every horizontal top wire
+       runs in the 10.8 um spine, where about 360 nets cross its middle
+       against about 690 tracks.
+     - minor
+     - No change. The top routed globally with no overflow on this spine.
+     - top global route (runs/top_flow.rst)

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The tensor sync unit (``tsu_top``) is one hard block of eight slices and a
-spine, about 1,005 um by 310 um, with 64 SRAM macros inside. It is
+spine, 1,006.8 um by 308.3 um, with 64 SRAM macros inside. It is
 delivered as GDS with the slices as hardened partitions. The outline is fixed
 at RTL freeze, and the sizes here are estimates until then.
 

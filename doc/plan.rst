@@ -551,9 +551,13 @@ The slices stand in two rows of four around a horizontal spine. Slices 0 to 3
 form the top row from left to right and slices 4 to 7 the bottom row, which is
 the same slice mirrored about the x axis. Each slice has its spine edge on the
 spine and its outer edge towards the boundary of the unit, behind a strip of
-about 3 um that holds the port buffers of the top. Channels between neighbours
-are 12 um, the most allowed, and give the top room for its wiring between spine
-and outer edge. The spine is about 24 um high.
+5.4 um (20 rows) that holds the port buffers of the top. Channels between
+neighbours are 11.88 um, the widest under 12 um that keeps every slice on
+the 0.432 um grid of sites and M5 tracks, and give the top room for its
+wiring between spine and outer edge. The spine is 10.8 um (40 rows) high.
+The unit is then 4 x 242.136 + 3 x 11.88 = 1,004.2 um of slices along the
+spine, with one grid step and the 1.08 um margins a die of 1,006.8 x 308.3
+um.
 
 The spine holds the crossbar and the MBIST sequencer in its middle, and the
 TAP, the ring head and tail stages and the pins of ring, JTAG, clocks and
@@ -600,8 +604,8 @@ Slice outline
 
 Utilization counts standard cells and macros over the core area and is 53%.
 The cell area below is measured at 8 slots per ring, on the placed slice and
-after the clock tree with its hold repair. Routing adds a few hundred more
-hold buffers.
+after the clock tree with its hold repair (run 3). Global routing added 266
+and 829 more hold buffers in runs 3 and 4.
 
 .. list-table::
    :header-rows: 1
@@ -622,13 +626,15 @@ to M4 and the reserved band takes M6 over most of the row. A 13 um channel
 has about 470 tracks after the router's margin and overflowed. A 24 um
 channel has about 1,000. Along the spine the SRAM row is 8 x 16.72 = 133.8
 um, five 2 um gaps take 10 um and four 24 um channels 96 um, so the core is
-240.0 um wide, and 140.1 um across it gives 33,630 um2. The placed slice
-reads 51.8% and the slice after the clock tree 53.6%.
+240.0 um wide, and 140.1 um across it gives 33,630 um2. Counted with the
+tap cells, as the floorplan check counts them, the placed slice reads 51.8%
+and the slice after the clock tree 53.6%. The check holds the placed figure
+to 53% within 4 points.
 
 Across, the SRAM row takes 84 um from the spine edge and leaves 55 um for the
 crossbar strip, the control band and the port logic. With the 1.08 um margin
 around the core, the slice is 242.1 um by 142.3 um, and the unit comes to
-about 1,005 um by 310 um. This outline is fixed at RTL freeze.
+1,006.8 um by 308.3 um. This outline is fixed at RTL freeze.
 
 Routing layers and reserved bands
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
