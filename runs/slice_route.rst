@@ -140,4 +140,17 @@ routed globally with 0 overflow.
      - 23 after 20 rounds
      - 1,298
      - -10.4, TNS -63.5
-     - see below
+     - 35,952
+
+Run 4 added 1,298 hold buffers at the tree and 829 at global route, and has
+52,717 cells after global route (3,855 taps besides), 717 over the ceiling
+of 52,000. Its detailed routing ran on 12 threads, capped at 20 passes, and
+converged where run 3 had not:
+
+.. code-block:: text
+
+   passes 1 to 12: 35952 12452 11598 2042 615 321 239 199 159 134 88 64
+
+Each of the later passes took about 4 minutes. The run was still going when
+this record was written, so its end count, the fill, GDS, extracted timing
+and views are not in it.

@@ -55,6 +55,12 @@ routed slice.
      - 0
      - 28,492
 
+Run D used views written from the clock-tree database of slice run 4,
+whose pins moved with its new placement density. After the tree it read
+setup WNS -134.5 ps at SS and hold +10.0 ps, and global routing ended with 0
+overflow. Its detailed routing had 8,049 violations after the first pass and
+was still going when this record was written.
+
 Fixes on the way
 ----------------
 

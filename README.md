@@ -15,7 +15,8 @@ in ASAP7 for 900 MHz at the slow corner.
 The design is **not signed off**. RTL, testbench, protocol models and
 constraints are complete, and the RTL is frozen (below). The slice runs
 through clock tree and global routing with no overflow, and its detailed
-routing has not yet converged. The top runs through detailed routing on slice
+routing came down to 64 violations after 12 passes but has not finished in a
+recorded run. The top runs through detailed routing on slice
 views estimated from the slice's clock-tree database. No full `signoff run`
 has been made at either level.
 
@@ -24,7 +25,7 @@ has been made at either level.
 Each figure names the run that gave it. Testbench figures come from `make
 bench` (Verilator, RTL with the project's SRAM model) at commit 219fd3d,
 whose RTL and bench are those of this landing. Layout figures come from the
-runs recorded in `runs/` at commits 5979d6a (slice) and c5afcf6 (top), at SS
+runs recorded in `runs/` at commits 5979d6a and 1b15b8f (slice) and c5afcf6 (top), at SS
 with 5% derates and 33 ps setup uncertainty. Figures that rest on the
 typical-only SRAM Liberty or on estimated slice views are estimates.
 
@@ -36,9 +37,9 @@ typical-only SRAM Liberty or on estimated slice views are estimates.
 | wake latency | at most 5 cycles | 4 | bench run `latency` |
 | read latency | at most 5 cycles | 4 | bench run `latency` |
 | MBIST March C- on 64 macros, through the TAP | at most 3,000 clk cycles | 2,719 on RTL (upper bound: the TAP is polled every 6 TCK); 2,500 to 2,626 on stand-in netlists | bench run `mbist`; `make mbist-sim` on stand-ins |
-| slice cells | planned 26,000, ceiling 52,000 | 44,211 at synthesis, 50,359 after the clock tree | runs/slice_route.rst, run 3 |
+| slice cells | planned 26,000, ceiling 52,000 | 44,211 at synthesis, 52,717 after global route | runs/slice_route.rst, run 4 |
 | top's own cells | planned 14,000, ceiling 28,000 | 18,488 at synthesis, 28,492 after global route (estimate) | runs/top_flow.rst, run C |
-| slice setup slack at SS | clean | +2.0 ps, TNS 0 after global route | runs/slice_route.rst, run 3 |
+| slice setup slack at SS | clean | +2.0 ps, TNS 0 after global route (run 3); -10.4 ps, TNS -63.5 ps (run 4) | runs/slice_route.rst |
 | top setup slack at SS | clean | -246.9 ps after global route (estimate) | runs/top_flow.rst, run C |
 | setup and hold in five modes at SS and FF, extracted | clean | not yet measured | needs the routed slice |
 | SLVT share | under 28% of cells | 0.4% on the slice after the clock tree | runs/slice_route.rst, run 3 |
@@ -80,11 +81,13 @@ Closed:
 
 Open:
 
-- Slice detailed routing. After six passes 4,870 violations remained, in the
-  crossbar strip and the token table in the middle of the slice, where the
-  producers' write bus and the read data of the left banks cross. The cells
-  there need more room, or the crossbars a layout that keeps their wires
-  off the middle (runs/slice_route.rst).
+- Slice detailed routing to the end, with fill and GDS. At a placement
+  density of 0.60, six passes left 4,870 violations in the middle of the
+  slice, where the write bus and the read data cross. At 0.45 with a taller
+  crossbar strip the router came down to 64 after 12 passes
+  (runs/slice_route.rst, run 4), but that run has not finished. Its setup
+  after global route is -10.4 ps at SS and its 52,717 cells are over the
+  52,000 ceiling, mostly hold buffers.
 - The slice's hand-off views, then the top on those views, its GDS, and full
   `signoff run` at both levels. Every such check stands in `signoff/pending`.
 - Top timing: engine inputs against the slice's input hold arc (about 163 ps
