@@ -109,11 +109,11 @@ with the clock tree and routing stages.
      - not kept
      - top_flow.rst
    * - slice route 4, density 0.45, 80-row strip
-     - detailed route, 12 of 20 passes
-     - -10.4 after global route
-     - -0.064
-     - 2,127 hold buffers, hold met at global route
+     - GDS
+     - -22.2 routed (-10.4 after global route)
+     - -0.126
+     - -5.0 at FF, 2,127 hold buffers
      - 0
-     - 64 after 12 passes
+     - 13 after 20 passes
      - 6,941 after global route
      - slice_route.rst

@@ -151,6 +151,19 @@ converged where run 3 had not:
 
    passes 1 to 12: 35952 12452 11598 2042 615 321 239 199 159 134 88 64
 
-Each of the later passes took about 4 minutes. The run was still going when
-this record was written, so its end count, the fill, GDS, extracted timing
-and views are not in it.
+.. code-block:: text
+
+   passes 13 to 20: 62 62 20 20 19 25 20 13
+   Took 6116 seconds: detailed_route ... -droute_end_iter 20
+
+Detailed routing stopped at the cap of 20 passes with 13 violations: 12 M4
+spacing faults along x = 198.2 um, where the M4 pins of the SRAM of bank 7
+meet the macro edge, and one M3 short at (104.0, 131.7) um. Fill first
+stopped with DPL-0050, since repair had used SLVT cells and the slice listed
+no SLVT fillers; with them, fill, the final report and the GDS ran.
+
+The final report, on OpenROAD's extraction of the routed slice at both
+corners, reads setup WNS -22.2 ps and TNS -126.4 ps, and hold at FF -5.0 ps.
+These are the flow's figures, not sign-off's.
+
+.. image:: tsu_slice_routed.png

@@ -94,8 +94,11 @@ export TSU_SDC                = $(TSU_ROOT)/sdc/tsu_slice.sdc
 # than the slice alone, and the margin covers that.
 export HOLD_SLACK_MARGIN      = 10
 
-# Routing
+# Routing and finish
 export PRE_GLOBAL_ROUTE_TCL = $(TSU_FLOW)/lib/route_adjust.tcl
+# Timing repair also picks SLVT cells, whose rows need SLVT fillers (DPL-0050
+# without them).
+export FILL_CELLS = $(foreach vt,L R SL,$(addsuffix $(vt),$(FILL_CELLS_T)))
 
 # Final report
 export POST_FINAL_REPORT_TCL = $(TSU_FLOW)/lib/final_corners.tcl

@@ -14,9 +14,7 @@ in ASAP7 for 900 MHz at the slow corner.
 
 The design is **not signed off**. RTL, testbench, protocol models and
 constraints are complete, and the RTL is frozen (below). The slice runs
-through clock tree and global routing with no overflow, and its detailed
-routing came down to 64 violations after 12 passes but has not finished in a
-recorded run. The top runs through detailed routing on slice
+to GDS, with 13 routing violations left after 20 passes of the router. The top runs through detailed routing on slice
 views estimated from the slice's clock-tree database. No full `signoff run`
 has been made at either level.
 
@@ -39,7 +37,7 @@ typical-only SRAM Liberty or on estimated slice views are estimates.
 | MBIST March C- on 64 macros, through the TAP | at most 3,000 clk cycles | 2,719 on RTL (upper bound: the TAP is polled every 6 TCK); 2,500 to 2,626 on stand-in netlists | bench run `mbist`; `make mbist-sim` on stand-ins |
 | slice cells | planned 26,000, ceiling 52,000 | 44,211 at synthesis, 52,717 after global route | runs/slice_route.rst, run 4 |
 | top's own cells | planned 14,000, ceiling 28,000 | 18,488 at synthesis, 28,492 after global route (estimate) | runs/top_flow.rst, run C |
-| slice setup slack at SS | clean | +2.0 ps, TNS 0 after global route (run 3); -10.4 ps, TNS -63.5 ps (run 4) | runs/slice_route.rst |
+| slice setup slack at SS | clean | -22.2 ps, TNS -126.4 ps routed, hold -5.0 ps at FF (flow's extraction, run 4) | runs/slice_route.rst |
 | top setup slack at SS | clean | -246.9 ps after global route (estimate) | runs/top_flow.rst, run C |
 | setup and hold in five modes at SS and FF, extracted | clean | not yet measured | needs the routed slice |
 | SLVT share | under 28% of cells | 0.4% on the slice after the clock tree | runs/slice_route.rst, run 3 |
@@ -81,13 +79,14 @@ Closed:
 
 Open:
 
-- Slice detailed routing to the end, with fill and GDS. At a placement
-  density of 0.60, six passes left 4,870 violations in the middle of the
-  slice, where the write bus and the read data cross. At 0.45 with a taller
-  crossbar strip the router came down to 64 after 12 passes
-  (runs/slice_route.rst, run 4), but that run has not finished. Its setup
-  after global route is -10.4 ps at SS and its 52,717 cells are over the
-  52,000 ceiling, mostly hold buffers.
+- Slice routing faults and timing. At a placement density of 0.60, six
+  passes left 4,870 violations in the middle of the slice, where the write
+  bus and the read data cross. At 0.45 with a taller crossbar strip the
+  router reached 13 after 20 passes (runs/slice_route.rst, run 4): 12 M4
+  spacing faults at the pin edge of one SRAM and one M3 short. The flow's
+  final report reads setup WNS -22.2 ps at SS and hold -5.0 ps at FF, and
+  the 52,717 cells after global route are over the 52,000 ceiling, mostly
+  hold buffers. These wait for an ECO stage on the routed database.
 - The slice's hand-off views, then the top on those views, its GDS, and full
   `signoff run` at both levels. Every such check stands in `signoff/pending`.
 - Top timing: engine inputs against the slice's input hold arc (about 163 ps
