@@ -10,7 +10,7 @@ and a top (`tsu_top`) that holds the credit crossbar, a JTAG TAP, the MBIST
 sequencer, the head of the register ring and the scan stitching. It is built
 in ASAP7 for 900 MHz at the slow corner.
 
-![placed slice](runs/tsu_slice_placed.png)
+![routed slice](runs/tsu_slice_routed.png)
 
 The design is **not signed off**. RTL, testbench, protocol models and
 constraints are complete, and the RTL is frozen (below). The slice runs
