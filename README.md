@@ -36,15 +36,15 @@ typical-only SRAM Liberty or on estimated slice views are estimates.
 | read latency | at most 5 cycles | 4 | bench run `latency` |
 | MBIST March C- on 64 macros, through the TAP | at most 3,000 clk cycles | 2,719 on RTL (upper bound: the TAP is polled every 6 TCK); 2,500 to 2,626 on stand-in netlists | bench run `mbist`; `make mbist-sim` on stand-ins |
 | slice cells | planned 26,000, ceiling 52,000 | 44,211 at synthesis, 52,717 after global route | runs/slice_route.rst, run 4 |
-| top's own cells | planned 14,000, ceiling 28,000 | 18,488 at synthesis, 28,492 after global route (estimate) | runs/top_flow.rst, run C |
+| top's own cells | planned 14,000, ceiling 28,000 | 18,488 at synthesis, 30,071 routed (estimate) | `make slvt` on top run D |
 | slice setup slack at SS | clean | -22.2 ps, TNS -126.4 ps routed, hold -5.0 ps at FF (flow's extraction, run 4) | runs/slice_route.rst |
 | top setup slack at SS | clean | -246.9 ps after global route (estimate) | runs/top_flow.rst, run C |
 | setup and hold in five modes at SS and FF, extracted | clean | not yet measured | needs the routed slice |
-| SLVT share | under 28% of cells | 0.4% on the slice after the clock tree | runs/slice_route.rst, run 3 |
-| slice utilization | 53% | 51.8% placed, 53.6% after the clock tree | runs/slice_route.rst, run 3 |
+| SLVT share | under 28% of cells | 0.75% slice, 0.95% top's own, 0.76% unit | `make slvt` on slice run 4 and top run D |
+| slice utilization | 53% | 51.8% placed, 54.4% routed | `make check-floorplan`; `make utilization` on slice run 4 |
 | skew | 80 ps in a slice, 100 ps across the unit | not yet measured on a routed slice; about 250 to 340 ps across the unit at global route (estimate) | runs/top_flow.rst |
 | static IR drop at 1.25 times peak | under 3% per rail (0.4% slice, 2.0% top) | not yet measured | needs the routed grids |
-| scan chains | 8 per slice, 16 top chains within 5% | slice: 8 chains of 730 and 731 flops, 2 lockup latches; top: 16 chains of 3,122 and 3,123 flops, 26 lockup latches (run A) | `make check-floorplan`; runs/top_flow.rst |
+| scan chains | 8 per slice, 16 top chains within 5% | slice: 8 chains of 730 and 731 flops, 2 lockup latches; top: 16 chains of 3,122 and 3,123 flops, 26 lockup latches (run A); `make chain-balance` fails on run 4 and D (see signoff/pending) | `make check-floorplan`; runs/top_flow.rst |
 | coverage of lines and branches | 90% | passes at both levels | `make coverage`, and in CI |
 | mutants caught | 26 of 30 and 14 of 20 | passes at both levels | `make mutants` |
 | protocol models | no error, under 5 minutes | both pass, 15 s and 115 s | `make model` |
