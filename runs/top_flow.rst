@@ -58,8 +58,11 @@ routed slice.
 Run D used views written from the clock-tree database of slice run 4,
 whose pins moved with its new placement density. After the tree it read
 setup WNS -134.5 ps at SS and hold +10.0 ps, and global routing ended with 0
-overflow. Its detailed routing had 8,049 violations after the first pass and
-was still going when this record was written.
+overflow. Detailed routing ended with 0 violations after seven passes
+(8,049, 1,099, 607, 37, 4, 4, 0), on 3 threads. Fill ran, and the GDS was
+merged with the GDS of routed slice run 4. The top has 16 chains with 18
+lockup latches and 30,071 own logic cells. Its final timing report was
+skipped by the flow's setting, and no signoff run has read it.
 
 Fixes on the way
 ----------------
