@@ -117,3 +117,12 @@ with the clock tree and routing stages.
      - 13 after 20 passes
      - 6,941 after global route
      - slice_route.rst
+   * - top D, views from slice run 4's clock-tree database
+     - GDS
+     - -134.5 after the tree
+     - not kept
+     - +10.0 after the tree
+     - 0
+     - 0
+     - not kept
+     - top_flow.rst
