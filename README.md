@@ -13,10 +13,11 @@ in ASAP7 for 900 MHz at the slow corner.
 ![routed slice](runs/tsu_slice_routed.png)
 
 The design is **not signed off**. RTL, testbench, protocol models and
-constraints are complete, and the RTL is frozen (below). The slice runs
-to GDS, with 13 routing violations left after 20 passes of the router. The top runs through detailed routing on slice
-views estimated from the slice's clock-tree database. No full `signoff run`
-has been made at either level.
+constraints are complete, and the RTL is frozen (below). The slice runs to
+GDS with 13 routing violations left after 20 passes of the router. The top
+runs to GDS, with the routed slice's GDS merged in, on slice timing views
+estimated from the slice's clock-tree database. No full `signoff run` has
+been made at either level.
 
 ## Targets and results
 
