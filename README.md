@@ -94,7 +94,9 @@ Open:
   at FF, the slice's clock insertion), for which we plan to clock the slice's
   port registers from an early branch; resets to the far slices; the top's
   cells over their ceiling from hold buffers (runs/top_flow.rst).
-- The own checks and simulations on the final netlists of both levels.
+- The own checks and simulations on the final netlists of both levels. Of
+  them, scan-sim passed on routed slice run 4 with top run D (16 chains,
+  3,379 shifts, gate build 503 s), and slvt and utilization passed.
 - `crd_out_ready` and `prod_credit_ready` enter the slice's logic without an
   input register, since they act as ready at the edge where they are sampled.
 
