@@ -97,7 +97,9 @@ Open:
 - The own checks and simulations on the final netlists of both levels. Of
   them, scan-sim (16 chains, 3,379 shifts) and mbist-sim (clean, and one
   injected fault reported on its macro alone) passed on routed slice run 4
-  with top run D, and slvt and utilization passed.
+  with top run D, and so did reset-sim-gate (459 control bits known after
+  reset, Icarus, TCK held still; the read data and 12 scan outputs stay
+  unknown, as data). slvt and utilization passed too.
 - `crd_out_ready` and `prod_credit_ready` enter the slice's logic without an
   input register, since they act as ready at the edge where they are sampled.
 
