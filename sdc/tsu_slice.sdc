@@ -118,4 +118,14 @@ if {$tsu_mode ne "shift"} {
     # Synchronized or held still, so no hold relation exists across the pair.
     set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
     set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+} else {
+    # While shifting, scan_en selects every scan flop's scan input, and the
+    # synchronizers are in no chain, so what crosses between the two clocks
+    # on a functional data pin is never kept. Hold is left out on exactly
+    # those pins. The chain hops between the clocks reach scan inputs through
+    # lockup latches and stay timed.
+    foreach {launch capture} {ring_clk clk clk ring_clk} {
+        set data_pins [get_pins -of_objects [all_registers -edge_triggered -clock $capture] -filter "lib_pin_name == D"]
+        set_false_path -hold -from [get_clocks $launch] -to $data_pins
+    }
 }

@@ -104,3 +104,17 @@ set slice_modes [get_pins {u_slice_*/mbist_en u_slice_*/test_mode}]
 set_max_delay 1111 -ignore_clock_latency -to $slice_modes
 # The slices resynchronize or hold these, so no hold relation exists.
 set_false_path -hold -to $slice_modes
+
+# Scan paths outside shift
+# Every sign-off mode but shift holds scan_en at 0, so no scan flop takes its
+# scan input, and nothing that the scan inputs or the lockup latches drive
+# is captured. The Liberty checks on SI ignore SE, so setup is left out on
+# exactly those paths. Hold stays timed.
+# The lockup latches are put in at layout, so the netlist has none.
+if {$tsu_mode ni {shift flow}} {
+    set_false_path -setup -from [get_ports scan_in*]
+    set lockups [get_cells -filter "ref_name =~ DLLx1_*" *]
+    if {[llength $lockups]} {
+        set_false_path -setup -through [get_pins -of_objects $lockups -filter "direction == output"]
+    }
+}
