@@ -7,7 +7,7 @@ SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/,tsu_slice.lef tsu_slice_slow.lib 
 ORFS_TOP_VIEWS = $(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS)
 TOP_VIEWS = $(TOP_WORK)/views
 
-.PHONY: early-slice-views top-slice-views place-top grt-top route-top top-views
+.PHONY: early-slice-views top-slice-views place-top grt-top route-top power-sources top-views
 
 # Early slice views
 # The top can start from the slice's clock tree database before the slice is
@@ -45,13 +45,23 @@ grt-top: place-top
 	$(ORFS_TOP_VIEWS) grt
 
 # Detailed route, fill, the final report and the GDS with the slices, then
-# the bumps of the routed grid as sign-off's power sources
+# the bumps of the routed grid as sign-off's power sources. The sources are
+# committed in the sign-off configuration, so the build only compares them;
+# make power-sources writes them anew after a change to the grid or die.
 route-top: grt-top
 	test -s $(SLICE_VIEWS)/tsu_slice.gds
 	$(ORFS_TOP_VIEWS) finish
 	test -s $(TOP_RESULTS)/6_final.gds
-	BUMPS_ODB=$(TOP_RESULTS)/6_final.odb BUMPS_TOML=signoff/tsu_top.toml \
+	BUMPS_ODB=$(TOP_RESULTS)/6_final.odb BUMPS_TOML=signoff/tsu_top.toml BUMPS_OUT=$(TOP_WORK)/tsu_top.toml \
 		$(OPENROAD) -threads 1 flow/tsu_top/bumps.tcl
+	cmp $(TOP_WORK)/tsu_top.toml signoff/tsu_top.toml || \
+		{ echo "the bumps of the routed grid differ from signoff/tsu_top.toml: run make power-sources"; exit 1; }
+
+power-sources:
+	test -s $(TOP_RESULTS)/6_final.odb
+	BUMPS_ODB=$(TOP_RESULTS)/6_final.odb BUMPS_TOML=signoff/tsu_top.toml BUMPS_OUT=$(TOP_WORK)/tsu_top.toml \
+		$(OPENROAD) -threads 1 flow/tsu_top/bumps.tcl
+	cp $(TOP_WORK)/tsu_top.toml signoff/tsu_top.toml
 
 top-views: route-top
 	mkdir -p $(TOP_VIEWS)

@@ -5,10 +5,16 @@ design = "designs/tsu_slice.json"
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
+# The final database is the ECO stage's output; a run can be judged by
+# pointing results at another folder with -D.
+[vars]
+synthesis = "build/tsu_slice/results/asap7/tsu_slice/base"
+results = "build/tsu_slice/results/asap7/tsu_slice/eco"
+
 [files]
-synth = "build/tsu_slice/results/asap7/tsu_slice/base/1_2_yosys.v"
-odb = "build/tsu_slice/results/asap7/tsu_slice/base/6_final.odb"
-gds = "build/tsu_slice/results/asap7/tsu_slice/base/6_final.gds"
+synth = "$synthesis/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # Each mode reads its case analysis first, then the shared constraints.
 [[mode]]

@@ -10,9 +10,8 @@ foreach corner $::env(CORNERS) {
 set report [open $::env(REPORTS_DIR)/6_corners.rpt w]
 foreach corner $::env(CORNERS) {
     foreach side {max min} {
-        set path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1]
-        set slack [expr {[llength $path] ? [get_property [lindex $path 0] slack] : "none"}]
-        puts $report [format "%-6s %-4s worst slack %s" $corner $side $slack]
+        set slack [sta::worst_slack -$side -corner $corner]
+        puts $report [format "%-6s %-4s worst slack %.1f" $corner $side $slack]
     }
 }
 close $report
