@@ -17,9 +17,11 @@ write_abstract_lef $::env(VIEW_LEF)
 # Obstructions over pins
 # A wire that ends on an edge pin runs a few nm into the pin shape, and the
 # abstract keeps that wire as an obstruction over the pin. The top's router
-# then found no access point on cons_rd_data[164] (DRT-0073). Each
-# obstruction is cut back to a spacing short of every pin on its layer.
-# What is cut away is wire of the pin's own net.
+# then found no access point on cons_rd_data[164] (DRT-0073), and still
+# none with the obstruction ending one spacing short of the pin. Each
+# obstruction is cut back from every pin on its layer by four spacings along
+# the pin and one across it. Neighbouring edge pins stand at least 72 nm
+# apart, so what is cut away is wire of the pin's own net.
 set tech [ord::get_db_tech]
 set handle [open $::env(VIEW_LEF)]
 set lines [split [read $handle] "\n"]
@@ -36,7 +38,12 @@ foreach line $lines {
     } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
     } elseif {$in_pin && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
         set spacing [expr {[[$tech findLayer $layer] getSpacing] / 1000.0}]
-        dict lappend pins $layer [list [expr {$x1 - $spacing}] [expr {$y1 - $spacing}] [expr {$x2 + $spacing}] [expr {$y2 + $spacing}]]
+        set along [expr {4 * $spacing}]
+        if {$x2 - $x1 < $y2 - $y1} {
+            dict lappend pins $layer [list [expr {$x1 - $spacing}] [expr {$y1 - $along}] [expr {$x2 + $spacing}] [expr {$y2 + $along}]]
+        } else {
+            dict lappend pins $layer [list [expr {$x1 - $along}] [expr {$y1 - $spacing}] [expr {$x2 + $along}] [expr {$y2 + $spacing}]]
+        }
     }
 }
 
