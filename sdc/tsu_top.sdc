@@ -67,14 +67,24 @@ if {$tsu_mode eq "flow"} {
     set shift_inside [expr {$scan_budget + 0.6 * 10000}]
     set_max_delay $shift_inside -from [get_ports {scan_en scan_in*}]
     set_max_delay $shift_inside -to [get_ports scan_out*]
+}
 
-    # With scan_en free, the scan hops between clk and ring_clk flops are
-    # timed here between a 1.111 ns and a 10 ns clock, whose closest edges
-    # lie 1 ps apart. The hops only move in shift, where both clocks share
-    # the tester's 10 ns edges and the shift mode signs them off, so the flow
-    # bounds them to one clk period.
+# Hops between clk and ring_clk
+# What passes between the two clocks at the top is the scan hops through
+# lockup latches. Outside shift the clocks are asynchronous, and the hops
+# would be timed between a 1.111 ns and a 10 ns clock whose closest edges lie
+# 1 ps apart. The hops only move in shift, where both clocks share the
+# tester's 10 ns edges and the shift mode signs them off, so elsewhere they
+# are bounded to one clk period.
+if {$tsu_mode ne "shift"} {
     set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
     set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+}
+if {$tsu_mode ni {shift flow}} {
+    # Asynchronous outside shift, so no hold relation. The flow keeps hold
+    # timed so that the hops get hold repair.
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 }
 
 # Resets
@@ -105,16 +115,13 @@ set_max_delay 1111 -ignore_clock_latency -to $slice_modes
 # The slices resynchronize or hold these, so no hold relation exists.
 set_false_path -hold -to $slice_modes
 
-# Scan paths outside shift
+# Scan inputs outside shift
 # Every sign-off mode but shift holds scan_en at 0, so no scan flop takes its
-# scan input, and nothing that the scan inputs or the lockup latches drive
-# is captured. The Liberty checks on SI ignore SE, so setup is left out on
-# exactly those paths. Hold stays timed.
-# The lockup latches are put in at layout, so the netlist has none.
+# scan input. The Liberty checks on SI ignore SE, so setup from scan_in, which
+# at 1.111 ns cannot reach the far slices, is left out. That nothing that
+# scan_in drives is captured with scan_en at 0 is proved by the equivalence
+# of the final netlists of both levels with their synthesized netlists, which
+# have no scan, under scan_en = 0. Hold stays timed.
 if {$tsu_mode ni {shift flow}} {
     set_false_path -setup -from [get_ports scan_in*]
-    set lockups [get_cells -filter "ref_name =~ DLLx1_*" *]
-    if {[llength $lockups]} {
-        set_false_path -setup -through [get_pins -of_objects $lockups -filter "direction == output"]
-    }
 }
