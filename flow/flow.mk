@@ -21,7 +21,7 @@ ORFS_TOP   = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/tsu_top/co
 	WORK_HOME=$(TOP_WORK) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 OPENROAD   = openroad -no_init -no_splash -exit
 
-.PHONY: synth-slice place-slice synth-top early check-floorplan slice-picture slice-report cts-slice route-slice slice-views
+.PHONY: synth-slice place-slice synth-top early check-floorplan slice-picture slice-report cts-slice route-slice eco-slice slice-views
 
 synth-slice:
 	$(ORFS_SLICE) synth
@@ -81,21 +81,35 @@ cts-slice: $(SLICE_WORK)/placed.ok
 route-slice: $(SLICE_WORK)/placed.ok
 	$(ORFS_SLICE) finish
 
-# Hand-off views for the top, from the routed slice. Each Liberty corner is
-# written in a session of its own.
+# ECO on the routed database, written as the variant eco, from which the
+# flow's final report and GDS steps run again
+ECO_RESULTS = $(SLICE_WORK)/results/asap7/tsu_slice/eco
+ORFS_ECO    = $(ORFS_SLICE) FLOW_VARIANT=eco
+eco-slice: route-slice
+	mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	cp $(SLICE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	$(ORFS_ECO) ECO_SOURCE=$(SLICE_RESULTS) ECO_DRC_REPORT=$(SLICE_WORK)/reports/asap7/tsu_slice/base/5_route_drc.rpt \
+		RUN_SCRIPT=$(abspath flow/tsu_slice/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	test -s $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS_ECO) do-6_report do-gds
+	test -s $(ECO_RESULTS)/6_final.gds
+
+# Hand-off views for the top, from the slice after its ECO. Each Liberty
+# corner is written in a session of its own.
 SLICE_VIEWS = $(SLICE_WORK)/views
-slice-views: route-slice
+slice-views: eco-slice
 	mkdir -p $(SLICE_VIEWS)
 	for view in slow:SS typical:TT fast:FF; do \
-	  VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_SDC=sdc/tsu_slice.sdc \
+	  VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_RESULTS)/6_final.spef VIEW_SDC=sdc/tsu_slice.sdc \
 	  VIEW_CORNER=$${view#*:} VIEW_LIB=$(SLICE_VIEWS)/tsu_slice_$${view%:*}.lib \
 	    $(OPENROAD) -threads 8 flow/lib/block_liberty.tcl || exit 1; \
 	done
-	VIEW_ODB=$(SLICE_RESULTS)/6_final.odb VIEW_LEF=$(SLICE_VIEWS)/tsu_slice.lef \
+	VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_LEF=$(SLICE_VIEWS)/tsu_slice.lef \
 		$(OPENROAD) -threads 1 flow/lib/block_abstract.tcl
-	CHECK_ODB=$(SLICE_RESULTS)/6_final.odb CHECK_LEF=$(SLICE_VIEWS)/tsu_slice.lef \
+	CHECK_ODB=$(ECO_RESULTS)/6_final.odb CHECK_LEF=$(SLICE_VIEWS)/tsu_slice.lef \
 		$(OPENROAD) -threads 1 flow/lib/check_band_open.tcl
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/tsu_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/tsu_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/tsu_slice.spef
+	cp $(ECO_RESULTS)/6_final.gds $(SLICE_VIEWS)/tsu_slice.gds
+	cp $(ECO_RESULTS)/6_final.v $(SLICE_VIEWS)/tsu_slice.v
+	cp $(ECO_RESULTS)/6_final.spef $(SLICE_VIEWS)/tsu_slice.spef
 	test -s $(SLICE_VIEWS)/tsu_slice.chains

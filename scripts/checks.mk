@@ -20,8 +20,8 @@ SLICE_CHAINS     ?= $(SLICE_VIEWS)/tsu_slice.chains
 TOP_NETLIST      ?= $(TOP_VIEWS)/tsu_top.v
 TOP_SPEF         ?= $(TOP_VIEWS)/tsu_top.spef
 TOP_CHAINS       ?= $(TOP_VIEWS)/tsu_top.chains
-SLICE_FINAL_ODB  ?= build/tsu_slice/results/asap7/tsu_slice/base/6_final.odb
-SLICE_FINAL_SPEF ?= build/tsu_slice/results/asap7/tsu_slice/base/6_final.spef
+SLICE_FINAL_ODB  ?= build/tsu_slice/results/asap7/tsu_slice/eco/6_final.odb
+SLICE_FINAL_SPEF ?= build/tsu_slice/results/asap7/tsu_slice/eco/6_final.spef
 TOP_FINAL_ODB    ?= build/tsu_top/results/asap7/tsu_top/base/6_final.odb
 TOP_CONFIG       ?= flow/tsu_top/config.mk
 

@@ -1,0 +1,286 @@
+# Slice ECO on the routed database
+# Runs under the flow's environment with FLOW_VARIANT=eco and reads the
+# routed base variant from ECO_SOURCE. It writes 6_1_fill.odb, from which the
+# flow's final report and GDS steps continue.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+set ::clock_tree_built 1
+read_sdc $::env(TSU_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+proc report_corners {label} {
+    foreach corner $::env(CORNERS) {
+        set setup [sta::worst_slack -max -corner $corner]
+        set hold [sta::worst_slack -min -corner $corner]
+        puts [format "ECO %s: %s setup %.1f ps, hold %.1f ps" $label $corner $setup $hold]
+    }
+    puts [format "ECO %s: setup TNS %.1f ps" $label [sta::total_negative_slack -max]]
+}
+
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
+report_corners "routed"
+
+# Global routes for every net, so that the resizer can estimate the nets it
+# changes and the incremental route can follow them
+remove_fillers
+global_route -congestion_iterations 30
+global_route -start_incremental
+
+# Every instance's place and master, so that what the ECO moved or changed
+# can be found afterwards
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Hold chains
+# Hold repair strings the smallest delay cell, HB1xp67 (13 ps at FF), up to
+# six deep on the SRAM inputs. A chain of n is replaced by one or two of the
+# larger delay cells with about the same delay at FF (HB2 20, HB3 27, HB4
+# 35 ps), which removes about 1,000 cells. Hold left open is repaired below.
+set replacement {2 {HB3} 3 {HB4} 4 {HB4 HB2} 5 {HB4 HB3} 6 {HB4 HB4}}
+
+proc is_hold_cell {inst} {
+    return [expr {[string match hold* [$inst getName]] && [string match HB1xp67_* [[$inst getMaster] getName]]}]
+}
+
+proc sole_load {net} {
+    if {[llength [$net getBTerms]]} {
+        return NULL
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}]
+}
+
+proc next_in_chain {inst} {
+    set load [sole_load [[$inst findITerm Y] getNet]]
+    if {$load ne "NULL" && [is_hold_cell $load]} {
+        return $load
+    }
+    return NULL
+}
+
+set chains {}
+foreach inst [$block getInsts] {
+    if {![is_hold_cell $inst]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set head 1
+    foreach iterm [$input getITerms] {
+        if {[$iterm isOutputSignal] && [is_hold_cell [$iterm getInst]] && [next_in_chain [$iterm getInst]] eq $inst} {
+            set head 0
+        }
+    }
+    if {!$head} {
+        continue
+    }
+    set chain [list $inst]
+    while {[set next [next_in_chain [lindex $chain end]]] ne "NULL"} {
+        lappend chain $next
+    }
+    if {[llength $chain] > 1} {
+        lappend chains $chain
+    }
+}
+
+set removed 0
+foreach chain $chains {
+    set length [llength $chain]
+    if {![dict exists $replacement $length]} {
+        puts "ECO: hold chain of $length at [[lindex $chain 0] getName] left as it is"
+        continue
+    }
+    set cells [dict get $replacement $length]
+    set kept [llength $cells]
+    set output [[[lindex $chain end] findITerm Y] getNet]
+    foreach inst [lrange $chain 0 [expr {$kept - 1}]] cell $cells {
+        regsub {^HB1xp67} [[$inst getMaster] getName] ${cell}xp67 name
+        $inst swapMaster [$db findMaster $name]
+    }
+    foreach inst [lrange $chain $kept end] {
+        set net [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    [[lindex $chain [expr {$kept - 1}]] findITerm Y] connect $output
+}
+puts "ECO: [llength $chains] hold chains, $removed delay cells removed"
+
+# Clock leaves with far sinks
+# The ring_clk leaf beside the SRAM row also clocks four ring output
+# registers on the spine edge, 82 um away, whose clock slew was 82 ps at TT
+# against 60. Sinks over 50 um from their leaf driver get a buffer of their
+# own at their centre, ahead of timing repair, which then sees the added
+# latency.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {50 * $dbu}]
+set count 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match *leaf* [$net getName]]} {
+        continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL"} {
+        continue
+    }
+    lassign [$driver getLocation] dx dy
+    set far {}
+    set sx 0
+    set sy 0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        if {abs($x - $dx) + abs($y - $dy) > $reach} {
+            lappend far $pin
+            incr sx $x
+            incr sy $y
+        }
+    }
+    if {![llength $far]} {
+        continue
+    }
+    set location [list [expr {double($sx) / [llength $far] / $dbu}] [expr {double($sy) / [llength $far] / $dbu}]]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0] -net [get_nets [$net getName]] \
+        -load_pins $far -location $location -buffer_name clock_reach_$count -net_name clock_reach_net_$count
+    puts "ECO: [$net getName] gets a buffer for [llength $far] sinks at $location"
+    incr count
+}
+
+# Setup and hold repair
+# Every net keeps its extracted parasitics, and a net that changes is
+# estimated from its global route. Hold repair uses only HB1xp67, as in the
+# clock tree stage.
+#
+# The crossbars' select nets came out of detailed routing longer than their
+# estimates, and about 540 of their loads saw slews up to 470 ps at SS
+# against the 320 ps of Liberty. They are buffered again first, with a
+# margin for the estimate of the new wires.
+repair_design -slew_margin 10 -cap_margin 10
+
+# Hold goes first. Setup repair run first swapped gates on the credit input
+# paths to SLVT, and hold repair then found no room on them (-9.8 ps left at
+# FF). Setup is then repaired by sizing and buffering only, and hold once
+# more.
+set delay_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_vt_swap -skip_crit_vt_swap
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Hold repair leaves an endpoint now and then (RSZ-0064). Each one left gets
+# a delay cell right at its data pin.
+set count 0
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100] {
+    set pin [get_property $path endpoint]
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0] -net $net -load_pins $pin \
+        -buffer_name hold_eco_$count -net_name hold_eco_net_$count
+    incr count
+}
+puts "ECO: $count hold endpoints given a delay cell"
+set_dont_use $delay_cells
+
+report_corners "repaired"
+
+# Only what the ECO added or resized is legalized. Every other cell is
+# locked, so that its wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets with routing violations
+# The base run's detailed router ended with a few spacing violations along
+# the pin edge of one SRAM. Those nets are routed again from scratch.
+set violation_nets {}
+set report [open $::env(ECO_DRC_REPORT)]
+foreach line [split [read $report] "\n"] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "net $name of the routing report is not in the database"
+        }
+        if {[$net getSigType] ni {POWER GROUND}} {
+            lappend violation_nets $net
+        }
+    }
+}
+close $report
+puts "ECO: [llength [lsort -unique $violation_nets]] nets with routing violations"
+
+# Wires of every net whose pins changed or moved are removed. The router
+# keeps every wire that is left and routes the rest along the new guides.
+set changed [dict create]
+foreach net $violation_nets {
+    dict set changed [$net getName] $net
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+set count 0
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr count
+    }
+}
+puts "ECO: wires of $count nets removed"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+    -droute_end_iter 30 -verbose 1
+set violations [detailed_route_num_drvs]
+puts "ECO: $violations routing violations"
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
