@@ -68,7 +68,7 @@
       "+test=burst",
       "+test=latency",
       "+test=mbist",
-      "+test=mbist_fault +sram_fault=5 +sram_fault_bank=3",
+      "+test=mbist_fault +sram_fault=0 +sram_fault_bank=0",
       "+test=reset_clk",
       "+test=reset_ring",
       "+test=reset_tck",

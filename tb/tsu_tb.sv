@@ -355,6 +355,17 @@ module tsu_tb;
   int     credit_messages [SLICES];
   event   engine_done;
 
+  // Credit and read logs for directed checks
+  typedef struct {
+    int source;
+    int ring;
+    int count;
+  } credit_item;
+
+  credit_item credit_log [SLICES][$];
+  bit         capture_reads = 1'b0;
+  bit [127:0] read_capture [CONSUMER_PORTS][$];
+
   always @(posedge clk) begin
     posedge_count <= posedge_count + 1;
   end
@@ -744,6 +755,9 @@ module tsu_tb;
       end
       if (cons_rd_data_valid[port]) begin
         model.read_data(port, cons_rd_data[port*128 +: 128], cycle);
+        if (capture_reads) begin
+          read_capture[port].push_back(cons_rd_data[port*128 +: 128]);
+        end
         agent_read_data(port);
       end
     end
@@ -753,6 +767,8 @@ module tsu_tb;
         model.credit(target, int'(edge_credit_src[target*3 +: 3]), int'(edge_credit_ring[target*3 +: 3]),
                      int'(edge_credit_count[target*5 +: 5]), cycle);
         credit_messages[target]++;
+        credit_log[target].push_back('{source: int'(edge_credit_src[target*3 +: 3]), ring: int'(edge_credit_ring[target*3 +: 3]),
+                                       count: int'(edge_credit_count[target*5 +: 5])});
       end
     end
     model.tick(cycle);
@@ -1805,6 +1821,105 @@ module tsu_tb;
     wait_ports_open("after mbist_en was cleared");
   endtask
 
+  // Second test stopped before its first read
+  task automatic mbist_cleared_by_start();
+    bit [127:0] data_out;
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(2, 128'b11, data_out);
+    closed_from = cycle + 40;
+    closed_to = -1;
+    closed_reported = 1'b0;
+    tap_dr(2, 128'b00, data_out);
+    closed_to = cycle;
+    step(40);
+    tap_ir(IR_MBIST_STATUS);
+    tap_dr(66, '0, data_out);
+    if (data_out[65:0] != '0) begin
+      fail($sformatf("MBIST_STATUS %017h after a test stopped before its first read, expected all 0", data_out[65:0]));
+    end
+    wait_ports_open("after the second test was stopped");
+  endtask
+
+  // Every element of March C- writes in address order, so a stopped test
+  // leaves each macro with one run of each background.
+  task automatic check_stopped_march();
+    bit [255:0] ones [SLICES][BANKS];
+    int boundary;
+    for (int half = 0; half < 2; half++) begin
+      int bank_of [CONSUMER_PORTS][$];
+      int word_of [CONSUMER_PORTS][$];
+      // The cluster moves as well, so that the first update changes ring 0 too
+      for (int slice = 0; slice < slice_count; slice++) begin
+        for (int ring = 0; ring < ring_count; ring++) begin
+          plan_ring(slice, ring, 64 * half + 8 * ring, 8, 1'b1, (slice + ring + 1) % SLICES);
+        end
+      end
+      apply_plan(8'hff);
+      for (int port = 0; port < consumer_port_count; port++) begin
+        read_capture[port].delete();
+      end
+      capture_reads = 1'b1;
+      for (int word = 128 * half; word < 128 * half + 128; word++) begin
+        for (int bank = 0; bank < bank_count; bank++) begin
+          int position;
+          int ring;
+          int slot;
+          int line;
+          position = word / 2 - 64 * half;
+          ring = position / 8;
+          slot = position % 8;
+          line = 8 * (word % 2) + (bank - slot - ring + 2 * BANKS) % BANKS;
+          for (int slice = 0; slice < slice_count; slice++) begin
+            int port;
+            port = slice * CONSUMERS + bank % 2;
+            read_line(port, ring, slot, line);
+            bank_of[port].push_back(bank);
+            word_of[port].push_back(word);
+          end
+        end
+      end
+      wait_queues_empty(4000);
+      settle();
+      capture_reads = 1'b0;
+      for (int port = 0; port < consumer_port_count; port++) begin
+        if (read_capture[port].size() != bank_of[port].size()) begin
+          fail($sformatf("consumer %0d returned %0d of %0d reads after the stopped test", port, read_capture[port].size(),
+                         bank_of[port].size()));
+          continue;
+        end
+        foreach (read_capture[port][index]) begin
+          bit [127:0] data;
+          data = read_capture[port][index];
+          if (data != '0 && data != '1) begin
+            fail($sformatf("slice %0d bank %0d word %0d holds %032h after a stopped test, not a background", port / CONSUMERS,
+                           bank_of[port][index], word_of[port][index], data));
+          end
+          ones[port / CONSUMERS][bank_of[port][index]][word_of[port][index]] = data[0];
+        end
+      end
+    end
+    boundary = -1;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int bank = 0; bank < bank_count; bank++) begin
+        int changes;
+        changes = 0;
+        for (int word = 1; word < 256; word++) begin
+          if (ones[slice][bank][word] != ones[slice][bank][word - 1]) begin
+            changes++;
+            if (boundary < 0) begin
+              boundary = word;
+            end
+          end
+        end
+        if (changes > 1) begin
+          fail($sformatf("slice %0d bank %0d changes background %0d times across its words after a stopped test", slice,
+                         bank, changes));
+        end
+      end
+    end
+    $display("stopped March C- left its boundary at word %0d", boundary);
+  endtask
+
   task automatic test_mbist();
     int fault_slice;
     int fault_bank;
@@ -1818,6 +1933,7 @@ module tsu_tb;
     run_mbist(faulty, fault_slice * BANKS + fault_bank, !faulty);
     clear_mbist();
     if (faulty) begin
+      mbist_cleared_by_start();
       model.memory_unknown();
       finish_run();
     end
@@ -2168,6 +2284,7 @@ module tsu_tb;
     step(100);
     tap_expect(IR_MBIST_STATUS, 2, '0, '0, "MBIST_STATUS after jtag_trst_n stopped the test");
     wait_ports_open("after jtag_trst_n cleared mbist_en");
+    check_stopped_march();
     finish_run();
   endtask
 
@@ -2524,6 +2641,251 @@ module tsu_tb;
     finish_run();
   endtask
 
+  // Credit helpers
+
+  typedef int count_list[$];
+
+  function automatic void clear_credit_log();
+    for (int target = 0; target < slice_count; target++) begin
+      credit_log[target].delete();
+    end
+  endfunction
+
+  function automatic count_list credits_from(int target, int source, int ring);
+    count_list counts;
+    foreach (credit_log[target][index]) begin
+      if (credit_log[target][index].source == source && credit_log[target][index].ring == ring) begin
+        counts.push_back(credit_log[target][index].count);
+      end
+    end
+    return counts;
+  endfunction
+
+  function automatic string count_text(count_list counts);
+    string text;
+    text = "";
+    foreach (counts[index]) begin
+      text = {text, index == 0 ? "" : ", ", $sformatf("%0d", counts[index])};
+    end
+    return text.len() == 0 ? "none" : text;
+  endfunction
+
+  // Reservations on the rings and slices named
+  task automatic reserve_rings(bit [7:0] slices, bit [7:0] rings, int count);
+    for (int slice = 0; slice < slice_count; slice++) begin
+      int next;
+      if (!slices[slice]) begin
+        continue;
+      end
+      next = 0;
+      for (int ring = 0; ring < ring_count; ring++) begin
+        if (!rings[ring]) begin
+          continue;
+        end
+        for (int index = 0; index < count; index++) begin
+          request_queue[slice * PRODUCERS + next % PRODUCERS].push_back('{ring: ring, at: 0});
+          next++;
+        end
+      end
+    end
+    wait_queues_empty();
+    settle();
+    for (int port = 0; port < producer_port_count; port++) begin
+      grant_log[port].delete();
+    end
+  endtask
+
+  // Withdrawal of a held message. Slices 1 to 7 fill the queue of slice 3 first,
+  // so that slice 0 ring 2 ends up with a message waiting at crd_out when the
+  // update resets that ring alone.
+  task automatic credit_withdraw();
+    credit_hold[3] = 1'b1;
+    reserve_rings(8'b1111_1110, 8'b1111_0000, slots);
+    free_everything(8'b1111_1110);
+    step(100);
+    for (int round = 0; round < 2; round++) begin
+      int first;
+      longint start;
+      reserve_rings(8'b0000_0001, 8'b0000_0100, slots);
+      first = model.tail[0][2];
+      start = cycle + 4;
+      for (int index = 0; index < slots; index++) begin
+        free_slot(0, 2, (first + index) % slots, start + 24 * index);
+      end
+      wait_queues_empty();
+      step(40);
+    end
+    plan_ring(0, 2, 40, slots, 1'b1, 3);
+    apply_plan(8'b0000_0001);
+    step(20);
+    credit_hold[3] = 1'b0;
+    drain_credits(6000);
+  endtask
+
+  // Batch timeout on every ring. Two tail advances 16 cycles apart leave in one
+  // message, because the message that the first one starts takes the count of
+  // the edge that launches it, and advances 17 cycles apart leave in two. Rings
+  // start 3 cycles apart so that no two rings of a slice fall due together.
+  task automatic credit_timeout_edge();
+    int offset [4];
+    int first [SLICES][RINGS];
+    longint start;
+    offset = '{0, 16, 40, 57};
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int ring = 0; ring < ring_count; ring++) begin
+        plan_ring(slice, ring, 16 * ring, slots, 1'b1, slice);
+      end
+    end
+    apply_plan(8'hff);
+    reserve_rings(8'hff, 8'hff, 4);
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int ring = 0; ring < ring_count; ring++) begin
+        first[slice][ring] = model.tail[slice][ring];
+      end
+    end
+    clear_credit_log();
+    start = cycle + 10;
+    for (int time_step = 0; time_step <= 3 * (RINGS - 1) + offset[3]; time_step++) begin
+      for (int ring = 0; ring < ring_count; ring++) begin
+        for (int index = 0; index < 4; index++) begin
+          if (3 * ring + offset[index] == time_step) begin
+            for (int slice = 0; slice < slice_count; slice++) begin
+              free_slot(slice * CONSUMERS, ring, (first[slice][ring] + index) % slots, start + time_step);
+            end
+          end
+        end
+      end
+    end
+    wait_queues_empty();
+    step(60);
+    drain_credits();
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int ring = 0; ring < ring_count; ring++) begin
+        count_list counts;
+        counts = credits_from(slice, slice, ring);
+        if (counts.size() != 3 || counts[0] != 2 || counts[1] != 1 || counts[2] != 1) begin
+          fail($sformatf("slice %0d ring %0d sent counts %s for advances 16 and 17 cycles apart, expected 2, 1, 1", slice,
+                         ring, count_text(counts)));
+        end
+      end
+    end
+  endtask
+
+  // Batch timeout across a reset of the neighbouring rings. A credit every 17
+  // cycles leaves alone, and any restart of its timeout merges two of them.
+  // Each parity runs twice with the update 8 cycles apart, because a reset on
+  // the edge that starts a fresh batch changes nothing.
+  task automatic credit_age_reset();
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int shift = 0; shift < 2; shift++) begin
+        int first [SLICES][RINGS];
+        longint start;
+        for (int slice = 0; slice < slice_count; slice++) begin
+          for (int ring = 1 - parity; ring < ring_count; ring += 2) begin
+            ring_write(slice, ring, REG_BASE, model.reg_base[slice][ring] % 16 == 0 ? 16 * ring + 8 : 16 * ring);
+          end
+        end
+        ring_flush();
+        reserve_rings(8'hff, parity ? 8'b1010_1010 : 8'b0101_0101, slots);
+        for (int slice = 0; slice < slice_count; slice++) begin
+          for (int ring = 0; ring < ring_count; ring++) begin
+            first[slice][ring] = model.tail[slice][ring];
+          end
+        end
+        clear_credit_log();
+        start = cycle + 20;
+        for (int index = 0; index < 2 * slots; index++) begin
+          for (int train = 0; train < 4; train++) begin
+            int ring;
+            longint at;
+            ring = parity + 2 * train;
+            at = start + 4 * train + 17 * index;
+            for (int slice = 0; slice < slice_count; slice++) begin
+              free_slot(slice * CONSUMERS + train / 2, ring, (first[slice][ring] + index) % slots, at);
+              if (index < slots) begin
+                request_queue[slice * PRODUCERS + train].push_back('{ring: ring, at: at + 4});
+              end
+            end
+          end
+        end
+        step(20 + 8 * shift);
+        for (int slice = 0; slice < slice_count; slice++) begin
+          ring_write(slice, pick(RINGS), REG_COMMAND, 1);
+        end
+        wait_queues_empty();
+        step(60);
+        wait_copies(8'hff);
+        drain_credits();
+        for (int slice = 0; slice < slice_count; slice++) begin
+          for (int ring = parity; ring < ring_count; ring += 2) begin
+            count_list counts;
+            int total;
+            bit single;
+            counts = credits_from(slice, slice, ring);
+            total = 0;
+            single = 1'b1;
+            foreach (counts[index]) begin
+              total += counts[index];
+              single &= counts[index] == 1;
+            end
+            if (!single || total != 2 * slots) begin
+              fail($sformatf("slice %0d ring %0d sent counts %s for one advance every 17 cycles across a reset of ring %0d",
+                             slice, ring, count_text(counts), ring ^ 1));
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  // Round-robin order into slice 4. Slices 6 and 7 fill its queue while its
+  // engines stall, then slices 0 and 5 fill their crossbar buffers, so after the
+  // stall the two must alternate until one of them runs dry.
+  task automatic credit_round_robin();
+    int order [$];
+    for (int slice = 0; slice < slice_count; slice++) begin
+      if (slice == 0 || slice >= 5) begin
+        for (int ring = 0; ring < ring_count; ring++) begin
+          plan_ring(slice, ring, 16 * ring, slots, 1'b1, 4);
+        end
+      end
+    end
+    apply_plan(8'b1110_0001);
+    clear_credit_log();
+    credit_hold[4] = 1'b1;
+    reserve_rings(8'b1100_0000, 8'hff, slots);
+    free_everything(8'b1100_0000);
+    step(150);
+    reserve_rings(8'b0010_0001, 8'hff, slots);
+    free_everything(8'b0010_0001);
+    step(150);
+    credit_hold[4] = 1'b0;
+    drain_credits(6000);
+    foreach (credit_log[4][index]) begin
+      if (credit_log[4][index].source == 0 || credit_log[4][index].source == 5) begin
+        order.push_back(credit_log[4][index].source);
+      end
+    end
+    if (order.size() < 8) begin
+      fail($sformatf("slices 0 and 5 sent only %0d messages into slice 4", order.size()));
+    end
+    for (int index = 0; index + 1 < order.size(); index++) begin
+      bit other_later;
+      if (order[index] != order[index + 1]) begin
+        continue;
+      end
+      other_later = 1'b0;
+      for (int later = index + 2; later < order.size(); later++) begin
+        other_later |= order[later] != order[index];
+      end
+      if (other_later) begin
+        fail($sformatf("slice 4 took messages %0d and %0d both from slice %0d while slice %0d waited", index, index + 1,
+                       order[index], 5 - order[index]));
+        break;
+      end
+    end
+  endtask
+
   // Credits of two slices with equal ring numbers, then a storm into one destination
 
   task automatic test_credit();
@@ -2577,6 +2939,12 @@ module tsu_tb;
                      SLICES * RINGS * slots - 2 * slots));
     end
     $display("credit storm: %0d messages into slice 3", credit_messages[3]);
+
+    credit_withdraw();
+    credit_timeout_edge();
+    credit_age_reset();
+    credit_round_robin();
+    free_everything(8'hff);
     finish_run();
   endtask
 
@@ -2661,6 +3029,34 @@ module tsu_tb;
     wait_copies(8'b0001_0000);
     ring_read(4, 0, REG_BASE, value);
 
+    // Update that changes no ring, sizes 1 to 7
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int ring = 0; ring < ring_count; ring++) begin
+        plan_ring(slice, ring, 8 * ring, (slice + ring) % 7 + 1, 1'b1, (slice + ring + 1) % SLICES);
+      end
+    end
+    apply_plan(8'hff);
+    reserve_rings(8'hff, 8'hff, 1);
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int ring = 0; ring < ring_count; ring++) begin
+        ring_write(slice, ring, REG_SIZE, plan_size[slice][ring]);
+      end
+      ring_write(slice, pick(RINGS), REG_COMMAND, 1);
+    end
+    wait_copies(8'hff);
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int ring = 0; ring < ring_count; ring++) begin
+        if (plan_size[slice][ring] > 1) begin
+          request_queue[slice * PRODUCERS + ring % PRODUCERS].push_back('{ring: ring, at: 0});
+        end
+      end
+    end
+    wait_queues_empty();
+    settle();
+    free_everything(8'hff);
+    check_status(8'hff);
+    drain_credits();
+
     // Error count through the status word
     for (int index = 0; index < 3; index++) begin
       free_slot(6 * CONSUMERS + index % 2, 0, 5 + index);
@@ -2733,11 +3129,13 @@ module tsu_tb;
     step(1500);
 
     // An update that changes no ring leaves traffic running
-    for (int ring = 0; ring < ring_count; ring++) begin
-      ring_write(2, ring, REG_SIZE, int'(model.reg_size[2][ring]));
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int ring = 0; ring < ring_count; ring++) begin
+        ring_write(slice, ring, REG_SIZE, int'(model.reg_size[slice][ring]));
+      end
+      ring_write(slice, 0, REG_COMMAND, 1);
     end
-    ring_write(2, 0, REG_COMMAND, 1);
-    wait_copies(8'b0000_0100);
+    wait_copies(8'hff);
     step(1000);
     stop_traffic();
     free_everything(8'hff);
