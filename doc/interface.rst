@@ -629,7 +629,10 @@ again belongs to the next tile.
 
 Credits count tail advances, not frees. The credit aggregator keeps a count
 per ring and sends a message when a ring's count reaches 4, or when it has
-been non-zero for 16 cycles. It sends at most one message per cycle,
+been non-zero for 16 cycles. A tail advance in the cycle in which the message
+leaves is counted into it, so two advances 16 cycles apart leave as one
+message of 2 and two advances 17 cycles apart as two messages of 1. It sends
+at most one message per cycle,
 choosing among the rings that are due in round-robin order. The message's
 count is the ring's whole count, which keeps growing while ``crd_out_ready``
 is 0. A ring whose count reaches 16 stops its tail until the message is

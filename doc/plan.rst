@@ -393,6 +393,19 @@ in the TAP that shows done also shows the final fail bits.
 clocks and is held for the whole test, so it is not synchronized. Each mode
 holds it at its value by case analysis.
 
+The scan paths need three exceptions of their own, since the Liberty checks
+on a scan flop's SI and D pins do not depend on SE. In shift mode the
+functional crossings between ``ring_clk`` and ``clk`` are timed between two
+clocks with the same edges, although nothing captures them while
+``scan_en`` is high. Their hold is left out on the D pins of the capturing
+registers only, so the chain hops through SI and the lockup latches stay
+timed. Outside shift, the top's scan hops between the two clocks are bounded
+like any crossing, and setup from ``scan_in`` is left out, because at
+1.111 ns it cannot reach the far slices and is never captured. That no state
+depends on ``scan_in`` or the lockup latches while ``scan_en`` is 0 follows
+from the sign-off equivalence of each level's final netlist with its
+synthesized netlist, which has no scan, under ``scan_en`` = 0.
+
 Resets
 ~~~~~~
 
@@ -876,7 +889,8 @@ one run only, as a line ``FIGURE name value``.
      - March C- started through the TAP
      - ``mbist_cycles`` (3,000 at most)
    * - mbist_fault
-     - ``+sram_fault`` on one macro, only its fail bit set
+     - ``+sram_fault`` on one macro, only its fail bit set, then a second
+       test stopped before its first read, after which every fail bit reads 0
      -
    * - reset_clk
      - ``rst_n`` alone in mid-traffic and after an MBIST test, start held
@@ -887,7 +901,9 @@ one run only, as a line ``FIGURE name value``.
        write, ring word in the first cycle of ``ring_in_ready``
      -
    * - reset_tck
-     - ``jtag_trst_n`` alone during a test and with TCK stopped
+     - ``jtag_trst_n`` alone during a test and with TCK stopped, then every
+       word of all 64 macros read back, each macro holding one run of each
+       background in address order
      -
    * - conflict
      - bank conflicts, same-line read and write races, a port interleaving
@@ -896,15 +912,30 @@ one run only, as a line ``FIGURE name value``.
      -
    * - credit
      - credit storm into one destination, two sources with equal ring
-       numbers, frees out of order
+       numbers, frees out of order, a ring reset while its credit is held,
+       batch timeout on every ring (advances 16 cycles apart join, 17 apart
+       do not), round robin between two sources after a stalled queue
      -
    * - ring_tap
      - register ring reads, writes and updates, power-up configuration,
-       every TAP instruction
+       every TAP instruction, ring sizes 1 to 7 and an update that changes
+       nothing, after which grants and frees go on from the same state
      -
    * - random
      - constrained-random traffic against the reference model
      -
+
+At the slice level the ``mbist_fault`` run puts its fault into slice 0
+bank 0, and at the unit level into slice 5 bank 3.
+
+A few mutants cannot change anything at the ports, and the bench does not
+catch them: a slot compare at or above the ring size (a slot that is never
+granted), ring 3's clear of its control entry at reset (reloaded by the copy
+before any port opens), a staged reservation count kept through ``rst_n``
+for one cycle in which it is 0, idle data words taken by the ring head (the
+tail zeroes them), and an age step during a ring reset (the count is 0).
+One more only acts on a reservation that meets an update of its ring in the
+same cycle, whose outcome the interface leaves free.
 
 Beside the testbench, a four-state simulation (Icarus) checks that no control
 output is unknown after reset, with TCK held still. A scan shift simulation
