@@ -7,7 +7,7 @@ SLICE_VIEW_FILES = $(addprefix $(SLICE_VIEWS)/,tsu_slice.lef tsu_slice_slow.lib 
 ORFS_TOP_VIEWS = $(ORFS_TOP) SLICE_VIEWS=$(SLICE_VIEWS)
 TOP_VIEWS = $(TOP_WORK)/views
 
-.PHONY: early-slice-views top-slice-views place-top grt-top route-top power-sources top-views
+.PHONY: early-slice-views top-slice-views place-top grt-top route-top power-sources top-views top-picture
 
 # Early slice views
 # The top can start from the slice's clock tree database before the slice is
@@ -70,3 +70,11 @@ top-views: route-top
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/tsu_top.spef
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/tsu_top.gds
 	grep -c '^chain ' $(TOP_VIEWS)/tsu_top.chains | grep -qx 16
+
+# Picture of the routed top for runs/, drawn by KLayout from the merged GDS,
+# with the slices' and the top's signal metal below the power mesh
+PYTHON_KLAYOUT ?= $(PYTHON_EXE)
+top-picture:
+	test -s $(TOP_RESULTS)/6_final.gds
+	$(PYTHON_KLAYOUT) flow/lib/layout_image.py $(TOP_RESULTS)/6_final.gds \
+		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/tsu_top_routed.png 1200 M4,M5,M7

@@ -12,7 +12,11 @@ foreach obstruction [$block getObstructions] {
         [expr {[$box yMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
     odb::dbObstruction_destroy $obstruction
 }
-write_abstract_lef $::env(VIEW_LEF)
+# The default bloat merges the wires next to a pin into one wide obstruction
+# a spacing from it, and the top's router could not keep clear of it (439 M5
+# spacing faults at the spine-edge pins of top run G), so the wires are
+# written as they are.
+write_abstract_lef -bloat_factor 0 $::env(VIEW_LEF)
 
 # Obstructions over pins
 # A wire that ends on an edge pin runs a few nm into the pin shape, and the
