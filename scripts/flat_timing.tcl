@@ -146,6 +146,18 @@ set ::clock_tree_built 1
 foreach file $files {
     source $file
 }
+
+# Slice exceptions the top's constraints do not hold
+# In shift the slices' own constraints leave out hold on the functional data
+# pins between clk and ring_clk, since scan_en selects SI. The top's shift
+# constraints see no such path, so the same exception is applied here to
+# the registers of the whole unit.
+if {$mode eq "shift"} {
+    foreach {launch capture} {ring_clk clk clk ring_clk} {
+        set data_pins [get_pins -of_objects [all_registers -edge_triggered -clock $capture] -filter "lib_pin_name == D"]
+        set_false_path -hold -from [get_clocks $launch] -to $data_pins
+    }
+}
 if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
     source $::env(FLAT_EXTRA_SDC)
 }
