@@ -253,8 +253,10 @@ R24 to R29 from a reading of the changed slice and unit outline.
        0.4% share holds.
      - minor
      - The slice grid's M5 stripes over the macros are judged by the ir
-       check on the MBIST workload, with each macro at 4 mW.
-     - signoff ir check on the routed slice (pending)
+       check on the MBIST workload, with each macro at 4 mW. Slice run 4
+       read 0.70% on VDD and 0.66% on VSS there, so the band needs a denser
+       M5 grid.
+     - signoff ir check on slice run 4 (fails, pending)
    * - R29
      - Over the slices the top has only M7, so every horizontal top wire
        runs in the 10.8 um spine, where about 360 nets cross its middle

@@ -126,3 +126,57 @@ with the clock tree and routing stages.
      - 0
      - not kept
      - top_flow.rst
+   * - slice run 4, full signoff run
+     - sign-off
+     - -22.2 at SS (func)
+     - -0.126
+     - -5.0 at FF; -191.1 in shift, -5.0 with the shift exception
+     - 0
+     - 13 router violations; DRC deck 0 on 75 of 375 windows
+     - 6,941
+     - slice_eco.rst
+   * - top D, full signoff run on the views of routed slice run 4
+     - sign-off
+     - -186.7 at SS (func)
+     - -10.6
+     - -26.5 at SS, output hold -10.2
+     - 0
+     - 0 router violations; 15 shorts against the slices in the GDS
+     - not kept
+     - top_flow.rst
+   * - slice ECO, attempts 1 to 7
+     - detailed route, 10 passes (attempt 6), killed for memory
+     - +4.3 before routing
+     - 0 before routing
+     - 13.1 at SS, -14.0 at FF before routing (unextracted nets)
+     -
+     - 16 after 10 passes
+     -
+     - slice_eco.rst
+   * - top E, views of routed slice run 4
+     - global route, stopped (DRT-0073)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_flow.rst
+   * - top F, obstructions cut back one spacing
+     - global route, stopped (DRT-0073)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_flow.rst
+   * - top G, obstructions cut back four spacings
+     - detailed route, 9 passes, stopped
+     - -116.5 after the tree
+     - not kept
+     - +10.0 after the tree
+     - 0
+     - 439 router violations, not converging
+     - not kept
+     - top_flow.rst

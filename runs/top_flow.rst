@@ -64,6 +64,103 @@ merged with the GDS of routed slice run 4. The top has 16 chains with 18
 lockup latches and 30,071 own logic cells. Its final timing report was
 skipped by the flow's setting, and no signoff run has read it.
 
+Runs E, F and G used the views of routed slice run 4: its abstract, its
+slow and fast models on its extracted wires, and its GDS. Run E stopped in
+global routing, where pin access found no access point on one pin of two
+slices:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_slice_0/cons_rd_data[164] (tsu_slice).
+   [ERROR DRT-0073] No access point for u_slice_4/cons_rd_data[164] (tsu_slice).
+
+The routed abstract keeps every slice wire as an obstruction, and the M5
+wire into this pin runs 18 nm into the pin shape, so the obstruction covered
+part of the pin, and an M6 wire of the slice ran 30 nm below it. Run F cut
+each obstruction back one spacing from the pins on its layer and stopped the
+same way. Pin access alone, on the top's clock-tree database read from DEF,
+passed once the M5 or the M6 obstruction next to the pin was left out, and
+with obstructions cut back four spacings along each pin and one across it
+(flow/lib/block_abstract.tcl). Neighbouring edge pins stand at least 72 nm
+apart, so the cut only removes wire of the pin's own net. Run G, on that
+abstract, passed pin access.
+
+On the routed views the engine inputs started at -124.0 ps of hold at FF
+(-142.4 ps on the estimated views of run D), and the balance took 15 delay
+buffers ahead of the register root (17 in run D) to reach the 10 ps margin,
+which left those inputs at -122.1 ps of setup at SS.
+
+.. code-block:: text
+
+   Balance round 0: engine inputs hold -124.0 ps at FF, setup 155.2 ps at SS
+   Balance round 15: engine inputs hold 10.9 ps at FF, setup -122.1 ps at SS
+   worst slack max -116.5
+   worst slack min 10.0
+
+Run G routed globally with 0 overflow, but detailed routing stalled:
+
+.. code-block:: text
+
+   passes 1 to 9: 8956 1547 1055 480 451 442 439 439 439
+
+All but four of the 439 are M5 spacing faults between a top wire on a
+spine-edge pin of a slice and the slice's obstruction beside that pin, 37 to
+45 on each slice. The abstract writer's default bloat merges the slice's M5
+wires next to a pin into one wide obstruction 24 nm from the pin (for
+example 120 nm wide, from x = 30.480 um, beside scan_out[7]), which the top
+cannot keep its spacing to, while the real wires there stand at the minimum
+spacing of a wire on the pin's own track. We stopped run G by hand. The fix
+for the next top run is an abstract that keeps the slice's wires as they are
+(write_abstract_lef -bloat_factor 0: 1.97 million rectangles, 85 MB), with
+the obstructions cut back from the pins as before. Without the cut, pin
+access failed on cons_rd_data[144] of slices 0 and 4; with it, pin access
+passed in the same test as above. No top run has been routed on it yet.
+
+Sign-off of run D
+-----------------
+
+Run D is the only routed top. Its full ``signoff run`` read it with the
+views of routed slice run 4 (LEF, slow, typical and fast models, GDS). It
+was routed on the estimated abstract, which had none of the slice's wires,
+and the GDS merge shows what that costs:
+
+.. code-block:: text
+
+   OPEN  lvs          6 of 7 items passed, 1801 s
+         fail shorts: 15 shorts: VDD to VSS to clk_slice_column_net_0 to clk_slice_column_net_1, ...
+   OPEN  macros       6 of 7 items passed, 1971 s
+         fail lef/tsu_slice: 11 differences from the LEF that the layout was made with
+   OPEN  slack        71 of 90 items passed, 2533 s
+         fail setup/func/SS: -0.18669 ns, prod_credit_ready[3] to u_slice_3/prod_credit_ready; 159 of 10130 endpoints miss
+         fail hold/func/SS: -0.026542 ns, u_slice_7/crd_out_count[2] to u_credit_crossbar/g_source[7].u_ingress/...
+         fail output_hold/func/SS: -0.010152 ns, u_slice_7/cons_wake[21] to cons_wake[245]
+   OPEN  electrical   16 of 31 items passed, 2532 s
+         fail slew/func/SS: 129 pins over; worst u_credit_crossbar/g_destination[0].u_queue/place8967/A 0.4123 ns
+
+The top's crossings were first judged here. The scan inputs outside shift,
+a chain that leaves through a ring_clk lockup latch, the slices' fail bits
+into the TAP and the slice pins that lead into the slices' own
+synchronizers had no entry. They are now listed in the configuration, and a
+crossings-only run on the same database passes. Power and IR stopped on a
+macro power for the SRAMs, which sit inside the slices; without it, power
+passes with each slice at the 59.65 mW of its own run.
+
+The IR check, in a run of its own with the bumps as sources, read a static
+drop of 6.36% on VDD and 5.17% on VSS at 484.6 mW, against 2.0%, with the
+worst point inside slice 5. We have not found the cause yet. Lock, design,
+bench, coverage, gate-level simulation, size, equivalence, rtl, structure,
+placement, grid, routing, antenna, power, corners and parasitics passed.
+Mutants, DRC, clocks and the constraint checks had not ended when this was
+written. The timing-only run of the same database read a clock slew of
+156.7 ps at TT on the TAP's status synchronizers (99 pins over 60 ps).
+
+Flat timing of slice run 4 with run D (``make flat-timing``) reads setup at
+SS -42.4 ps in func and mbist (prod_credit_ready), -244.4 ps in shift and
+capture (rst_n to the far slices) and -256.5 ps in jtag (test_mode to the
+far slices), and hold -43.6 ps at SS and -35.6 ps at FF. Skew across the
+unit is 344.9 ps at SS. Chain balance, the top floorplan check, SLVT share
+and utilization pass on the same databases.
+
 Fixes on the way
 ----------------
 

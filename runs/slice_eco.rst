@@ -1,0 +1,126 @@
+Slice ECO on routed run 4
+=========================
+
+The first full ``signoff run`` of the slice read routed run 4 as the flow
+left it (build/tsu_slice_v6). Bench, coverage, mutants, gate-level
+simulation, equivalence, structure, crossings, the grid, power, DRC on 75
+of the die's 375 windows and LVS passed. Six checks failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding on run 4
+   * - slack
+     - setup -22.2 ps at SS on clock gate enables (15 endpoints, TNS
+       -125.6 ps), hold -5.0 ps at FF on an SRAM address pin, hold -191.1 ps
+       in shift mode on the functional data pins between ring_clk and clk
+   * - electrical
+     - 545 pins over the 320 ps slew limit at SS, up to 470 ps, on the
+       select nets of the read and write crossbars
+   * - clocks
+     - four ring output registers with a clock slew of 81.6 ps at TT,
+       against 60 ps
+   * - routing
+     - the 13 violations that detailed routing left (12 M4 spacing on the
+       pin edge of bank 6's SRAM, one M3 short)
+   * - ir
+     - static drop 0.70% on VDD and 0.66% on VSS, against 0.4%, at a leaf
+       clock buffer at (81.2, 62.4) um
+   * - record
+     - no row yet in runs/signoff.csv
+
+The shift-mode hold misses are functional crossings that nothing captures
+while scan_en is high, and the constraints now leave their hold out on the
+data pins only (sdc/tsu_slice.sdc). Timed again on run 4's extraction, shift
+hold went from -191.1 ps to -5.0 ps, the same miss as in the other modes.
+
+The rest became an ECO stage (flow/tsu_slice/eco.tcl, ``make eco-slice``)
+that reads the routed database and its extraction and writes the variant
+``eco``, from which the flow's final report and GDS steps run again. In
+order, it merges chains of HB1xp67 hold cells into single larger delay
+cells, gives clock leaf sinks more than 50 um from their driver a buffer of
+their own, buffers the long crossbar nets again, repairs hold, then setup by
+sizing and buffering, then hold again, legalizes only what changed, and
+routes the changed nets and the nets of the 13 violations again.
+
+Attempts
+--------
+
+Seven attempts were made, and none has written its database yet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - What happened
+     - Change
+   * - 1
+     - ``[ERROR RSZ-0074] Failed to build tree from global routes`` in
+       setup repair, since the incremental global route of a fresh session
+       had no routes for the existing nets
+     - global routing of every net first
+   * - 2
+     - segmentation fault in ``grt::GlobalRouter::addDirtyNet`` during a
+       cell swap, with the incremental route not started
+     - ``global_route`` then ``-start_incremental`` before the edits
+   * - 3
+     - stopped by hand: the signoff run had meanwhile found the slew
+       misses, which the script did not repair
+     - ``repair_design`` with a 10% margin
+   * - 4
+     - stopped by hand: setup repair swapped gates on the credit input
+       paths to SLVT, and hold repair then left -9.8 ps at FF
+       (RSZ-0064)
+     - hold first, setup by sizing and buffering only, hold again
+   * - 5
+     - stopped by hand: the clock leaf buffers went in after hold repair
+       and left -14.0 ps at FF
+     - clock leaf buffers ahead of timing repair
+   * - 6
+     - killed by the kernel's out-of-memory killer in the 11th pass of the
+       detailed router (25.5 GB resident on 8 threads, beside the top's
+       detailed route and a mutant run), with 16 violations left
+     - the same script on 6 threads
+   * - 7
+     - killed by the out-of-memory killer in the 9th pass, with 30
+       violations left: 6 threads took the router's resident size only to
+       25.4 GB, and the top's signoff run and the flat timing check beside
+       it grew by 12 GB within half a minute
+     - none yet: the stage must run with nothing large beside it
+
+Attempts 6 and 7 repeated each other up to the router. Both removed 1,007 of the 7,304 hold cells by merging 729 chains,
+added 497 hold cells back where the merged chains fell short of the 10 ps
+margin, 52 buffers on 49 slew-limited nets and ten clock leaf buffers, and
+resized 26 cells for setup. Before routing it read:
+
+.. code-block:: text
+
+   ECO routed: slow setup -22.2 ps, hold 8.5 ps
+   ECO routed: fast setup 153.1 ps, hold -5.0 ps
+   ECO repaired: slow setup 4.3 ps, hold 13.1 ps
+   ECO repaired: fast setup 153.1 ps, hold -14.0 ps
+   ECO: wires of 2013 nets removed
+
+The fast-corner hold of -14.0 ps before routing is on mbist_valid_q, whose
+net from the AND gate to the new delay cell lost its extracted wire when the
+cell went in and is timed without wire until it is extracted again.
+
+The detailed router keeps the wires that are left, but its first pass still
+works over the whole slice (15 minutes on 8 threads, about 23 GB), and the
+later passes ran 4 to 12 minutes each on one or two busy threads. Attempt 6
+went down to 16 violations, and attempt 7 ran the same passes:
+
+.. code-block:: text
+
+   passes 1 to 10: 10093 1652 1186 219 79 34 30 30 16 16
+
+Open
+----
+
+No ECO database exists yet, so every figure of the slice in the README is
+from run 4 as routed, and the ECO's repairs are shown only by its timing
+before routing. The stage needs about 26 GB and two hours alone on the
+machine. Its hold cell merge also added back 497 of the 1,007 cells it
+removed, because a changed net is timed without wire until it is extracted,
+so the slice stays at about 52,270 cells, over the ceiling of 52,000.

@@ -12,21 +12,25 @@ in ASAP7 for 900 MHz at the slow corner.
 
 ![routed slice](runs/tsu_slice_routed.png)
 
-The design is **not signed off**. RTL, testbench, protocol models and
-constraints are complete, and the RTL is frozen (below). The slice runs to
-GDS with 13 routing violations left after 20 passes of the router. The top
-runs to GDS, with the routed slice's GDS merged in, on slice timing views
-estimated from the slice's clock-tree database. No full `signoff run` has
-been made at either level.
+The design is **not signed off**. Both levels reach GDS, and each has had a
+full `signoff run` on its routed database: the slice on run 4, the top on run
+D, which was routed on views estimated from the slice's clock-tree database
+and merged with the routed slice's GDS. The slice's ECO stage, which repairs
+its timing, slew and clock misses on the routed database, has not yet
+written a database (runs/slice_eco.rst), and the top runs on the routed
+slice's views stopped in detailed routing (runs/top_flow.rst).
 
 ## Targets and results
 
-Each figure names the run that gave it. Testbench figures come from `make
-bench` (Verilator, RTL with the project's SRAM model) at commit 219fd3d,
-whose RTL and bench are those of this landing. Layout figures come from the
-runs recorded in `runs/` at commits 5979d6a and 1b15b8f (slice) and c5afcf6 (top), at SS
-with 5% derates and 33 ps setup uncertainty. Figures that rest on the
-typical-only SRAM Liberty or on estimated slice views are estimates.
+Testbench figures come from `make bench` (Verilator, RTL with the project's
+SRAM model) in the CI run at commit 86cd2d0. Layout figures come from the runs in `runs/`:
+slice run 4 (built at commit 27a4be1, signed at commit 4f8f5cc with the
+constraints of e8a7f0c for the shift figure) and top run D (built at commit
+c5afcf6, signed at commit 86cd2d0 with the views of routed slice run 4), at
+SS with 5% derates and 33 ps setup uncertainty. The own checks ran at commit
+8d047fa, and the scan, MBIST and reset simulations on the same routed
+netlists at commit 4f8f5cc. Figures that rest on the typical-only SRAM Liberty or on
+estimated slice views are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -36,25 +40,28 @@ typical-only SRAM Liberty or on estimated slice views are estimates.
 | wake latency | at most 5 cycles | 4 | bench run `latency` |
 | read latency | at most 5 cycles | 4 | bench run `latency` |
 | MBIST March C- on 64 macros, through the TAP | at most 3,000 clk cycles | 2,719 on RTL (upper bound: the TAP is polled every 6 TCK); done between 2,500 and 2,626 on the routed netlists | bench run `mbist`; `make mbist-sim` on slice run 4 with top run D |
-| slice cells | planned 26,000, ceiling 52,000 | 44,211 at synthesis, 52,717 after global route | runs/slice_route.rst, run 4 |
-| top's own cells | planned 14,000, ceiling 28,000 | 18,488 at synthesis, 30,071 routed (estimate) | `make slvt` on top run D |
-| slice setup slack at SS | clean | -22.2 ps, TNS -126.4 ps routed, hold -5.0 ps at FF (flow's extraction, run 4) | runs/slice_route.rst |
-| top setup slack at SS | clean | -246.9 ps after global route (estimate) | runs/top_flow.rst, run C |
-| setup and hold in five modes at SS and FF, extracted | clean | not yet measured | needs the routed slice |
+| slice cells | planned 26,000, ceiling 52,000 | 44,211 at synthesis, 52,717 routed | slice run 4 signoff |
+| top's own cells | planned 14,000, ceiling 28,000 | 18,488 at synthesis, 30,071 routed | top run D |
+| slice setup and hold, four modes, SS and FF, extracted | clean | setup -22.2 ps at SS (15 clock gate enables), hold -5.0 ps at FF; shift hold -191.1 ps, -5.0 ps with the shift exception (estimate: SRAM arcs) | slice run 4 signoff |
+| top setup and hold, five modes, slice views | clean | setup -186.7 ps at SS (prod_credit_ready into the slices, 159 endpoints), hold -26.5 ps at SS (slice credit outputs into the crossbar), output hold -10.2 ps at SS (estimate: run D was routed on estimated slice views) | top run D signoff |
+| flat setup and hold across both levels | clean | setup at SS -42.4 ps in func and mbist (prod_credit_ready into the slices), -244.4 ps in shift and capture (rst_n to the far slices) and -256.5 ps in jtag (test_mode to the far slices); hold -43.6 ps at SS (slice credit outputs into the crossbar) and -35.6 ps at FF (engine data inputs into the slices) in every mode; 3,269 drivers without parasitics | `make flat-timing` on slice run 4 with top run D |
+| slew and capacitance | Liberty's | slice: 545 pins over 320 ps at SS, up to 470 ps | slice run 4 signoff |
 | SLVT share | under 28% of cells | 0.75% slice, 0.95% top's own, 0.76% unit | `make slvt` on slice run 4 and top run D |
-| slice utilization | 53% | 51.8% placed, 54.4% routed | `make check-floorplan`; `make utilization` on slice run 4 |
-| skew | 80 ps in a slice, 100 ps across the unit | not yet measured on a routed slice; about 250 to 340 ps across the unit at global route (estimate) | runs/top_flow.rst |
-| static IR drop at 1.25 times peak | under 3% per rail (0.4% slice, 2.0% top) | not yet measured | needs the routed grids |
-| scan chains | 8 per slice, 16 top chains within 5% | slice: 8 chains of 730 and 731 flops, 2 lockup latches; top: 16 chains of 3,122 and 3,123 flops, 26 lockup latches (run A); `make chain-balance` fails on run 4 and D (see signoff/pending) | `make check-floorplan`; runs/top_flow.rst |
-| coverage of lines and branches | 90% | passes at both levels | `make coverage`, and in CI |
-| mutants caught | 26 of 30 and 14 of 20 | passes at both levels | `make mutants` |
+| slice utilization | 53% | 51.8% placed, 54.4% routed | `make check-floorplan`; slice run 4 signoff |
+| skew | 80 ps in a slice, 100 ps across the unit | slice 93.3 ps at SS, 78.4 ps at FF; unit 344.9 ps at SS, 181.0 ps at FF, from the slices' SRAM clocks to the credit crossbar | `make skew` on slice run 4 with top run D |
+| static IR drop at 1.25 times peak | 0.4% slice, 2.0% top at peak | slice 0.70% VDD, 0.66% VSS on the MBIST workload with 4 mW a macro (estimate: SRAM power); top 6.36% VDD, 5.17% VSS at 484.6 mW, each slice at its own run's 59.65 mW | slice run 4 and top run D signoff |
+| scan chains | 8 per slice, 16 top chains within 5% | slice 8 chains of 730 and 731 flops; top 16 chains of 3,122 and 3,123 flops, 0.03% apart, 18 lockup latches; `make chain-balance` passes | `make chain-balance` on slice run 4 with top run D |
+| scan shift through every chain | passes | 16 chains, 3,379 shifts | `make scan-sim` on slice run 4 with top run D |
+| routing and DRC | clean | slice: 13 router violations, DRC deck 0 on 75 of 375 windows; top: run D 0 router violations on its estimated abstract and 15 shorts against the routed slices in the GDS; run G on the routed abstract stalled at 439 | slice run 4 and top run D signoff |
+| coverage of lines and branches | 90% | 100% and 100% at the slice | slice run 4 signoff, and in CI |
+| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at the top, 28 of 30 and 18 of 20 at the slice | `signoff run --only mutants` at commit 9713264 |
 | protocol models | no error, under 5 minutes | both pass, 15 s and 115 s | `make model` |
 
 ## RTL freeze
 
-The RTL is frozen at this landing. The slice outline follows from the cell
-area measured after the clock tree (6,780 um2) and the SRAMs (11,240 um2) at
-53% utilization, with the width set by the SRAM channels: the slice die is
+The RTL is frozen. The slice outline follows from the cell area measured
+after the clock tree (6,780 um2) and the SRAMs (11,240 um2) at 53%
+utilization, with the width set by the SRAM channels: the slice die is
 242.136 x 142.29 um with a 240.0 x 140.1 um core, and the unit is 1,006.8 x
 308.3 um. Later RTL changes need a reason from a report, a review or a
 failing test.
@@ -66,50 +73,69 @@ Closed:
 - Specification (`doc/plan.rst`), interface (`doc/interface.rst`), design
   review table (`doc/design_review.rst`), integration notes and the protocol
   models with their findings (`doc/protocol_models.rst`).
-- RTL of both levels, full size, with `SLOTS_PER_RING` at 8
-  (runs/synthesis_slots_per_ring.rst), and the self-checking testbench with
-  its reference model: all twelve runs pass at both levels, and so do
-  coverage and mutants.
-- Constraints for every mode at both levels. Slice scan stitching by
-  placement, with the floorplan check tracing every chain in CI. Slice clock
-  tree with SRAM clock pins on the register tree, and global routing with no
-  overflow. The top's floorplan, grid, scan stitching, clock trunk and tree,
-  and routing scripts.
+- RTL of both levels, full size, with `SLOTS_PER_RING` at 8, and the
+  self-checking testbench with its reference model: all twelve runs pass at
+  both levels, and so do coverage and mutants.
+- Constraints for every mode at both levels, with the scan-path exceptions
+  and their reasons (`doc/plan.rst`, Clocks and crossings).
+- Slice flow to GDS, with scan stitching by placement, the clock tree with
+  the SRAM clock pins on the register tree, and routing with the reserved M6
+  band open in the abstract. The slice's full signoff run passes lock,
+  design, bench, coverage, mutants, gate-level simulation, size,
+  equivalence, rtl, structure, crossings, placement, macros, grid, antenna,
+  power, DRC, LVS, corners, parasitics, sdc, constrained, exceptions and
+  goals.
+- Top flow to GDS and the top's full signoff run (passes lock, design, bench, coverage, gate-level simulation, size, equivalence, rtl, structure, placement, grid, routing on its own abstract, antenna, power (484.6 mW), corners and parasitics; the crossings entries that it asked for now pass).
 - The own simulations and checks, each seen to fail on its bad input (`make
-  check-cases`, `make sim-failing-cases`), run so far on stand-in netlists.
+  check-cases`, `make sim-failing-cases`). On slice run 4 with top run D,
+  scan-sim, mbist-sim, reset-sim-gate, slvt and utilization pass
+  (with chain-balance and check-top-floorplan, which ran on them for the first time; flat-timing and skew fail with their figures).
 
-Open:
+Open, each with its figure in `signoff/pending`:
 
-- Slice routing faults and timing. At a placement density of 0.60, six
-  passes left 4,870 violations in the middle of the slice, where the write
-  bus and the read data cross. At 0.45 with a taller crossbar strip the
-  router reached 13 after 20 passes (runs/slice_route.rst, run 4): 12 M4
-  spacing faults at the pin edge of one SRAM and one M3 short. The flow's
-  final report reads setup WNS -22.2 ps at SS and hold -5.0 ps at FF, and
-  the 52,717 cells after global route are over the 52,000 ceiling, mostly
-  hold buffers. These wait for an ECO stage on the routed database.
-- The slice's hand-off views, then the top on those views, its GDS, and full
-  `signoff run` at both levels. Every such check stands in `signoff/pending`.
-- Top timing: engine inputs against the slice's input hold arc (about 163 ps
-  at FF, the slice's clock insertion), for which we plan to clock the slice's
-  port registers from an early branch; resets to the far slices; the top's
-  cells over their ceiling from hold buffers (runs/top_flow.rst).
-- The own checks and simulations on the final netlists of both levels. Of
-  them, scan-sim (16 chains, 3,379 shifts) and mbist-sim (clean, and one
-  injected fault reported on its macro alone) passed on routed slice run 4
-  with top run D, and so did reset-sim-gate (459 control bits known after
-  reset, Icarus, TCK held still; the read data and 12 scan outputs stay
-  unknown, as data). slvt and utilization passed too.
-- `crd_out_ready` and `prod_credit_ready` enter the slice's logic without an
-  input register, since they act as ready at the edge where they are sampled.
+- Slice timing, slew and clocks: setup -22.2 ps at SS on clock gate enables,
+  hold -5.0 ps at FF, 545 pins over the slew limit on the crossbar select
+  nets, and four ring_clk sinks at 81.6 ps of clock slew at TT. The ECO stage
+  (`make eco-slice`, flow/tsu_slice/eco.tcl) repairs them before routing
+  (setup +4.3 ps at SS), but its detailed route needs about 26 GB and two
+  hours alone on the machine, and the two attempts that reached it were
+  stopped by the kernel for memory, at 16 and 30 violations.
+- Slice routing: 13 violations after 20 router passes, at the pin edge of
+  bank 6's SRAM and one M3 short. The ECO stage routes those nets again.
+- Slice IR drop: 0.70% against 0.4%, in the reserved M6 band, where only
+  the 0.12 um M5 stripes carry the current (design review R28). This needs
+  a denser M5 grid over the band and a new slice run.
+- Slice cells: 52,717 routed, over the 52,000 ceiling by hold cells on the
+  SRAM inputs; the ECO's merge of hold chains brings it to about 52,270.
+- Top: engine inputs against the slices' input hold arcs (design review
+  R26; the balance reaches hold at the cost of -122 ps of setup at SS in
+  run G), resets to the far slices over the 1,111 ps bound, and the top's
+  cells over their ceiling. The runs on the routed slice's views (E, F, G)
+  first found no pin access and then stalled at 439 router violations at
+  the slices' spine-edge pins; the abstract now keeps the slice's wires
+  unbloated, and no top run has been routed on it yet.
+- Flat timing finds 3,269 drivers without parasitics in every session,
+  which we have not traced yet, so its figures are incomplete.
+- Skew: 93.3 ps in the slice at SS against 80 ps, and 344.9 ps across the
+  unit, from the slices' SRAM clocks to the credit crossbar, against 100 ps.
+- Top IR drop: 6.36% on VDD and 5.17% on VSS against 2.0%, with the bumps
+  as sources and each slice at its own run's power. We have not found the
+  cause yet.
+- `crd_out_ready` and `prod_credit_ready` enter the slice's logic without
+  an input register, since they act as ready at the edge where they are
+  sampled.
+- The slice's ring stage passes `ring_in_data` on without `ring_in_valid`,
+  so the slice keeps "`ring_out_data` is 0 while `ring_out_valid` is 0"
+  only because the stage before it sends zeros. The unit keeps it, since
+  the head and every slice send zeros.
 
 ## Using the repository
 
 The test command is `.ci/run`, which installs what it needs and runs
 `make ci`: lock, design and testbench checks at both levels, line and
-branch coverage, mutants, the
-slice flow through global placement with its placed checks, `signoff run
---early` on both levels, and the floorplan check.
+branch coverage, mutants, the slice flow through global placement with its
+placed checks, `signoff run --early` on both levels, and the floorplan
+check.
 
 | Target | What it does |
 |---|---|
@@ -121,18 +147,21 @@ slice flow through global placement with its placed checks, `signoff run
 | `make synth-top` | top synthesis with the slice as a black box |
 | `make early` | `signoff run --early` on the placed slice and the top's netlist |
 | `make check-floorplan` | placed slice and flow settings against the floorplan and scan rules, chains traced |
-| `make route-slice`, `make slice-views` | slice clock tree, routing and GDS, then its LEF, Liberty (SS, TT, FF), netlist, SPEF and chains |
+| `make route-slice`, `make eco-slice`, `make slice-views` | slice clock tree, routing and GDS, the ECO stage on the routed database, then its LEF, Liberty (SS, TT, FF), netlist, SPEF and chains |
 | `make place-top`, `make grt-top`, `make route-top`, `make top-views` | the top on the slice's views, to global route, to GDS, and its views |
+| `make power-sources` | the bump array of the routed top written into `signoff/tsu_top.toml` |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, then the own checks and simulations |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` |
 | `make checks`, `make check-cases` | the own checks on the final views, and on their failing inputs |
 | `make scan-sim`, `make mbist-sim`, `make reset-sim`, `make reset-sim-gate` | the own simulations |
+| `make slice-picture`, `make top-picture` | layout pictures for `runs/` |
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off, configured in `signoff/`), OpenROAD with
 OpenROAD-flow-scripts and its ASAP7 platform, Yosys with `read_slang`,
-Verilator, Icarus Verilog, KLayout and, for `make model`, Rumur. Build output
-goes to `build/`, which starts empty.
+Verilator, Icarus Verilog, KLayout with its Python module and, for `make
+model`, Rumur. Build output goes to `build/`, which starts empty. The slice's
+detailed route and its ECO each need about 26 GB of memory.
 
 | Folder | Contents |
 |---|---|
@@ -141,7 +170,7 @@ goes to `build/`, which starts empty.
 | `tb/` | self-checking testbench and its transaction-level reference model |
 | `model/` | Murphi models of the slot protocol and the wake pipeline |
 | `sdc/` | constraints by level and mode |
-| `flow/` | flow settings and Tcl for synthesis, floorplan, power grid, placement, scan, clock tree, routing and views |
+| `flow/` | flow settings and Tcl for synthesis, floorplan, power grid, placement, scan, clock tree, routing, ECO and views |
 | `scripts/` | the project's own checks and simulations |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
