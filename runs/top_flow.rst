@@ -119,6 +119,11 @@ passed in the same test as above. No top run has been routed on it yet.
 Sign-off of run D
 -----------------
 
+.. image:: tsu_top_routed.png
+
+The picture shows run D's M4 (blue), M5 (red) and M7 (green) from its
+merged GDS, drawn by ``make top-picture``.
+
 Run D is the only routed top. Its full ``signoff run`` read it with the
 views of routed slice run 4 (LEF, slow, typical and fast models, GDS). It
 was routed on the estimated abstract, which had none of the slice's wires,
