@@ -208,7 +208,8 @@ from, so they need that file at integration too.
      - unit GDS contains the slices
    * - LEF
      - slice
-     - M6 bands left open
+     - M6 bands left open, every routed wire as an obstruction, cut back
+       from the edge pins so that they can be reached (about 85 MB)
    * - Liberty
      - slice
      - one file per corner, SS, TT and FF
