@@ -49,7 +49,7 @@ estimated slice views are estimates.
 | SLVT share | under 28% of cells | 0.75% slice, 0.95% top's own, 0.76% unit | `make slvt` on slice run 4 and top run D |
 | slice utilization | 53% | 51.8% placed, 54.4% routed | `make check-floorplan`; slice run 4 signoff |
 | skew | 80 ps in a slice, 100 ps across the unit | slice 93.3 ps at SS, 78.4 ps at FF; unit 344.9 ps at SS, 181.0 ps at FF, from the slices' SRAM clocks to the credit crossbar | `make skew` on slice run 4 with top run D |
-| static IR drop at 1.25 times peak | 0.4% slice, 2.0% top at peak | slice 0.70% VDD, 0.66% VSS on the MBIST workload with 4 mW a macro (estimate: SRAM power); top 6.36% VDD, 5.17% VSS at 484.6 mW, each slice at its own run's 59.65 mW | slice run 4 and top run D signoff |
+| static IR drop at 1.25 times peak | 0.4% slice, 2.0% top at peak | slice 0.70% VDD, 0.66% VSS on the MBIST workload with 4 mW a macro (estimate: SRAM power); top 6.36% VDD, 5.17% VSS at 484.6 mW, each slice at its own run's 59.65 mW | slice run 4 signoff; power and ir run on top run D at commit 8d047fa |
 | scan chains | 8 per slice, 16 top chains within 5% | slice 8 chains of 730 and 731 flops; top 16 chains of 3,122 and 3,123 flops, 0.03% apart, 18 lockup latches; `make chain-balance` passes | `make chain-balance` on slice run 4 with top run D |
 | scan shift through every chain | passes | 16 chains, 3,379 shifts | `make scan-sim` on slice run 4 with top run D |
 | routing and DRC | clean | slice: 13 router violations, DRC deck 0 on 75 of 375 windows; top: run D 0 router violations on its estimated abstract and 15 shorts against the routed slices in the GDS; run G on the routed abstract stalled at 439 | slice run 4 and top run D signoff |
