@@ -141,7 +141,7 @@ with the clock tree and routing stages.
      - -10.6
      - -26.5 at SS, output hold -10.2
      - 0
-     - 0 router violations; 15 shorts against the slices in the GDS
+     - 0 router violations; 15 shorts and 1,790 DRC markers against the slices in the GDS
      - not kept
      - top_flow.rst
    * - slice ECO, attempts 1 to 7

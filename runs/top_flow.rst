@@ -155,9 +155,12 @@ drop of 6.36% on VDD and 5.17% on VSS at 484.6 mW, against 2.0%, with the
 worst point inside slice 5. We have not found the cause yet. Lock, design,
 bench, coverage, gate-level simulation, size, equivalence, rtl, structure,
 placement, grid, routing, antenna, power, corners and parasitics passed.
-Mutants, DRC, clocks and the constraint checks had not ended when this was
-written. The timing-only run of the same database read a clock slew of
-156.7 ps at TT on the TAP's status synchronizers (99 pins over 60 ps).
+Mutants, sdc, constrained, exceptions and goals passed too. The clock check
+read a clock slew of 156.7 ps at TT on the TAP's status synchronizers (99
+pins over 60 ps). The DRC deck found 1,790 markers in rules that stock
+blocks do not break, at the slices' outer and spine edges, where the top's
+wires meet the routed slices (694 M6.S.1, 420 M4.S.1, 397 M4.AUX.3, 239
+M6.AUX.3 and 40 in six more rules). The run took 3 hours on 3 threads.
 
 Flat timing of slice run 4 with run D (``make flat-timing``) reads setup at
 SS -42.4 ps in func and mbist (prod_credit_ready), -244.4 ps in shift and

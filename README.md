@@ -52,7 +52,7 @@ estimated slice views are estimates.
 | static IR drop at 1.25 times peak | 0.4% slice, 2.0% top at peak | slice 0.70% VDD, 0.66% VSS on the MBIST workload with 4 mW a macro (estimate: SRAM power); top 6.36% VDD, 5.17% VSS at 484.6 mW, each slice at its own run's 59.65 mW | slice run 4 signoff; power and ir run on top run D at commit 8d047fa |
 | scan chains | 8 per slice, 16 top chains within 5% | slice 8 chains of 730 and 731 flops; top 16 chains of 3,122 and 3,123 flops, 0.03% apart, 18 lockup latches; `make chain-balance` passes | `make chain-balance` on slice run 4 with top run D |
 | scan shift through every chain | passes | 16 chains, 3,379 shifts | `make scan-sim` on slice run 4 with top run D |
-| routing and DRC | clean | slice: 13 router violations, DRC deck 0 on 75 of 375 windows; top: run D 0 router violations on its estimated abstract and 15 shorts against the routed slices in the GDS; run G on the routed abstract stalled at 439 | slice run 4 and top run D signoff |
+| routing and DRC | clean | slice: 13 router violations, DRC deck 0 on 75 of 375 windows; top: run D 0 router violations on its estimated abstract, and against the routed slices in the GDS 15 shorts and 1,790 DRC markers at the slice edges; run G on the routed abstract stalled at 439 | slice run 4 and top run D signoff |
 | coverage of lines and branches | 90% | 100% and 100% at the slice | slice run 4 signoff, and in CI |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at the top, 28 of 30 and 18 of 20 at the slice | `signoff run --only mutants` at commit 9713264 |
 | protocol models | no error, under 5 minutes | both pass, 15 s and 115 s | `make model` |
@@ -85,7 +85,7 @@ Closed:
   equivalence, rtl, structure, crossings, placement, macros, grid, antenna,
   power, DRC, LVS, corners, parasitics, sdc, constrained, exceptions and
   goals.
-- Top flow to GDS and the top's full signoff run (passes lock, design, bench, coverage, gate-level simulation, size, equivalence, rtl, structure, placement, grid, routing on its own abstract, antenna, power (484.6 mW), corners and parasitics; the crossings entries that it asked for now pass).
+- Top flow to GDS and the top's full signoff run (SIGNOFF FAIL; it passes lock, design, bench, coverage, gate-level simulation, size, equivalence, rtl, structure, placement, grid, routing on its own abstract, antenna, power (484.6 mW), corners, parasitics, mutants, sdc, constrained, exceptions and goals; the crossings entries that it asked for now pass).
 - The own simulations and checks, each seen to fail on its bad input (`make
   check-cases`, `make sim-failing-cases`). On slice run 4 with top run D,
   scan-sim, mbist-sim, reset-sim-gate, slvt and utilization pass
