@@ -153,6 +153,15 @@ with the clock tree and routing stages.
      - 16 after 10 passes
      -
      - slice_eco.rst
+   * - slice ECO, attempt 8
+     - GDS
+     - -265.4 routed (flow's report)
+     - -0.545
+     - -22.3 at SS, -18.5 at FF
+     -
+     - 2 router violations
+     - not kept
+     - slice_eco.rst
    * - top E, views of routed slice run 4
      - global route, stopped (DRT-0073)
      -

@@ -47,7 +47,8 @@ routes the changed nets and the nets of the 13 violations again.
 Attempts
 --------
 
-Seven attempts were made, and none has written its database yet:
+Eight attempts were made. The first seven stopped before writing a
+database:
 
 .. list-table::
    :header-rows: 1
@@ -115,12 +116,35 @@ went down to 16 violations, and attempt 7 ran the same passes:
 
    passes 1 to 10: 10093 1652 1186 219 79 34 30 30 16 16
 
+Attempt 8
+---------
+
+Attempt 8 ran with only the top's signoff run beside it, on 8 threads, and
+finished. The router ended with 2 violations after about 14 passes, and the
+flow's final report and GDS ran on the result:
+
+.. code-block:: text
+
+   ECO: 2 routing violations
+   slow   max  worst slack -265.4
+   slow   min  worst slack -22.3
+   fast   max  worst slack 147.5
+   fast   min  worst slack -18.5
+   tns max -545.3
+
+Setup is far worse than before routing (+4.3 ps) and than run 4 as routed
+(-22.2 ps), and hold misses at both corners. The report's clock skew line
+shows a source latency of 484.8 ps at mbist_write_q against a target latency
+of 196.2 ps at a collar's clock gate, which points at the clock, perhaps at
+the leaf buffers the ECO added or at clock nets it routed again. We have not
+read the paths yet, no signoff run has judged this database, and every
+slice figure in the README stays that of run 4.
+
 Open
 ----
 
-No ECO database exists yet, so every figure of the slice in the README is
-from run 4 as routed, and the ECO's repairs are shown only by its timing
-before routing. The stage needs about 26 GB and two hours alone on the
+The ECO's timing after routing must be diagnosed before its database can
+replace run 4. The stage needs about 26 GB and two hours alone on the
 machine. Its hold cell merge also added back 497 of the 1,007 cells it
 removed, because a changed net is timed without wire until it is extracted,
 so the slice stays at about 52,270 cells, over the ceiling of 52,000.

@@ -16,8 +16,9 @@ The design is **not signed off**. Both levels reach GDS, and each has had a
 full `signoff run` on its routed database: the slice on run 4, the top on run
 D, which was routed on views estimated from the slice's clock-tree database
 and merged with the routed slice's GDS. The slice's ECO stage, which repairs
-its timing, slew and clock misses on the routed database, has not yet
-written a database (runs/slice_eco.rst), and the top runs on the routed
+its timing, slew and clock misses on the routed database, wrote its first
+database at the end of this work with worse timing than run 4, and no
+signoff run has judged it (runs/slice_eco.rst), and the top runs on the routed
 slice's views stopped in detailed routing (runs/top_flow.rst).
 
 ## Targets and results
@@ -98,8 +99,10 @@ Open, each with its figure in `signoff/pending`:
   nets, and four ring_clk sinks at 81.6 ps of clock slew at TT. The ECO stage
   (`make eco-slice`, flow/tsu_slice/eco.tcl) repairs them before routing
   (setup +4.3 ps at SS), but its detailed route needs about 26 GB and two
-  hours alone on the machine, and the two attempts that reached it were
-  stopped by the kernel for memory, at 16 and 30 violations.
+  hours alone on the machine, and two attempts were stopped by the kernel
+  for memory. The eighth finished with 2 router violations, but the flow's
+  final report on it reads setup -265.4 ps at SS and hold -22.3 ps at SS,
+  worse than run 4, which we have not diagnosed yet (runs/slice_eco.rst).
 - Slice routing: 13 violations after 20 router passes, at the pin edge of
   bank 6's SRAM and one M3 short. The ECO stage routes those nets again.
 - Slice IR drop: 0.70% against 0.4%, in the reserved M6 band, where only
