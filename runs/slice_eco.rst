@@ -133,12 +133,48 @@ flow's final report and GDS ran on the result:
    tns max -545.3
 
 Setup is far worse than before routing (+4.3 ps) and than run 4 as routed
-(-22.2 ps), and hold misses at both corners. The report's clock skew line
-shows a source latency of 484.8 ps at mbist_write_q against a target latency
-of 196.2 ps at a collar's clock gate, which points at the clock, perhaps at
-the leaf buffers the ECO added or at clock nets it routed again. We have not
-read the paths yet, no signoff run has judged this database, and every
-slice figure in the README stays that of run 4.
+(-22.2 ps), and hold misses at both corners.
+
+Reading attempt 8
+-----------------
+
+The worst paths of attempt 8, timed on its own extraction at SS, are data
+paths through cells that the ECO had changed:
+
+.. code-block:: text
+
+   1   51.5  425.7   85.4 1020.6 ^ u_write_crossbar/_5374_/Y (AO21x2_ASAP7_75t_R)
+   1   11.3  266.0  503.9 1524.4 ^ g_bank[7].u_collar/wire15251/Y (HB1xp67_ASAP7_75t_R)
+   ...
+   1   29.5  698.0  336.1 1372.5 ^ hold13699/Y (HB3xp67_ASAP7_75t_R)
+
+The first is a 97 um crossbar net that repair_design split with a buffer,
+and it picked the delay cell HB1xp67 as that buffer. The ECO session read
+the platform's cells but never set the flow's list of cells not to use,
+which the flow's stage scripts set each for themselves, so the whole
+library was open to every repair. The rerouted half of that net also came
+out at 51 fF for 30 um. The second is a merged hold chain: the chain's
+cells had stood along the wire, and the one delay cell kept at its head now
+drove the whole length. Of the 729 chains merged, 56 spread over more than
+5 um. Before routing, both nets still carried the short wires of their
+extraction, so repair saw neither.
+
+Attempt 9 sets the flow's list of cells not to use right after reading the
+database, frees HB1xp67 for hold repair only, leaves the hold chains as
+they are, and buffers clock leaf sinks only beyond 75 um. It touched 591
+nets instead of 2,013 and read, before routing:
+
+.. code-block:: text
+
+   ECO repaired: slow setup 4.3 ps, hold 16.2 ps
+   ECO repaired: fast setup 153.1 ps, hold 10.0 ps
+   ECO repaired: setup TNS 0.0 ps
+   ECO: 6 nets with routing violations
+   ECO: wires of 591 nets removed
+
+Its first run was killed by the out-of-memory killer in the router at one
+violation left, when the top's placement and a power and IR run started
+beside it (26.0 GB resident). It was started again alone.
 
 Open
 ----

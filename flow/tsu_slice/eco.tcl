@@ -9,6 +9,11 @@ read_db $::env(ECO_SOURCE)/6_final.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# The flow's stage scripts set the cells not to use, and this session must
+# do so itself. Without it, repair_design took HB1xp67 as a wire buffer on a
+# 30 um crossbar net (504 ps at SS).
+set_dont_use $::env(DONT_USE_CELLS)
+
 set ::clock_tree_built 1
 read_sdc $::env(TSU_SDC)
 set_propagated_clock [all_clocks]
@@ -42,94 +47,15 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Hold chains
-# Hold repair strings the smallest delay cell, HB1xp67 (13 ps at FF), up to
-# six deep on the SRAM inputs. A chain of n is replaced by one or two of the
-# larger delay cells with about the same delay at FF (HB2 20, HB3 27, HB4
-# 35 ps), which removes about 1,000 cells. Hold left open is repaired below.
-set replacement {2 {HB3} 3 {HB4} 4 {HB4 HB2} 5 {HB4 HB3} 6 {HB4 HB4}}
-
-proc is_hold_cell {inst} {
-    return [expr {[string match hold* [$inst getName]] && [string match HB1xp67_* [[$inst getMaster] getName]]}]
-}
-
-proc sole_load {net} {
-    if {[llength [$net getBTerms]]} {
-        return NULL
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads [$iterm getInst]
-        }
-    }
-    return [expr {[llength $loads] == 1 ? [lindex $loads 0] : "NULL"}]
-}
-
-proc next_in_chain {inst} {
-    set load [sole_load [[$inst findITerm Y] getNet]]
-    if {$load ne "NULL" && [is_hold_cell $load]} {
-        return $load
-    }
-    return NULL
-}
-
-set chains {}
-foreach inst [$block getInsts] {
-    if {![is_hold_cell $inst]} {
-        continue
-    }
-    set input [[$inst findITerm A] getNet]
-    set head 1
-    foreach iterm [$input getITerms] {
-        if {[$iterm isOutputSignal] && [is_hold_cell [$iterm getInst]] && [next_in_chain [$iterm getInst]] eq $inst} {
-            set head 0
-        }
-    }
-    if {!$head} {
-        continue
-    }
-    set chain [list $inst]
-    while {[set next [next_in_chain [lindex $chain end]]] ne "NULL"} {
-        lappend chain $next
-    }
-    if {[llength $chain] > 1} {
-        lappend chains $chain
-    }
-}
-
-set removed 0
-foreach chain $chains {
-    set length [llength $chain]
-    if {![dict exists $replacement $length]} {
-        puts "ECO: hold chain of $length at [[lindex $chain 0] getName] left as it is"
-        continue
-    }
-    set cells [dict get $replacement $length]
-    set kept [llength $cells]
-    set output [[[lindex $chain end] findITerm Y] getNet]
-    foreach inst [lrange $chain 0 [expr {$kept - 1}]] cell $cells {
-        regsub {^HB1xp67} [[$inst getMaster] getName] ${cell}xp67 name
-        $inst swapMaster [$db findMaster $name]
-    }
-    foreach inst [lrange $chain $kept end] {
-        set net [[$inst findITerm A] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-        incr removed
-    }
-    [[lindex $chain [expr {$kept - 1}]] findITerm Y] connect $output
-}
-puts "ECO: [llength $chains] hold chains, $removed delay cells removed"
-
 # Clock leaves with far sinks
 # The ring_clk leaf beside the SRAM row also clocks four ring output
 # registers on the spine edge, 82 um away, whose clock slew was 82 ps at TT
-# against 60. Sinks over 50 um from their leaf driver get a buffer of their
+# against 60. Sinks over 75 um from their leaf driver get a buffer of their
 # own at their centre, ahead of timing repair, which then sees the added
-# latency.
+# latency. A reach of 50 um buffered ten leaves, most of them within the
+# limit already.
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {50 * $dbu}]
+set reach [expr {75 * $dbu}]
 set count 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![string match *leaf* [$net getName]]} {
@@ -184,10 +110,12 @@ repair_design -slew_margin 10 -cap_margin 10
 # paths to SLVT, and hold repair then found no room on them (-9.8 ps left at
 # FF). Setup is then repaired by sizing and buffering only, and hold once
 # more.
-set delay_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
-unset_dont_use $delay_cells
+set hold_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set_dont_use $hold_cells
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_vt_swap -skip_crit_vt_swap
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Hold repair leaves an endpoint now and then (RSZ-0064). Each one left gets
@@ -201,7 +129,7 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group
     incr count
 }
 puts "ECO: $count hold endpoints given a delay cell"
-set_dont_use $delay_cells
+set_dont_use $hold_cells
 
 report_corners "repaired"
 
