@@ -152,7 +152,7 @@ passes with each slice at the 59.65 mW of its own run.
 
 The IR check, in a run of its own with the bumps as sources, read a static
 drop of 6.36% on VDD and 5.17% on VSS at 484.6 mW, against 2.0%, with the
-worst point inside slice 5. We have not found the cause yet. Lock, design,
+worst point inside slice 5 (the diagnosis follows below). Lock, design,
 bench, coverage, gate-level simulation, size, equivalence, rtl, structure,
 placement, grid, routing, antenna, power, corners and parasitics passed.
 Mutants, sdc, constrained, exceptions and goals passed too. The clock check
@@ -168,6 +168,62 @@ capture (rst_n to the far slices) and -256.5 ps in jtag (test_mode to the
 far slices), and hold -43.6 ps at SS and -35.6 ps at FF. Skew across the
 unit is 344.9 ps at SS. Chain balance, the top floorplan check, SLVT share
 and utilization pass on the same databases.
+
+IR drop of run D
+----------------
+
+The check's current file shows how a slice is fed. Each slice's current
+enters at the middle of each of its 16 M6 supply pins per net, about 5 mA a
+pin, and runs along the pin to the nearest M7 strap of its net. With M7
+straps 10.8 um apart per pair, that was up to 5 um of a 0.288 um wide M6
+strap:
+
+.. code-block:: text
+
+   M6 371.3040 76.5930  M6 376.3800 76.5930  3.865e-03
+   M6 376.3800 76.5930  M6 382.1040 76.5930  3.796e-03
+
+From the M7 strap the current then ran up to M8 and along it, up to 6 um,
+to the nearest VDD strap on M9, since a 16 um bump pad covered one M9 strap
+of VDD at a 10 um pitch per pair. The M8, M9 and slice M7 layers were
+rebuilt on run D's database with each change, and only power and ir were
+run on the result (M8 and M9 carry no signal wires; the new M7 over the
+slices overlaps the top's M7 wires, so those databases serve the IR figure
+only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+   * - run D as routed
+     - 6.36%
+     - 5.17%
+   * - M7 straps of the slices' own at 5.4 um, VDD on each slice's middle
+     - 4.11%
+     - 3.58%
+   * - the same, with M8 and M9 at 8 um per pair
+     - 3.55%
+     - 3.53%
+   * - the same, with M8 and M9 at 6 um per pair
+     - 2.41%
+     - 2.95%
+   * - M7 at 5.4 um per pair over the whole unit, M8 and M9 at 6 um (the
+       grid of the flow now)
+     - 2.84%
+     - 2.84%
+
+The slices' own M7 straps stopped the flow's grid step at floorplan, since
+pdngen could not repair the channels at the spine's left end (PDN-0179).
+The grid now has M7 at 5.4 um per pair over the whole unit, at an offset that
+puts a strap of each net within 0.9 um of every slice's middle, and M8 and
+M9 at 6 um per pair. The worst points are now where a slice's middle lies
+farthest from a strap of the net (slice 0 on VDD, 0.86 um, and slice 6 on
+VSS, 0.6 um). The remaining drop
+lies in the via from each M6 pin to M7 and in the M6 run beside it, so the
+next step is more cuts there. Figures here rest on the slice views of
+routed run 4.
 
 Fixes on the way
 ----------------

@@ -69,6 +69,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TSU_FLOW)/tsu_top/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(TSU_FLOW)/lib/place_repair.tcl
 export TNS_END_PERCENT       = 5
+# Slew and capacitance are repaired with a margin, since the credit queues'
+# nets came out of detailed routing longer than estimated (129 pins over the
+# slew limit at SS, up to 412 ps).
+export SLEW_MARGIN           = 30
+export CAP_MARGIN            = 20
 export POST_DETAIL_PLACE_TCL = $(TSU_FLOW)/lib/supply_connect.tcl
 
 # Clock tree
@@ -80,7 +85,10 @@ export POST_CTS_TCL           = $(TSU_FLOW)/tsu_top/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 10
 # cts_setup.tcl builds the clk trunk and the slice branches itself, so the
 # tree builder gets the register root and the other two clocks by name.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+# Clusters are kept within 40 um. Without that limit the TAP's status
+# synchronizers, which stand beside the slices along the whole spine, hung
+# on leaves up to 250 um long, with a clock slew of 157 ps at TT.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 40 -repair_clock_nets \
 	-buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
 	-clk_nets {clk_registers ring_clk jtag_tck}
 
