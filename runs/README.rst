@@ -189,3 +189,21 @@ with the clock tree and routing stages.
      - 439 router violations, not converging
      - not kept
      - top_flow.rst
+   * - slice ECO, attempt 9 (flow's cell list, no chain merge)
+     - detailed route, not finished
+     - +4.3 before routing
+     - 0 before routing
+     - 16.2 at SS, 10.0 at FF before routing
+     -
+     - 1 after about 20 passes in its first run (killed for memory); 63 after 11 passes in its second
+     -
+     - slice_eco.rst
+   * - top H, unbloated abstract of routed slice run 4, new grid
+     - detailed route, first pass, not finished
+     - -141.8 after the tree
+     - not kept
+     - +10.0 after the tree
+     - 0
+     - 1,562 at 30% of the first pass
+     - not kept
+     - top_flow.rst

@@ -174,13 +174,35 @@ nets instead of 2,013 and read, before routing:
 
 Its first run was killed by the out-of-memory killer in the router at one
 violation left, when the top's placement and a power and IR run started
-beside it (26.0 GB resident). It was started again alone.
+beside it (26.0 GB resident). It was started again with only top run H
+beside it, and had reached 63 violations after 11 passes when this record
+was written. No database of attempt 9 has been judged yet.
+
+IR drop
+-------
+
+The ir check's current file for run 4 shows where the drop lies. The worst
+point is a clock leaf buffer at the left end of a channel row, beside
+bank 2's SRAM, where the row's 0.018 um M2 rail is fed from one side only,
+through a single-cut via stack up to the M5 stripe 1.35 um away:
+
+.. code-block:: text
+
+   M2 81.1890 62.3700  M2 81.4050 62.3700  2.661e-05
+   M2 82.4850 62.3700  M3 82.5720 62.3700  3.630e-05
+   M5 82.5720 62.3700  M5 82.5720 62.9100  3.657e-05
+
+With the M5 stripes at 2.7 um instead of 5.4 um, rebuilt on run 4's
+database and judged by power and ir alone, the drop read 0.56% on VDD and
+0.52% on VSS, against 0.70% and 0.66% and the limit of 0.4%. A denser M5
+grid alone is therefore not enough. The next slice run needs it together
+with an M5 stripe at each end of the channel rows, where the SRAM halos end
+them.
 
 Open
 ----
 
-The ECO's timing after routing must be diagnosed before its database can
-replace run 4. The stage needs about 26 GB and two hours alone on the
-machine. Its hold cell merge also added back 497 of the 1,007 cells it
-removed, because a changed net is timed without wire until it is extracted,
-so the slice stays at about 52,270 cells, over the ceiling of 52,000.
+Attempt 9 must finish and be judged by a signoff run, and the slice views
+for the top must then be written from it. The stage needs about 26 GB and
+more than an hour of detailed routing, with nothing large beside it. The
+slice's IR drop needs a new slice run with the grid above.

@@ -116,6 +116,29 @@ the obstructions cut back from the pins as before. Without the cut, pin
 access failed on cons_rd_data[144] of slices 0 and 4; with it, pin access
 passed in the same test as above. No top run has been routed on it yet.
 
+Run H
+-----
+
+Run H is the first top run on the unbloated abstract of routed slice run 4,
+whose obstructions are the slice's wires as drawn, cut back from each pin
+(pin access and the band check pass on it). It also has the new grid (see
+IR drop of run D below), clock clusters within 40 um, and slew and
+capacitance repair with margins of 30% and 20%. Global routing found no
+overflow:
+
+.. code-block:: text
+
+   Total          8874529        452844            5.10%             0 /  0 /  0
+   Total cells:                   28749
+
+The clock balance ended at round 20 with engine inputs at +18.5 ps of hold
+at FF and -147.3 ps of setup at SS (design review R26, as in run G), and the
+flow read -141.8 ps of setup after the tree. Placement's slew repair
+inserted 313 buffers on 140 nets. Detailed routing ran beside the slice's
+ECO and had reached 30% of its first pass, with 1,562 violations, after 31
+minutes. The run was not finished, so whether routing converges on this
+abstract is still open, and nothing after global route was measured.
+
 Sign-off of run D
 -----------------
 

@@ -16,10 +16,11 @@ The design is **not signed off**. Both levels reach GDS, and each has had a
 full `signoff run` on its routed database: the slice on run 4, the top on run
 D, which was routed on views estimated from the slice's clock-tree database
 and merged with the routed slice's GDS. The slice's ECO stage, which repairs
-its timing, slew and clock misses on the routed database, wrote its first
-database at the end of this work with worse timing than run 4, and no
-signoff run has judged it (runs/slice_eco.rst), and the top runs on the routed
-slice's views stopped in detailed routing (runs/top_flow.rst).
+its timing, slew and clock misses on the routed database, is being routed
+again after its first database turned out worse than run 4 for two causes
+found in its paths (runs/slice_eco.rst). The first top run on the routed
+slice's unbloated abstract (run H) routed globally without overflow and had
+not finished detailed routing (runs/top_flow.rst).
 
 ## Targets and results
 
@@ -50,7 +51,7 @@ estimated slice views are estimates.
 | SLVT share | under 28% of cells | 0.75% slice, 0.95% top's own, 0.76% unit | `make slvt` on slice run 4 and top run D |
 | slice utilization | 53% | 51.8% placed, 54.4% routed | `make check-floorplan`; slice run 4 signoff |
 | skew | 80 ps in a slice, 100 ps across the unit | slice 93.3 ps at SS, 78.4 ps at FF; unit 344.9 ps at SS, 181.0 ps at FF, from the slices' SRAM clocks to the credit crossbar | `make skew` on slice run 4 with top run D |
-| static IR drop at 1.25 times peak | 0.4% slice, 2.0% top at peak | slice 0.70% VDD, 0.66% VSS on the MBIST workload with 4 mW a macro (estimate: SRAM power); top 6.36% VDD, 5.17% VSS at 484.6 mW, each slice at its own run's 59.65 mW | slice run 4 signoff; power and ir run on top run D at commit 8d047fa |
+| static IR drop at 1.25 times peak | 0.4% slice, 2.0% top at peak | slice 0.70% VDD, 0.66% VSS on the MBIST workload with 4 mW a macro (estimate: SRAM power); top 6.36% VDD, 5.17% VSS at 484.6 mW as routed, each slice at its own run's 59.65 mW, and 2.84% on both rails with the present grid rebuilt on run D's database | slice run 4 signoff; power and ir runs on top run D at commits 8d047fa and 2e000cb |
 | scan chains | 8 per slice, 16 top chains within 5% | slice 8 chains of 730 and 731 flops; top 16 chains of 3,122 and 3,123 flops, 0.03% apart, 18 lockup latches; `make chain-balance` passes | `make chain-balance` on slice run 4 with top run D |
 | scan shift through every chain | passes | 16 chains, 3,379 shifts | `make scan-sim` on slice run 4 with top run D |
 | routing and DRC | clean | slice: 13 router violations, DRC deck 0 on 75 of 375 windows; top: run D 0 router violations on its estimated abstract, and against the routed slices in the GDS 15 shorts and 1,790 DRC markers at the slice edges; run G on the routed abstract stalled at 439 | slice run 4 and top run D signoff |
@@ -98,32 +99,38 @@ Open, each with its figure in `signoff/pending`:
   hold -5.0 ps at FF, 545 pins over the slew limit on the crossbar select
   nets, and four ring_clk sinks at 81.6 ps of clock slew at TT. The ECO stage
   (`make eco-slice`, flow/tsu_slice/eco.tcl) repairs them before routing
-  (setup +4.3 ps at SS), but its detailed route needs about 26 GB and two
-  hours alone on the machine, and two attempts were stopped by the kernel
-  for memory. The eighth finished with 2 router violations, but the flow's
-  final report on it reads setup -265.4 ps at SS and hold -22.3 ps at SS,
-  worse than run 4, which we have not diagnosed yet (runs/slice_eco.rst).
+  (setup +4.3 ps at SS, hold +10.0 ps at FF), but its detailed route needs
+  about 26 GB and more than an hour with nothing large beside it. Its eighth
+  attempt routed to 2 violations and read setup -265.4 ps at SS, because the
+  session had not set the flow's list of cells not to use (a delay cell
+  served as a wire buffer) and merged hold chains drove long wires. The
+  ninth attempt fixes both and was still routing at the end of this work.
 - Slice routing: 13 violations after 20 router passes, at the pin edge of
   bank 6's SRAM and one M3 short. The ECO stage routes those nets again.
-- Slice IR drop: 0.70% against 0.4%, in the reserved M6 band, where only
-  the 0.12 um M5 stripes carry the current (design review R28). This needs
-  a denser M5 grid over the band and a new slice run.
+- Slice IR drop: 0.70% against 0.4%, at the ends of the channel rows
+  beside the SRAMs, where a 0.018 um M2 rail is fed from one side through a
+  single-cut via stack. M5 stripes at twice the density read 0.56% on run
+  4's database, so the next slice run needs that and stripes at the row ends.
 - Slice cells: 52,717 routed, over the 52,000 ceiling by hold cells on the
-  SRAM inputs; the ECO's merge of hold chains brings it to about 52,270.
+  SRAM inputs. The ECO no longer merges hold chains, since merged chains
+  drove long wires.
 - Top: engine inputs against the slices' input hold arcs (design review
-  R26; the balance reaches hold at the cost of -122 ps of setup at SS in
-  run G), resets to the far slices over the 1,111 ps bound, and the top's
-  cells over their ceiling. The runs on the routed slice's views (E, F, G)
-  first found no pin access and then stalled at 439 router violations at
-  the slices' spine-edge pins; the abstract now keeps the slice's wires
-  unbloated, and no top run has been routed on it yet.
+  R26; the balance reaches hold at the cost of -147 ps of setup at SS in
+  run H), resets to the far slices over the 1,111 ps bound, and the top's
+  cells over their ceiling (28,749 after global route in run H). Run H, on
+  the unbloated abstract of routed slice run 4, has no global-route overflow;
+  its detailed route had not finished, so its convergence is still open.
 - Flat timing finds 3,269 drivers without parasitics in every session,
   which we have not traced yet, so its figures are incomplete.
 - Skew: 93.3 ps in the slice at SS against 80 ps, and 344.9 ps across the
   unit, from the slices' SRAM clocks to the credit crossbar, against 100 ps.
-- Top IR drop: 6.36% on VDD and 5.17% on VSS against 2.0%, with the bumps
-  as sources and each slice at its own run's power. We have not found the
-  cause yet.
+- Top IR drop: 6.36% on VDD and 5.17% on VSS against 2.0% in run D. The
+  check feeds each slice's current into its M6 pins at the slice's middle,
+  and those currents ran along the pins to M7 straps 10.8 um apart and then
+  along M8 to the next VDD strap on M9. The grid now has M7 at 5.4 um with a
+  strap of each net near every slice's middle and M8 and M9 at 6 um per
+  pair, which reads 2.84% on both rails on run D's database. The rest lies
+  in the M6-to-M7 vias.
 - `crd_out_ready` and `prod_credit_ready` enter the slice's logic without
   an input register, since they act as ready at the edge where they are
   sampled.
