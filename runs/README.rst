@@ -195,7 +195,7 @@ with the clock tree and routing stages.
      - 0 before routing
      - 16.2 at SS, 10.0 at FF before routing
      -
-     - 1 after about 20 passes in its first run (killed for memory); 63 after 11 passes in its second
+     - 1 after about 20 passes in its first run (killed for memory); 36 after about 16 passes in its second
      -
      - slice_eco.rst
    * - top H, unbloated abstract of routed slice run 4, new grid

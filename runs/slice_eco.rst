@@ -175,7 +175,7 @@ nets instead of 2,013 and read, before routing:
 Its first run was killed by the out-of-memory killer in the router at one
 violation left, when the top's placement and a power and IR run started
 beside it (26.0 GB resident). It was started again with only top run H
-beside it, and had reached 63 violations after 11 passes when this record
+beside it, and had reached 36 violations after about 16 passes when this record
 was written. No database of attempt 9 has been judged yet.
 
 IR drop
