@@ -81,6 +81,8 @@ flat-timing-case:
 	mkdir -p $(CHECKS_OUT)
 	@$(call expect_failure,$(CHECK_MAKE) flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
 	  FLAT_EXTRA_SDC=tests/cases/flat_timing_uncertainty.sdc CHECKS_OUT=$(CHECKS_OUT)/case_flat,$(CHECKS_OUT)/flat_timing_case.log,'FAIL  func slow: setup slack')
+	@$(call expect_failure,$(CHECK_MAKE) flat-timing FLAT_MODES=func FLAT_CORNERS=slow \
+	  TOP_SPEF=tests/cases/flat_timing_no_top_wires.spef CHECKS_OUT=$(CHECKS_OUT)/case_flat_spef,$(CHECKS_OUT)/flat_timing_spef_case.log,'unannotated drivers')
 
 # Skew
 # The slice's own skew from its routed database, one session a corner, and

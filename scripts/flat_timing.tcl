@@ -168,10 +168,55 @@ set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
 
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+# Unannotated drivers
+# The clock tree's dummy loads have no wire on their outputs, so the report
+# lists them although there is nothing to annotate. Only a driver whose net
+# reaches a load counts, and so does a partly annotated one.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "unreadable parasitic annotation report: $annotation"
 }
+set unannotated $partial
+set unwired 0
+set section 0
+foreach line [split $annotation "\n"] {
+    set line [string trim $line]
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+        set section 1
+        continue
+    }
+    if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+        break
+    }
+    if {$line eq "" || !$section} {
+        continue
+    }
+    if {[llength [get_pins -quiet $line]]} {
+        set net [get_nets -quiet -of_objects [get_pins $line]]
+    } elseif {[llength [get_ports -quiet $line]]} {
+        set net [get_nets -quiet $line]
+    } else {
+        error "unparsed line in the parasitic annotation report: $line"
+    }
+    set loads 0
+    if {[llength $net] && $net ne "NULL"} {
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {!$loads} {
+        incr unwired
+    } else {
+        incr unannotated
+        if {$unannotated - $partial <= 20} {
+            puts "unannotated driver $line"
+        }
+    }
+}
+if {$unannotated - $partial + $unwired != $listed} {
+    error "parasitic annotation report lists $listed unannotated drivers, [expr {$unannotated - $partial + $unwired}] read"
+}
+puts "drivers without a wire, not counted: $unwired"
 
 set unclocked 0
 foreach pin [all_registers -clock_pins] {

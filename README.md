@@ -46,7 +46,7 @@ estimated slice views are estimates.
 | top's own cells | planned 14,000, ceiling 28,000 | 18,488 at synthesis, 30,071 routed | top run D |
 | slice setup and hold, four modes, SS and FF, extracted | clean | setup -22.2 ps at SS (15 clock gate enables), hold -5.0 ps at FF; shift hold -191.1 ps, -5.0 ps with the shift exception (estimate: SRAM arcs) | slice run 4 signoff |
 | top setup and hold, five modes, slice views | clean | setup -186.7 ps at SS (prod_credit_ready into the slices, 159 endpoints), hold -26.5 ps at SS (slice credit outputs into the crossbar), output hold -10.2 ps at SS (estimate: run D was routed on estimated slice views) | top run D signoff |
-| flat setup and hold across both levels | clean | setup at SS -42.4 ps in func and mbist (prod_credit_ready into the slices), -244.4 ps in shift and capture (rst_n to the far slices) and -256.5 ps in jtag (test_mode to the far slices); hold -43.6 ps at SS (slice credit outputs into the crossbar) and -35.6 ps at FF (engine data inputs into the slices) in every mode; 3,269 drivers without parasitics | `make flat-timing` on slice run 4 with top run D |
+| flat setup and hold across both levels | clean | setup at SS -42.4 ps in func and mbist (prod_credit_ready into the slices), -244.4 ps in shift and capture (rst_n to the far slices) and -256.5 ps in jtag (test_mode to the far slices); hold -43.6 ps at SS (slice credit outputs into the crossbar) and -35.6 ps at FF (engine data inputs into the slices) in every mode; no driver of a wire without parasitics | `make flat-timing` on slice run 4 with top run D |
 | slew and capacitance | Liberty's | slice: 545 pins over 320 ps at SS, up to 470 ps | slice run 4 signoff |
 | SLVT share | under 28% of cells | 0.75% slice, 0.95% top's own, 0.76% unit | `make slvt` on slice run 4 and top run D |
 | slice utilization | 53% | 51.8% placed, 54.4% routed | `make check-floorplan`; slice run 4 signoff |
@@ -120,8 +120,6 @@ Open, each with its figure in `signoff/pending`:
   cells over their ceiling (28,749 after global route in run H). Run H, on
   the unbloated abstract of routed slice run 4, has no global-route overflow;
   its detailed route had not finished, so its convergence is still open.
-- Flat timing finds 3,269 drivers without parasitics in every session,
-  which we have not traced yet, so its figures are incomplete.
 - Skew: 93.3 ps in the slice at SS against 80 ps, and 344.9 ps across the
   unit, from the slices' SRAM clocks to the credit crossbar, against 100 ps.
 - Top IR drop: 6.36% on VDD and 5.17% on VSS against 2.0% in run D. The
