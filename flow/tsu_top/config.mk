@@ -67,11 +67,6 @@ export PLACE_DENSITY         = 0.55
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TSU_FLOW)/tsu_top/scan_stitch.tcl
-# The unit's ports are not buffered. The engine ports run a few microns from
-# the die edge to the slices' own port registers, and every other output
-# leaves straight from a flop of the top. The flow's port buffers were 5,894
-# of the top's 28,630 cells in run H.
-export DONT_BUFFER_PORTS     = 1
 export POST_RESIZE_TCL       = $(TSU_FLOW)/lib/place_repair.tcl
 export TNS_END_PERCENT       = 5
 # Slew and capacitance are repaired with a margin, since the credit queues'
