@@ -139,6 +139,48 @@ ECO and had reached 30% of its first pass, with 1,562 violations, after 31
 minutes. The run was not finished, so whether routing converges on this
 abstract is still open, and nothing after global route was measured.
 
+Unbuffered ports (trial)
+------------------------
+
+Run H counts 28,630 cells after global route, over the ceiling of 28,000.
+A count by name showed 3,056 input and 2,838 output port buffers from the
+flow's placement step, 3,860 hold buffers and 12 buffers that drove
+nothing. The last were the placement's buffers on the old path from a
+slice's last chain to scan_out, which stitching cut off at the port buffer
+and left behind (they were also 12 of the 3,269 drivers without parasitics
+in flat timing, the rest being the clock tree's dummy loads).
+flow/tsu_top/scan_stitch.tcl now removes them, 20 to 21 a run.
+
+We then tried the flow without port buffers, on the views of slice run 4
+(WORK_HOME build/tsu_top_stitchtest). Placement came to 18,786 cells
+instead of 24,416, but the buffers had been the only delay between the
+slices' early outputs and the unit's pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run H, ports buffered
+     - Trial, ports unbuffered
+   * - clock tree, hold buffers
+     - 1,311
+     - 2,012
+   * - clock tree, setup WNS at SS (ps)
+     - -141.8
+     - -123.6
+   * - global route, hold buffers
+     - 2,549
+     - 5,367, then RSZ-0060 (buffer limit)
+   * - global route, setup WNS at SS (ps)
+     - -201.8 (190 endpoints)
+     - -228.9 (616 endpoints)
+   * - global route, hold WNS (ps)
+     - +10.0
+     - -14.7 (cons_wake[74])
+
+The ports are buffered again. The cell count stays open with the engine
+input balance (design review R26), which causes most of the hold buffers.
+
 Sign-off of run D
 -----------------
 
