@@ -178,6 +178,56 @@ beside it (26.0 GB resident). It was started again with only top run H
 beside it, and had reached 36 violations after about 16 passes when this record
 was written. No database of attempt 9 has been judged yet.
 
+Attempt 10
+----------
+
+Attempt 10 is attempt 9's script (commit 51bb5e4) run again, this time
+with only smaller jobs beside it (flat timing sessions, a top placement
+trial, then top run I up to its router), and it took 3 hours 12 minutes. Its router needed all 30 passes, stayed at 36
+violations from pass 12 to 15 and ended with one M3 spacing fault
+(u_line_index/_2531_ against VSS at 104.03, 131.74). Before routing it read
+as attempt 9, and after routing the flow's corner report reads:
+
+.. code-block:: text
+
+   slow   max  worst slack -19.3
+   slow   min  worst slack -20.4
+   fast   max  worst slack 148.7
+   fast   min  worst slack -27.5
+
+The hold misses are at registers whose clock the ECO had delayed. The step
+that gives far clock sinks a buffer of their own took two sinks of the net
+clknet_4_8__leaf_clk_regs, which were not registers but leaf buffers that
+the tree had added later, and put a BUFx4 in front of them. As routed, that
+buffer and its wire add 62.4 ps to the whole leaf, and the paths into it
+miss hold at FF:
+
+.. code-block:: text
+
+   2   14.0   28.0   62.4  268.3 ^ clock_reach_215243/Y (BUFx4_ASAP7_75t_L)
+  12   10.6   10.8   29.7  298.0 ^ clkbuf_leaf_112_clk_regs/Y (BUFx24_ASAP7_75t_L)
+                             -27.5   slack (VIOLATED)   g_bank[6].u_collar/expect_q
+                             -26.0   slack (VIOLATED)   mbist_write_q
+
+The same step now takes register, clock gate and macro clock pins only. The
+fix has not been routed yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 4
+     - Attempt 10
+   * - setup WNS at SS (ps)
+     - -22.2
+     - -19.3
+   * - hold WNS at SS / FF (ps)
+     - +8.5 / -5.0
+     - -20.4 / -27.5
+   * - router violations
+     - 13
+     - 1
+
 IR drop
 -------
 
@@ -202,7 +252,7 @@ them.
 Open
 ----
 
-Attempt 9 must finish and be judged by a signoff run, and the slice views
-for the top must then be written from it. The stage needs about 26 GB and
-more than an hour of detailed routing, with nothing large beside it. The
-slice's IR drop needs a new slice run with the grid above.
+Attempt 10 is judged by a full signoff run (runs/README.rst), and the slice
+views for the top are written from it. The next attempt needs the fixed
+clock step above, and the stage still takes about three hours and 26 GB.
+The slice's IR drop needs a new slice run with the grid above.

@@ -78,7 +78,14 @@ foreach net [$block getNets] {
         if {[get_property $pin direction] ne "input"} {
             continue
         }
-        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        # Only register, gate and macro clock pins. A leaf net can also feed
+        # a buffer that the tree added later, and a buffer ahead of it
+        # delayed a whole leaf by 62 ps in attempt 10 (hold -27.5 ps at FF).
+        set sink [sta::sta_to_db_inst [$pin instance]]
+        if {[regexp {^(BUF|INV|HB)} [[$sink getMaster] getName]]} {
+            continue
+        }
+        lassign [$sink getLocation] x y
         if {abs($x - $dx) + abs($y - $dy) > $reach} {
             lappend far $pin
             incr sx $x
