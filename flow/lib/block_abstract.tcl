@@ -6,10 +6,13 @@
 
 read_db $::env(VIEW_ODB)
 set block [ord::get_db_block]
+set bands {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    puts [format "Reserved band on %s, y %.3f to %.3f um, left open" [[$box getTechLayer] getName] \
+    set layer_name [[$box getTechLayer] getName]
+    puts [format "Reserved band on %s, y %.3f to %.3f um, left open" $layer_name \
         [expr {[$box yMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    dict lappend bands $layer_name [list [expr {[$box yMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
     odb::dbObstruction_destroy $obstruction
 }
 # The default bloat merges the wires next to a pin into one wide obstruction
@@ -107,7 +110,101 @@ foreach line $lines {
     }
     lappend output $line
 }
-set handle [open $::env(VIEW_LEF) w]
-puts -nonewline $handle [join $output "\n"]
-close $handle
 puts "Abstract: $cut obstructions cut back from pins"
+
+# Interior obstructions merged
+# The level above routes only at the edges and over the open bands, but its
+# router reads every one of the two million wire and cell shapes (top run I
+# reached 20% of its first pass in 35 minutes). Shapes that lie wholly more
+# than 2 um inside the outline are replaced by one obstruction a routing
+# layer. On the strap layer it leaves the supply pins and the bands open,
+# a spacing away, so that the straps above can still drop vias onto them.
+set margin 2.0
+set die [$block getDieArea]
+set width [expr {[$die dx] / 1000.0}]
+set height [expr {[$die dy] / 1000.0}]
+set inner [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
+set supply {}
+set layer ""
+set in_pin 0
+set pin_name ""
+foreach line $output {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin_name]} {
+        set in_pin 1
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+        set in_pin 0
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$in_pin && $pin_name in {VDD VSS} && [regexp {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+        dict lappend supply $layer [list $y1 $y2]
+    }
+}
+set routing {}
+foreach tech_layer [$tech getLayers] {
+    if {[$tech_layer getType] eq "ROUTING" && [$tech_layer getRoutingLevel] <= 6} {
+        lappend routing [$tech_layer getName]
+    }
+}
+
+set merged {}
+set in_obs 0
+set dropped 0
+foreach line $output {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+        # One obstruction a routing layer, cut where pins or bands run
+        foreach name $routing {
+            set open {}
+            if {[dict exists $supply $name]} {
+                set spacing [expr {[[$tech findLayer $name] getSpacing] / 1000.0}]
+                foreach span [dict get $supply $name] {
+                    lappend open [list [expr {[lindex $span 0] - $spacing}] [expr {[lindex $span 1] + $spacing}]]
+                }
+            }
+            if {[dict exists $bands $name]} {
+                lappend open {*}[dict get $bands $name]
+            }
+            set bottom [lindex $inner 1]
+            lappend merged "    LAYER $name ;"
+            foreach span [lsort -real -index 0 $open] {
+                lassign $span low high
+                if {$low > $bottom} {
+                    lappend merged [format "      RECT %.3f %.3f %.3f %.3f ;" [lindex $inner 0] $bottom [lindex $inner 2] \
+                        [expr {min($low, [lindex $inner 3])}]]
+                }
+                set bottom [expr {max($bottom, $high)}]
+            }
+            if {$bottom < [lindex $inner 3]} {
+                lappend merged [format "      RECT %.3f %.3f %.3f %.3f ;" [lindex $inner 0] $bottom [lindex $inner 2] [lindex $inner 3]]
+            }
+        }
+        set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+        if {$x1 >= [lindex $inner 0] && $y1 >= [lindex $inner 1] && $x2 <= [lindex $inner 2] && $y2 <= [lindex $inner 3]} {
+            incr dropped
+            continue
+        }
+    }
+    lappend merged $line
+}
+
+# Layers whose shapes all went
+set kept {}
+set pending ""
+foreach line $merged {
+    if {[regexp {^\s*LAYER\s} $line]} {
+        set pending $line
+        continue
+    }
+    if {$pending ne ""} {
+        if {![regexp {^\s*END\s*$} $line]} {
+            lappend kept $pending
+        }
+        set pending ""
+    }
+    lappend kept $line
+}
+set handle [open $::env(VIEW_LEF) w]
+puts -nonewline $handle [join $kept "\n"]
+close $handle
+puts "Abstract: $dropped interior obstructions merged into one a routing layer"
