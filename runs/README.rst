@@ -207,3 +207,39 @@ with the clock tree and routing stages.
      - 1,562 at 30% of the first pass
      - not kept
      - top_flow.rst
+   * - top, unbuffered ports (trial on run H's views)
+     - global route, stopped (RSZ-0060)
+     - -228.9
+     - -21.4
+     - -14.7 (cons_wake)
+     - 0
+     -
+     - not kept
+     - top_flow.rst
+   * - slice ECO, attempt 10 (attempt 9's script)
+     - GDS, full signoff run
+     - -19.3
+     - -0.062
+     - -19.0 at SS, -27.5 at FF
+     -
+     - 1 router violation
+     - 6,980.8
+     - slice_eco.rst
+   * - top I, views of slice run 4, stitching fix
+     - detailed route, first pass, stopped
+     - -213.5 after global route
+     - -16.0
+     - +10.0
+     - 0
+     - 1,535 at 20% of the first pass
+     - not kept
+     - top_flow.rst
+   * - top J, views of slice ECO attempt 10, merged abstract
+     - detailed route, first pass, cut off when the machine stopped
+     - -195.6 after global route
+     -
+     -
+     - 0
+     - 4,692 at 70% of the first pass
+     - not kept
+     - top_flow.rst

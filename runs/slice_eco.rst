@@ -227,6 +227,26 @@ fix has not been routed yet.
    * - router violations
      - 13
      - 1
+   * - slew, pins over 320 ps at SS
+     - 545, up to 470 ps
+     - 130, up to 362 ps
+   * - port register skew at SS (ps)
+     -
+     - 83.5 (limit 55.6)
+   * - clock slew at TT (ps)
+     - 81.6
+     - 60.8
+   * - static IR drop, VDD / VSS
+     - 0.70% / 0.66%
+     - 0.68% / 0.63%
+
+The figures after routing come from the full signoff run on attempt 10
+(build/signoff/full_slice_eco10, SIGNOFF OPEN: 23 checks passed, and
+routing, ir, slack, clocks, electrical and record open), which also passed
+LVS, DRC, equivalence, gate-level simulation and mutants on the ECO's
+database. The port skew miss is the delayed leaf again (mbist_write_q at
+449 ps against a mean of 365 ps). Attempt 10's views are the slice views
+for the top from here on.
 
 IR drop
 -------
@@ -252,7 +272,8 @@ them.
 Open
 ----
 
-Attempt 10 is judged by a full signoff run (runs/README.rst), and the slice
-views for the top are written from it. The next attempt needs the fixed
-clock step above, and the stage still takes about three hours and 26 GB.
+The next attempt needs the fixed clock step above, which before routing
+gives buffers to three ring_clk leaves only (ECO script of this commit, run
+up to its repair on run 4). The stage still takes about three hours and
+26 GB.
 The slice's IR drop needs a new slice run with the grid above.

@@ -181,6 +181,46 @@ slices' early outputs and the unit's pins:
 The ports are buffered again. The cell count stays open with the engine
 input balance (design review R26), which causes most of the hold buffers.
 
+Runs I and J
+------------
+
+Run I had the stitching fix and the ports buffered, on the views of slice
+run 4. It routed globally without overflow (29,784 cells, setup -213.5 ps
+at SS on prod_credit_ready, hold +10.0 ps after 1,298 hold buffers at the
+tree and 3,618 at global route). Its router reached only 20% of the first
+pass (1,535 violations) in about 35 minutes, and we stopped it. The router
+reads every shape of the unbloated abstract, 1.99 million rectangles of
+slice wires and cells, although the top routes only in the channels, at
+the slice edges and above M6.
+
+flow/lib/block_abstract.tcl now keeps the exact shapes within 2 um of the
+slice's outline and merges everything further in into one obstruction a
+routing layer, with the M6 supply pins and the reserved band left open,
+which leaves 61,003 rectangles. The band check passes on it. Run J used it
+with the views of slice ECO attempt 10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run I
+     - Run J
+   * - global route overflow
+     - 0
+     - 0
+   * - cells after global route
+     - 29,784
+     - 27,999
+   * - setup WNS at SS after global route (ps)
+     - -213.5
+     - -195.6 (166 endpoints)
+   * - hold buffers, tree and global route
+     - 1,298 and 3,618
+     - 1,074 and 2,127
+   * - first router pass
+     - 20% after about 35 minutes
+     - 50% after 15 minutes
+
 Sign-off of run D
 -----------------
 
@@ -274,10 +314,13 @@ only):
    * - the same, with M8 and M9 at 6 um per pair
      - 2.41%
      - 2.95%
-   * - M7 at 5.4 um per pair over the whole unit, M8 and M9 at 6 um (the
-       grid of the flow now)
+   * - M7 at 5.4 um per pair over the whole unit, M8 and M9 at 6 um
      - 2.84%
      - 2.84%
+   * - the same, with the M6-to-M7 vias at a cut pitch of 0.08 um instead
+       of 0.34 um across M7 (the grid of the flow now)
+     - 2.54%
+     - 2.51%
 
 The slices' own M7 straps stopped the flow's grid step at floorplan, since
 pdngen could not repair the channels at the spine's left end (PDN-0179).
@@ -286,8 +329,12 @@ puts a strap of each net within 0.9 um of every slice's middle, and M8 and
 M9 at 6 um per pair. The worst points are now where a slice's middle lies
 farthest from a strap of the net (slice 0 on VDD, 0.86 um, and slice 6 on
 VSS, 0.6 um). The remaining drop
-lies in the via from each M6 pin to M7 and in the M6 run beside it, so the
-next step is more cuts there. Figures here rest on the slice views of
+lies in the via from each M6 pin to M7 and in the M6 run beside it. The
+flow's V6 arrays were 0.34 um apart across M7 to keep the deck's 45 nm cut
+spacing; 0.08 um is the closest pitch that keeps it, and it read 2.54% on
+VDD and 2.51% on VSS (power and ir only, on run D's database rebuilt with it,
+build/signoff/topir_g against 2.84% in topir_f2 under the same conditions).
+No routed top has this grid yet. Figures here rest on the slice views of
 routed run 4.
 
 Fixes on the way

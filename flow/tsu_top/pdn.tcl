@@ -25,8 +25,11 @@ add_pdn_connect -grid unit -layers {M1 M2}
 add_pdn_connect -grid unit -layers {M2 M5}
 add_pdn_connect -grid unit -layers {M5 M6}
 # Default V6 arrays stand 34 nm apart where the deck asks for 45, and the
-# default V8 arrays break the GDS writer, so both get a wider cut pitch.
-add_pdn_connect -grid unit -layers {M6 M7} -cut_pitch {0.34 0.08}
+# default V8 arrays break the GDS writer, so both get a wider cut pitch. V6
+# is kept at the closest pitch the deck allows, since the slices' current
+# enters the grid through these vias (0.34 um across M7 read 2.84% of IR
+# drop on run D's database, 0.08 um 2.54%).
+add_pdn_connect -grid unit -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid unit -layers {M7 M8}
 add_pdn_connect -grid unit -layers {M8 M9} -cut_pitch 0.114
 
@@ -40,4 +43,4 @@ add_pdn_connect -grid unit -layers {M8 M9} -cut_pitch 0.114
 # their own in the slices' grid would serve better, but pdngen then cannot
 # repair the channels at the spine's left end (PDN-0179).
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells tsu_slice -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.08 0.08}
