@@ -70,6 +70,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # were in, and 1.0 took 8 minutes.
 export MAX_PLACE_STEP_COEF    = 1.03
 export POST_RESIZE_TCL        = $(TSU_FLOW)/lib/place_repair.tcl
+# Repair aims inside the limits, since the routed wires come out longer than
+# their estimates. Run 4 left 545 crossbar select pins over the 320 ps slew
+# limit at SS, up to 470 ps, and clock gate enables 22 ps short of setup.
+export SLEW_MARGIN            = 30
+export CAP_MARGIN             = 20
+export SETUP_SLACK_MARGIN     = 20
 export TNS_END_PERCENT        = 5
 export PRE_DETAIL_PLACE_TCL   = $(TSU_FLOW)/lib/fence_join.tcl
 export POST_DETAIL_PLACE_TCL  = $(TSU_FLOW)/lib/supply_connect.tcl
@@ -96,6 +102,10 @@ export HOLD_SLACK_MARGIN      = 10
 
 # Routing and finish
 export PRE_GLOBAL_ROUTE_TCL = $(TSU_FLOW)/lib/route_adjust.tcl
+# The router's last few violations sit at SRAM pin edges and take passes of
+# many minutes on one or two threads, so it stops after 20 passes and the ECO
+# stage routes those nets again.
+export DETAILED_ROUTE_END_ITERATION = 20
 # Timing repair also picks SLVT cells, whose rows need SLVT fillers (DPL-0050
 # without them).
 export FILL_CELLS = $(foreach vt,L R SL,$(addsuffix $(vt),$(FILL_CELLS_T)))
@@ -104,4 +114,4 @@ export FILL_CELLS = $(foreach vt,L R SL,$(addsuffix $(vt),$(FILL_CELLS_T)))
 export POST_FINAL_REPORT_TCL = $(TSU_FLOW)/lib/final_corners.tcl
 
 # Threads, pinned so runs compare
-export NUM_CORES = 8
+export NUM_CORES = 12

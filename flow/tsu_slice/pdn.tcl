@@ -39,12 +39,40 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M1 and M2 rails, M5 stripes and M6 straps, the straps also being the
-# slice's supply pins. pdngen cuts the straps at the band blockage.
+# slice's supply pins. pdngen cuts the straps at the band blockage. Each M2
+# rail reaches M5 through a single-cut via stack, so the M5 stripes stand
+# 2.7 um apart per pair and no cell is more than 1.35 um of rail from one.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Channel row ends
+# The rows between two SRAMs end at the macro halos, where the regular
+# stripes leave the last cells fed from one side only. A stripe pair just
+# inside each end of a channel feeds them from both sides.
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+        lappend macro_boxes [$inst getBBox]
+    }
+}
+set macro_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $macro_boxes]
+set halo [expr {round(1.0 * $dbu)}]
+set pair_width [expr {round(0.312 * $dbu)}]
+set inset [expr {round(0.1 * $dbu)}]
+foreach left [lrange $macro_boxes 0 end-1] right [lrange $macro_boxes 1 end] {
+    if {[$right xMin] - [$left xMax] < 10 * $dbu} {
+        continue
+    }
+    set row_ends [list [expr {[$left xMax] + $halo + $inset}] [expr {[$right xMin] - $halo - $inset - $pair_width}]]
+    foreach x $row_ends {
+        add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -number_of_straps 1 \
+            -offset [format %.3f [expr {double($x - [$core xMin]) / $dbu}]]
+    }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
