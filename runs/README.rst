@@ -243,3 +243,21 @@ with the clock tree and routing stages.
      - 4,692 at 70% of the first pass
      - not kept
      - top_flow.rst
+   * - slice 5, M5 at 2.7 um with row-end pairs, repair margins
+     - detailed route (first try killed in its second pass)
+     - +12.5 after global route
+     - 0
+     - +5.2 at FF
+     - 0
+     - 44,884 after the first pass
+     - 6,091.4 placed
+     - slice_route.rst
+   * - top K, estimated views of slice run 5's first tree
+     - global route
+     - -188.5
+     - -15.6
+     - +10.0
+     - 0
+     -
+     - not kept
+     - top_flow.rst

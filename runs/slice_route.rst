@@ -166,4 +166,77 @@ The final report, on OpenROAD's extraction of the routed slice at both
 corners, reads setup WNS -22.2 ps and TNS -126.4 ps, and hold at FF -5.0 ps.
 These are the flow's figures, not sign-off's.
 
+Run 5: grid and repair margins
+------------------------------
+
+Run 5 rebuilt the slice from synthesis, after the build folders of runs 1
+to 4 and of the ECO attempts had been lost with their machine. It changes
+three things against run 4. The M5 stripes stand 2.7 um apart per pair, and
+each channel between two SRAMs has an extra pair just inside each end of its
+rows, since ECO attempt 10's IR drop (0.68%) sat at such a row end. Repair
+works with margins of 30% on slew, 20% on capacitance and 20 ps on setup,
+since run 4's crossbar select nets came out of routing up to 470 ps against
+the 320 ps slew limit and its clock gate enables 22 ps short. Detailed
+routing is capped at 20 passes on 12 threads, as run 4's was by hand.
+
+The grid was chosen on the placed slice with the flow's own IR analysis
+(analyze_power_grid at SS, every macro at 4 mW, each cell at an activity of
+0.2, the M6 straps as sources). The ir check of signoff needs extracted
+wires and could not judge a placed database, so these are relative figures
+only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid on the placed slice
+     - Worst drop
+   * - run 4's, M5 at 5.4 um
+     - 0.77%
+   * - M5 at 2.7 um
+     - 0.40%
+   * - M5 at 5.4 um with the row-end pairs
+     - 0.54%
+   * - M5 at 2.7 um with the row-end pairs (run 5)
+     - 0.32%
+
+On run 4's routed database the ir check read M5 at 2.7 um as 0.56% against
+0.70%, a smaller gain than this analysis shows, so run 5's routed figure is
+the one that counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 4
+     - Run 5
+   * - placed cells, taps aside
+     -
+     - 44,254 (cell area 6,091.4 um2)
+   * - placed setup WNS at SS (ps)
+     - +8.4
+     - +7.7
+   * - clock tree, setup and hold (ps)
+     -
+     - +2.7, +2.9 (hold 10 ps margin not reached on a few scan inputs)
+   * - global route overflow
+     - 0
+     - 0
+   * - global route, cells with taps
+     - 52,717
+     - 53,055
+   * - global route, setup WNS at SS (ps)
+     - -10.4
+     - +12.5
+   * - global route, hold WNS at FF (ps)
+     -
+     - +5.2
+   * - violations after the first detailed pass
+     - 35,952
+     - 44,884
+
+The first detailed route of run 5 was killed by the kernel's out-of-memory
+killer in its second pass, at 25.6 GB, when a CI trial from a second
+checkout started its Verilator builds beside it. It was started again
+alone from the global-route database.
+
 .. image:: tsu_slice_routed.png

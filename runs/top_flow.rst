@@ -221,6 +221,52 @@ with the views of slice ECO attempt 10:
      - 20% after about 35 minutes
      - 50% after 15 minutes
 
+Run K: estimated views, engine input window
+-------------------------------------------
+
+The build folders of the earlier runs were lost with their machine, so the
+slice was rebuilt (slice run 5, runs/slice_route.rst). Run K took the top to
+global route on views estimated from the clock-tree database of a first
+build of run 5 (same netlist and placement, the earlier slice grid), with
+the new V6 cut pitch in the top grid. Global routing found no overflow, and
+the top has 31,392 cells after it (1,755 hold buffers at the tree and 4,399
+at global route). The setup miss is the one of runs D to J:
+
+.. code-block:: text
+
+   Balance round 0: engine inputs hold -162.1 ps at FF, setup 228.9 ps at SS, slices 98.7 ps from the register mean at FF
+   Balance round 20: engine inputs hold 18.5 ps at FF, setup -141.1 ps at SS, slices -93.8 ps from the register mean at FF
+   final |  ... | -188.536 | -15646.3 | ... | 189 | u_slice_2/prod_credit_ready
+
+The worst path shows where the time goes. The input delay counts from the
+mean arrival of the top's registers, which the balance has pushed to
+1,210 ps at SS (393 ps of trunk, 429 ps in 20 BUFx2 delay buffers, 359 ps of
+tree), while the slice clock pin sees the clock at 602 ps. The slice model
+asks 134.1 ps of setup at prod_credit_ready, which enters the slice's logic
+without a register, and 105.9 ps at the registered prod_rsv_ring inputs,
+which miss by -160.3 ps:
+
+.. code-block:: text
+
+   1210.5   u_credit_crossbar/g_destination[7].u_queue/credit_q[2]/CLK (reference)
+    500.0   input external delay
+   1734.3   u_slice_2/prod_credit_ready, data arrival
+   1712.8   u_slice_2/clk, next edge
+   -134.1   library setup time
+   -188.5   slack
+
+Each balance buffer gains about 9 ps of engine-input hold at FF and costs
+about 18 ps of their setup at SS, so the 171 ps that the inputs lacked at FF
+cost about 370 ps at SS, against 229 ps of room. Hold buffers on the inputs
+themselves cost the same ratio. An early clock branch for the slice's port
+registers (design review R26) also moves along that ratio for the
+registered inputs. We counted what it would take on run 5's first clock
+tree: 353 registers lie within six cells of the 378 engine input pins, 271
+of them behind the four producer ports' beat clock gates, each with a gated
+subtree of three buffer levels, and the slice's ungated tree carries two
+delay buffers and a root buffer that match it to those gated branches. The
+fix is still open, and these figures come from estimated views.
+
 Sign-off of run D
 -----------------
 
