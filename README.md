@@ -20,7 +20,12 @@ only routed top is still run D, which was routed on views estimated from the
 slice's clock-tree database. Top run J, on attempt 10's views with an
 abstract whose interior is one obstruction a layer, routed globally without
 overflow, and its detailed routing was cut off in the first pass
-(runs/top_flow.rst).
+(runs/top_flow.rst). Slice run 5, with a denser grid for the IR drop and
+margins on repair, routed globally without overflow and with setup met
+(+12.5 ps at SS), and was in detailed routing at the end of this work
+(runs/slice_route.rst). Its flow and grid differ from those of run 4, so
+the figures below belong to runs that the present scripts no longer
+rebuild exactly.
 
 ## Targets and results
 
@@ -111,17 +116,23 @@ Open, each with its figure in `signoff/pending`:
 - Slice routing: one M3 spacing violation after the ECO's 30 router passes.
 - Slice IR drop: 0.68% against 0.4%, at the ends of the channel rows
   beside the SRAMs, where a 0.018 um M2 rail is fed from one side through a
-  single-cut via stack. M5 stripes at twice the density read 0.56% on run
-  4's database, and M5 rings round the SRAMs left the grid in pieces, so
-  the next slice run needs another way to feed the row ends.
+  single-cut via stack. The slice grid now has M5 stripes at 2.7 um per
+  pair and a stripe pair at each end of the channel rows, which the flow's
+  own IR analysis reads as 0.32% against 0.77% on the placed slice. Slice
+  run 5 carries it and was in detailed routing at the end of this work, so
+  no signoff figure exists for it yet.
 - Top: engine inputs against the slices' input hold arcs (design review
   R26; the balance reaches hold at the cost of -128.6 ps of setup at SS in
   run J, -195.6 ps after global route), and resets to the far slices over
-  the 1,111 ps bound. Most of the top's 27,999 cells after global route in
-  run J beyond its own logic are port and hold buffers for the same cause;
-  unbuffered ports needed more hold buffers than they saved. Run J, on the
-  merged abstract of ECO attempt 10, has no global-route overflow and its
-  detailed route had not finished.
+  the 1,111 ps bound. On estimated views (run K) the balance put 20 delay
+  buffers, 429 ps at SS, ahead of the top's registers, and the engine
+  inputs then missed setup by 188.5 ps at prod_credit_ready, which enters
+  the slice without a register. Each buffer gains about 9 ps of hold at FF
+  for 18 ps of setup at SS, on the balance and on hold buffers alike, so the
+  fix needs a narrower input hold arc of the slice model. Most of the top's
+  cells beyond its own logic are port and hold buffers for the same cause.
+  Run J, on the merged abstract of ECO attempt 10, has no global-route
+  overflow and its detailed route was cut off.
 - Skew: 93.3 ps in the slice at SS against 80 ps, and 344.9 ps across the
   unit, from the slices' SRAM clocks to the credit crossbar, against 100 ps.
 - Top IR drop: 6.36% on VDD and 5.17% on VSS against 2.0% in run D. The
