@@ -244,7 +244,7 @@ with the clock tree and routing stages.
      - not kept
      - top_flow.rst
    * - slice 5, M5 at 2.7 um with row-end pairs, repair margins
-     - detailed route (first try killed in its second pass)
+     - detailed route, second pass (the first try killed in it)
      - +12.5 after global route
      - 0
      - +5.2 at FF

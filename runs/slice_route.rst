@@ -237,6 +237,26 @@ the one that counts.
 The first detailed route of run 5 was killed by the kernel's out-of-memory
 killer in its second pass, at 25.6 GB, when a CI trial from a second
 checkout started its Verilator builds beside it. It was started again
-alone from the global-route database.
+alone from the global-route database, and repeated the first try to the
+count:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 44884.
+       Completing 80% with 23554 violations.
+       elapsed time = 00:24:13, memory = 24798.60 (MB).
+       Completing 90% with 23554 violations.
+       elapsed time = 00:29:56, memory = 25611.09 (MB).
+
+The second pass then stayed at 90% for more than 45 minutes, where run 4
+had finished all 20 passes in 102 minutes. We have not seen where the last
+tenth of the slice lies, since the router writes its report only at the
+end. The grid is the likely cause: at 2.7 um the regular M5 stripes also
+fall inside the 1 um halo along each SRAM's pin edge, and the row-end pair
+stands just outside it, so M5 right beside the SRAMs' M4 pins is blocked
+where the channel's wires leave the macros. The next slice run should keep
+the stripes out of the halos and the pin edges and judge the grid at the
+first router pass. The run was still in its second pass when this work
+ended, so no routed figure of run 5 exists.
 
 .. image:: tsu_slice_routed.png

@@ -22,8 +22,9 @@ abstract whose interior is one obstruction a layer, routed globally without
 overflow, and its detailed routing was cut off in the first pass
 (runs/top_flow.rst). Slice run 5, with a denser grid for the IR drop and
 margins on repair, routed globally without overflow and with setup met
-(+12.5 ps at SS), and was in detailed routing at the end of this work
-(runs/slice_route.rst). Its flow and grid differ from those of run 4, so
+(+12.5 ps at SS), but its detailed routing was still in the second pass at
+the end of this work, far slower than run 4's, probably because the denser
+stripes block M5 at the SRAMs' pin edges (runs/slice_route.rst). Its flow and grid differ from those of run 4, so
 the figures below belong to runs that the present scripts no longer
 rebuild exactly.
 
@@ -119,8 +120,9 @@ Open, each with its figure in `signoff/pending`:
   single-cut via stack. The slice grid now has M5 stripes at 2.7 um per
   pair and a stripe pair at each end of the channel rows, which the flow's
   own IR analysis reads as 0.32% against 0.77% on the placed slice. Slice
-  run 5 carries it and was in detailed routing at the end of this work, so
-  no signoff figure exists for it yet.
+  run 5 carries it, and its detailed routing had not passed the second
+  pass at the end of this work, so no signoff figure exists for it, and the
+  grid may need to leave the SRAMs' pin edges free.
 - Top: engine inputs against the slices' input hold arcs (design review
   R26; the balance reaches hold at the cost of -128.6 ps of setup at SS in
   run J, -195.6 ps after global route), and resets to the far slices over
