@@ -12,21 +12,21 @@ in ASAP7 for 900 MHz at the slow corner.
 
 ![routed slice](runs/tsu_slice_routed.png)
 
-The design is **not signed off**. Both levels reach GDS. The slice of
-record is now the slice after its ECO stage (attempt 10 on routed run 4),
-whose full `signoff run` passes 23 checks and leaves routing (one
-violation), IR drop, slack, clocks and slew open (runs/slice_eco.rst). The
-only routed top is still run D, which was routed on views estimated from the
-slice's clock-tree database. Top run J, on attempt 10's views with an
-abstract whose interior is one obstruction a layer, routed globally without
-overflow, and its detailed routing was cut off in the first pass
-(runs/top_flow.rst). Slice run 5, with a denser grid for the IR drop and
-margins on repair, routed globally without overflow and with setup met
-(+12.5 ps at SS), but its detailed routing was still in the second pass at
-the end of this work, far slower than run 4's, probably because the denser
-stripes block M5 at the SRAMs' pin edges (runs/slice_route.rst). Its flow and grid differ from those of run 4, so
-the figures below belong to runs that the present scripts no longer
-rebuild exactly.
+The design is **not signed off**. Both levels reach GDS. The slice of record
+is now the slice after its ECO stage (attempt 10 on routed run 4), whose
+full `signoff run` passes 23 checks and leaves routing (one violation), IR
+drop, slack, clocks and slew open (runs/slice_eco.rst). The only routed top
+is still run D, which was routed on views estimated from the slice's clock-
+tree database. Top run J, on attempt 10's views with an abstract whose
+interior is one obstruction a layer, routed globally without overflow, and
+its detailed routing was cut off in the first pass (runs/top_flow.rst).
+Slice run 5, with a denser grid for the IR drop and margins on repair,
+routed globally without overflow and with setup met (+12.5 ps at SS), but
+its detailed routing was still in the second pass at the end of this work,
+far slower than run 4's, probably because the denser stripes block M5 at the
+SRAMs' pin edges (runs/slice_route.rst). Its flow and grid differ from those
+of run 4, so the figures below belong to runs that the present scripts no
+longer rebuild exactly.
 
 ## Targets and results
 
