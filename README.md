@@ -16,8 +16,8 @@ The design is **not signed off**. Both levels reach GDS. The slice of record
 is now the slice after its ECO stage (attempt 10 on routed run 4), whose
 full `signoff run` passes 23 checks and leaves routing (one violation), IR
 drop, slack, clocks and slew open (runs/slice_eco.rst). The only routed top
-is still run D, which was routed on views estimated from the slice's clock-
-tree database. Top run J, on attempt 10's views with an abstract whose
+is still run D, which was routed on views estimated from the slice's
+clock-tree database. Top run J, on attempt 10's views with an abstract whose
 interior is one obstruction a layer, routed globally without overflow, and
 its detailed routing was cut off in the first pass (runs/top_flow.rst).
 Slice run 5, with a denser grid for the IR drop and margins on repair,
