@@ -248,7 +248,7 @@ count:
        Completing 90% with 23554 violations.
        elapsed time = 00:29:56, memory = 25611.09 (MB).
 
-The second pass then stayed at 90% for more than 80 minutes, where run 4
+The second pass then stayed at 90% for more than 100 minutes, where run 4
 had finished all 20 passes in 102 minutes. We have not seen where the last
 tenth of the slice lies, since the router writes its report only at the
 end. The grid is the likely cause: at 2.7 um the regular M5 stripes also
