@@ -54,3 +54,9 @@ max = 5
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 5
+
+# Outline fixed at RTL freeze: 242.136 x 142.29 um die, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 34453
+max = 34454
