@@ -4,8 +4,11 @@ Design review
 The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Each row below is a case that broke the plan as
 first written, with the fix now in the specification and the test or run that
-covers it. Rows R16 to R20 came from a second reading of the plan, and rows
-R24 to R29 from a reading of the changed slice and unit outline.
+covers it. Rows R16 to R20 came from a second reading of the plan, rows
+R24 to R29 from a reading of the changed slice and unit outline, rows R30 to
+R37 from a reading of the first full pass through both levels, and rows R38
+to R46 from a reading of the clock, credit return and test-mode changes that
+followed.
 
 .. list-table::
    :header-rows: 1
@@ -234,8 +237,10 @@ R24 to R29 from a reading of the changed slice and unit outline.
        insertion, and delaying the top's registers to cover it costs twice
        as much setup at SS.
      - serious
-     - Clock the slice's port registers from an early branch of its tree,
-       so that the input hold arc of the slice model shrinks.
+     - First planned as an early branch of the slice tree for the port
+       registers, then replaced by R30 and R38: the top balances against the
+       slice's mean through a copy of its insertion, and port hold is
+       repaired in the data path.
      - top setup and hold on engine inputs (runs/top_flow.rst, pending)
    * - R27
      - The unit section still gave 12 um channels, a 24 um spine and a 3 um
@@ -264,3 +269,145 @@ R24 to R29 from a reading of the changed slice and unit outline.
      - minor
      - No change. The top routed globally with no overflow on this spine.
      - top global route (runs/top_flow.rst)
+   * - R30
+     - The unit skew reads 344.9 ps at SS and 181.0 ps at FF against 100 ps,
+       and the top's register reference sits at 1,210 ps at SS (429 ps of it
+       in 20 BUFx2 balance buffers) against 602 ps at the slice clock pin.
+       Each balance buffer trades 18 ps of setup at SS for 9 ps of hold at
+       FF, so the engine-input window cannot close by shifting.
+     - serious
+     - One clock structure across both levels with a budget per segment at SS
+       and FF. The top's registers take their clock through a copy of the
+       slice insertion at the slice pin instead of delay chains (plan, Clock
+       distribution).
+     - ``make skew`` at SS and FF, top slack on engine ports (open)
+   * - R31
+     - prod_credit_ready reaches the credit return registers through 425 ps
+       of wire, logic and repair buffers at SS, since the buffer sat with the
+       aggregator, and the top misses setup on it by 186.7 ps (run D).
+     - serious
+     - The two-entry credit return buffer is its own unit, placed beside the
+       prod_credit_ pins, and the ready reaches nothing else.
+     - credit run with the ready toggling and held low, mutants, top setup on
+       those pins (open)
+   * - R32
+     - Flat timing reads -244.4 ps in shift and capture from rst_n to the far
+       slices and -256.5 ps in jtag from test_mode, because both reach every
+       scan flop through a 581 ps slice fanout under the 1.111 ns crossing
+       bound.
+     - serious
+     - test_mode passes a tsu_sync at each slice pin. In test mode rst_n is a
+       tester input, timed at the 10 ns shift clock in shift and held high by
+       case analysis in capture, as the scan procedure states.
+     - flat timing in all five modes, four-state reset simulation (open)
+   * - R33
+     - A rebuild from a clean checkout needs well over 8 hours. The slice's
+       first router pass leaves 36,000 to 45,000 violations and its second
+       pass took 33 minutes in run 5.
+     - serious
+     - Router convergence fixed at its cause (pin access in dense logic,
+       stripes at the SRAM pin edges), and each stage's wall time recorded.
+     - runs/slice_route.rst (open)
+   * - R34
+     - Static IR drop reads 0.68% in the slice (0.4% allowed) and 2.54% in
+       the top (2.0% allowed), about 4% at 1.25 times peak together.
+     - serious
+     - Each grid is fixed at its cause and judged by the sign-off ir check on
+       routed databases. The slice's M5 stripes stay out of the SRAM halos
+       and pin edges.
+     - sign-off ir check at both levels (open)
+   * - R35
+     - 130 slice pins exceed the 320 ps slew limit at SS on the write
+       crossbar selects, up to 362 ps, and 129 top pins in the credit queues,
+       up to 412 ps.
+     - serious
+     - Buffer trees planned by placement on the select nets, with repair
+       margins.
+     - sign-off electrical check at both levels (open)
+   * - R36
+     - The top was routed on an abstract without the slice's wires, and its
+       merged GDS has 1,790 DRC markers and 15 shorts at the slice edges.
+     - serious
+     - The top is routed on the final slice abstract.
+     - sign-off drc and lvs on the merged GDS (open)
+   * - R37
+     - After the ECO the slice misses setup by 19.3 ps at SS on clock gate
+       enables and hold by 27.5 ps at FF behind a leaf that the ECO delayed
+       by 62 ps.
+     - serious
+     - The ECO buffers only register, gate and macro clock pins, and
+       threshold swaps come before buffers on critical paths.
+     - sign-off slack check on the slice (open)
+   * - R38
+     - The early input leaves and late output leaves were made of buffer
+       delay, which halves at FF. Built to 30 ps early at SS, an input leaf
+       gives 15 ps of hold at FF, and an output leaf 10 ps late gives 5 ps,
+       so cons_wake would still miss output hold.
+     - serious
+     - Port registers stay inside the 60 ps band of all registers, and port
+       hold is repaired in the data path with delay cells, with a 20 ps
+       margin for the top's copy.
+     - slice and top hold at FF on engine ports (open)
+   * - R39
+     - The leaf bands allowed a 75 ps spread inside a slice before routing
+       against a 60 ps segment budget, 95 ps after extraction against 80 ps,
+       and 115 ps across the unit against 100 ps.
+     - serious
+     - One 60 ps band for every register of the slice, port registers
+       included.
+     - ``make skew`` (open)
+   * - R40
+     - The segment budgets were below the trees they cited. The trunk took
+       393 ps against 390 ps, and the sum came to less than the measured
+       latency.
+     - serious
+     - Budgets restated from the measured segments with their runs named
+       (trunk 400 ps, H-tree 210 ps, slice 320 ps, 930 ps at SS).
+     - ``make skew`` (open)
+   * - R41
+     - The credit return head is an input register for prod_credit_ready and
+       an output register for the credit outputs, so no early or late leaf
+       serves both hold checks.
+     - serious
+     - The head stands on the register tree at the mean, with a delay cell on
+       the ready where hold needs it.
+     - top hold at FF on the credit return pins (open)
+   * - R42
+     - Moving the buffer to the outer edge puts a 140 um crossing on crd_in
+       and crd_in_ready, which have 389 ps, and run D needed 425 ps for the
+       ready.
+     - serious
+     - Kept. The 425 ps contained four levels of logic and repair buffers.
+       The new crossing is wire with repeaters and no logic, about 110 ps at
+       SS at the trunk's 0.78 ps/um, and the placed timing of those paths
+       decides.
+     - placed slack of the slice on crd_in paths (open)
+   * - R43
+     - The stated setup cost of an early input leaf fell on the wrong path,
+       and 450 ps did not match the 528 ps of the slice port table.
+     - minor
+     - Gone with R38, since no port leaf is early.
+     - none needed
+   * - R44
+     - Case analysis on the synchronized test_mode holds it in every slice
+       mode, so the 581 ps fanout was said to be timed when it is not.
+     - minor
+     - In jtag mode the copy is timed as an ordinary clk path. In the other
+       modes it is held, and the two 10 ns cycles that the scan procedure
+       gives after the SCAN_CFG write cover its fanout.
+     - flat timing in jtag mode (open)
+   * - R45
+     - The crossing table still gave test_mode as a static tck signal to all
+       logic and missed the synchronizer path.
+     - minor
+     - Split into the synchronized clk copy in each slice and the static
+       paths to the slice's ring_clk resets and the top's own logic.
+     - sign-off crossings check (open)
+   * - R46
+     - If the new test_mode synchronizer took the clk reset, a reset pulse in
+       a shift cycle would drop test mode for several cycles, stop the gated
+       branches and corrupt the chains.
+     - minor (serious if built that way)
+     - The synchronizer has no reset. At power-up it is unknown only until
+       the second clk edge.
+     - four-state reset simulation, scan shift simulation (open)

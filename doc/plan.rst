@@ -265,6 +265,19 @@ travel with the message because ring numbers are local to a slice.
 The queue drains into a five-place output buffer beside the destination slice,
 whose head register drives ``crd_in``. The engines can hold credits back with
 ``prod_credit_ready``, which the slice turns into a registered ``crd_in_ready``.
+The ready is the one engine input that acts before a register, so it drives
+nothing but the registers of a two-entry buffer (a head and a spare) that
+stands beside the ``prod_credit_`` pins on the outer edge. The head drives
+the credit outputs, and ``crd_in_ready`` is a register that says the spare
+is free, so the buffer accepts from the crossbar without looking at the
+ready. In run D the buffer sat with the aggregator, 425 ps of wire and
+repair buffers from the ready pin at SS, and the top missed setup on it by
+186.7 ps. The buffer is its own unit (``tsu_slice_credit_return``), which
+the floorplan places at the pins. The crossing of the slice then moves to
+``crd_in`` and ``crd_in_ready``, which have the 389 ps that the slice keeps
+for its ``crd_`` ports. That is about 140 um of wire with repeaters and no
+logic, about 110 ps at SS at the 0.78 ps/um that the top's clock trunk
+shows, and the placed timing of those paths is the check.
 The output buffer returns its free places to the queue through two registers,
 so the queue sends only against a known free place and five places cover the
 round trip at one message per cycle. When the engines stall, the slice's own
@@ -366,7 +379,12 @@ ignoring clock latency, and has no hold check.
      - MBIST done, running, 64 fail bits
      - ``tsu_sync`` (66 bits)
    * - ``tck``
-     - all
+     - ``clk`` in each slice
+     - ``test_mode``
+     - ``tsu_sync`` without a reset at the slice pin, the copy held by case
+       analysis outside jtag mode
+   * - ``tck``
+     - slice ``ring_clk`` resets, top's own ``clk`` logic
      - ``test_mode``
      - static, held by case analysis in each mode
 
@@ -390,8 +408,22 @@ of them has settled. Each bit passes the synchronizer on its own, and a capture
 in the TAP that shows done also shows the final fail bits.
 
 ``test_mode`` is written through the TAP before the tester starts the scan
-clocks and is held for the whole test, so it is not synchronized. Each mode
-holds it at its value by case analysis.
+clocks and is held for the whole test. Each slice passes it through a
+``tsu_sync`` without a reset at its spine-edge pin, and only the
+synchronized copy reaches the slice's ``clk`` clock gates and reset
+multiplexers. The top's path from SCAN_CFG then ends at the slice pin,
+inside the one-period bound. The copy has no reset because a reset pulse in
+a shift cycle would otherwise drop test mode for several cycles, stop the
+gated branches and corrupt the loaded chains. At power-up it is unknown only
+until the second ``clk`` edge, well inside the eight cycles for which
+``rst_n`` must be low. The tester gives two ``clk`` cycles after writing
+SCAN_CFG before the first shift, which the scan procedure states, and these
+two 10 ns cycles also cover the 581 ps fanout of the copy. In jtag mode the
+fanout is timed as an ordinary ``clk`` path from the synchronizer. In the
+other modes the copy is held at its value by case analysis on the
+synchronizer output. The slice's ``ring_clk`` reset multiplexers and the top's
+own clock gates and reset multiplexers take SCAN_CFG directly as a static
+signal, bounded like a crossing, since their paths are short.
 
 The scan paths need three exceptions of their own, since the Liberty checks
 on a scan flop's SI and D pins do not depend on SE. In shift mode the
@@ -416,6 +448,14 @@ synchronous resets on an edge, at most four edges after the pin. Timing the
 assertion as well matters for the configuration registers, where a reset
 arriving next to an edge could otherwise let one register take a write and its
 neighbour miss it. In test mode the pins drive the resets directly.
+
+In test mode ``rst_n`` is driven by the tester, so it is timed as a tester
+input and not as a crossing. In shift mode it is an input of the 10 ns
+``clk`` with the scan budget of 40% of the period, as ``scan_en`` is, and
+keeps its hold check. Through capture the scan procedure holds ``rst_n``
+high, which the capture mode states by case analysis. A reset during a scan
+test is applied only in shift cycles. Outside test mode ``rst_n`` passes the
+synchronizers and stays bounded to one period like the other crossings.
 
 What each reset clears and which ports refuse transfers is listed in the
 Interface specification (section Resets). Here is how each domain's reset
@@ -793,8 +833,90 @@ uncertainty is taken on the side of the top. ``test_mode`` is held by case analy
 ``slice_id`` is a tie, and ``mbist_en`` and the resets are bounded like
 crossings.
 
-Skew and placement
+Clock distribution
 ~~~~~~~~~~~~~~~~~~
+
+``clk`` is one designed tree across both levels. It enters at the left end
+of the spine, runs on a trunk to the middle of the spine, and from there an
+H-tree of equal arms reaches the eight slice clock pins, each in the middle
+of a spine edge. Inside a slice a tree of stated depth reaches the registers,
+the clock gates and the SRAM clock pins. The top's own registers are not
+balanced by delay chains. They take their clock from the arm of the nearest
+slice, at the slice pin, through a copy of the slice's insertion: the same
+number of levels of the same buffer, at the same fanout and with wires of
+about the same length. That copy tracks the slice across corners, since both
+paths consist of the same cells and wires, and the common path from the
+unit pin to the slice pin carries no skew between them.
+
+The budget per segment is the target for the flows and for ``make skew``.
+The trunk and the H-tree come from top run K, where the trunk took 393 ps
+and the slice clock pins saw the clock at 602 ps at SS. The slice segment
+comes from the tree of slice run 5, which reached its registers 282 to
+313 ps after the clock pin. The 359 ps register tree of run K, behind 20
+delay buffers, is what the copy replaces. FF is about half of SS for these
+buffers and wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Latency at SS
+     - Latency at FF
+     - Skew allowed
+   * - unit pin to the middle of the spine (trunk)
+     - 400 ps
+     - 200 ps
+     - shared, none
+   * - spine middle to the eight slice clock pins (H-tree)
+     - 210 ps
+     - 105 ps
+     - 20 ps between slices
+   * - slice clock pin to the slice registers and SRAMs
+     - 320 ps
+     - 160 ps
+     - 60 ps inside the slice
+   * - slice clock pin to the top's registers beside it (copy of the above)
+     - 320 ps
+     - 160 ps
+     - within 20 ps of that slice's mean
+   * - unit pin to any register
+     - 930 ps
+     - 465 ps
+     - 100 ps across the unit
+
+Inside a slice the tree has four levels from the clock pin: a root buffer,
+a level that is the clock gate on a gated branch and a buffer of equal delay
+on an ungated one, and two levels of leaf buffers. Each clock gate stands at
+the middle of its sinks, so its branch starts where its registers are. The
+SRAM clock pins hang on the register tree, at the leaf level next to their
+bank registers. The 60 ps band before routing leaves 20 ps of the 80 ps
+target for the extraction after routing.
+
+Port registers
+^^^^^^^^^^^^^^
+
+Port budgets count from the mean clock arrival at the registers, and the
+minimum input and output delays are 0. The ``prod_`` and ``cons_`` registers
+stand on the register tree inside the same 60 ps band as every other
+register, placed at their pins on the outer edge. Their hold is repaired in
+the data path. Delay cells go between a pin and its input register, where
+528 ps of setup room is left, and between an output register and its pin,
+where 583 ps is left. The slice repairs hold with a 20 ps margin, which is
+the tolerance of the top's copy against the slice's mean. We expect up to
+one delay cell on each of the 379 input bits and fewer on the 352 output
+bits, about 730 cells a slice at most, which the slice's cell count carries.
+
+The credit return head is both kinds of register, since
+``prod_credit_ready`` selects what it loads and it drives the credit
+outputs. It stands on the tree like the others, with a delay cell on the
+ready where hold needs it, because that path has about 500 ps of setup room.
+
+The slice's Liberty models carry the insertion from the clock pin to each
+port register at SS and FF, and the top balances its register copies to the
+slice's mean, which the integration notes state.
+
+Skew and placement
+^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -804,18 +926,19 @@ Skew and placement
      - How it is held
    * - inside a slice
      - 80 ps
-     - slice clock tree from the clock pin on the spine edge
+     - the slice tree above, with its port leaves
    * - across the unit
      - 100 ps
-     - the eight slice clock pins within 20 ps of each other, and the top's
-       registers inside the window of the slice registers
+     - the H-tree arms within 20 ps, and the top's registers on copies of
+       the slice insertion
    * - placed slack before routing
      - within 5% of the period at SS
      - with scan, clock gates, OCV and uncertainty
 
 The ``prod_`` and ``cons_`` registers sit along the outer edge, the farthest
-point from the clock pin, and must still land close to the mean arrival, since
-the port budgets count from it.
+point from the clock pin. Their leaves are driven from the second level of
+the slice tree, so the extra wire to the outer edge is taken by the leaf
+level and not by a longer branch, and they still land inside the band.
 
 Cell mix
 ~~~~~~~~
