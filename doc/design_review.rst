@@ -282,21 +282,21 @@ followed.
        distribution).
      - ``make skew`` at SS and FF, top slack on engine ports (open)
    * - R31
-     - prod_credit_ready reaches the credit return registers through 425 ps
+     - ``prod_credit_ready`` reaches the credit return registers through 425 ps
        of wire, logic and repair buffers at SS, since the buffer sat with the
        aggregator, and the top misses setup on it by 186.7 ps (run D).
      - serious
      - The two-entry credit return buffer is its own unit, placed beside the
-       prod_credit_ pins, and the ready reaches nothing else.
+       ``prod_credit_`` pins, and the ready reaches nothing else.
      - credit run with the ready toggling and held low, mutants, top setup on
        those pins (open)
    * - R32
-     - Flat timing reads -244.4 ps in shift and capture from rst_n to the far
-       slices and -256.5 ps in jtag from test_mode, because both reach every
+     - Flat timing reads -244.4 ps in shift and capture from ``rst_n`` to the far
+       slices and -256.5 ps in jtag from ``test_mode``, because both reach every
        scan flop through a 581 ps slice fanout under the 1.111 ns crossing
        bound.
      - serious
-     - test_mode passes a tsu_sync at each slice pin. In test mode rst_n is a
+     - ``test_mode`` passes a ``tsu_sync`` at each slice pin. In test mode ``rst_n`` is a
        tester input, timed at the 10 ns shift clock in shift and held high by
        case analysis in capture, as the scan procedure states.
      - flat timing in all five modes, four-state reset simulation (open)
@@ -342,7 +342,7 @@ followed.
      - The early input leaves and late output leaves were made of buffer
        delay, which halves at FF. Built to 30 ps early at SS, an input leaf
        gives 15 ps of hold at FF, and an output leaf 10 ps late gives 5 ps,
-       so cons_wake would still miss output hold.
+       so ``cons_wake`` would still miss output hold.
      - serious
      - Port registers stay inside the 60 ps band of all registers, and port
        hold is repaired in the data path with delay cells, with a 20 ps
@@ -365,7 +365,7 @@ followed.
        (trunk 400 ps, H-tree 210 ps, slice 320 ps, 930 ps at SS).
      - ``make skew`` (open)
    * - R41
-     - The credit return head is an input register for prod_credit_ready and
+     - The credit return head is an input register for ``prod_credit_ready`` and
        an output register for the credit outputs, so no early or late leaf
        serves both hold checks.
      - serious
@@ -373,15 +373,15 @@ followed.
        the ready where hold needs it.
      - top hold at FF on the credit return pins (open)
    * - R42
-     - Moving the buffer to the outer edge puts a 140 um crossing on crd_in
-       and crd_in_ready, which have 389 ps, and run D needed 425 ps for the
+     - Moving the buffer to the outer edge puts a 140 um crossing on ``crd_in``
+       and ``crd_in_ready``, which have 389 ps, and run D needed 425 ps for the
        ready.
      - serious
      - Kept. The 425 ps contained four levels of logic and repair buffers.
        The new crossing is wire with repeaters and no logic, about 110 ps at
        SS at the trunk's 0.78 ps/um, and the placed timing of those paths
        decides.
-     - placed slack of the slice on crd_in paths (open)
+     - placed slack of the slice on ``crd_in`` paths (open)
    * - R43
      - The stated setup cost of an early input leaf fell on the wrong path,
        and 450 ps did not match the 528 ps of the slice port table.
@@ -389,25 +389,25 @@ followed.
      - Gone with R38, since no port leaf is early.
      - none needed
    * - R44
-     - Case analysis on the synchronized test_mode holds it in every slice
+     - Case analysis on the synchronized ``test_mode`` holds it in every slice
        mode, so the 581 ps fanout was said to be timed when it is not.
      - minor
-     - In jtag mode the copy is timed as an ordinary clk path. In the other
+     - In jtag mode the copy is timed as an ordinary ``clk`` path. In the other
        modes it is held, and the two 10 ns cycles that the scan procedure
        gives after the SCAN_CFG write cover its fanout.
      - flat timing in jtag mode (open)
    * - R45
-     - The crossing table still gave test_mode as a static tck signal to all
+     - The crossing table still gave ``test_mode`` as a static tck signal to all
        logic and missed the synchronizer path.
      - minor
-     - Split into the synchronized clk copy in each slice and the static
-       paths to the slice's ring_clk resets and the top's own logic.
+     - Split into the synchronized ``clk`` copy in each slice and the static
+       paths to the slice's ``ring_clk`` resets and the top's own logic.
      - sign-off crossings check (open)
    * - R46
-     - If the new test_mode synchronizer took the clk reset, a reset pulse in
+     - If the new ``test_mode`` synchronizer took the ``clk`` reset, a reset pulse in
        a shift cycle would drop test mode for several cycles, stop the gated
        branches and corrupt the chains.
      - minor (serious if built that way)
      - The synchronizer has no reset. At power-up it is unknown only until
-       the second clk edge.
+       the second ``clk`` edge.
      - four-state reset simulation, scan shift simulation (open)
