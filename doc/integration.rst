@@ -166,6 +166,12 @@ so a chain fault points at one slice. A test is set up as follows:
 3. Capture with ``scan_en`` low, at speed on ``clk`` (900 MHz), launched off
    capture.
 
+The tester holds ``rst_n`` and ``ring_rst_n`` high through every capture
+cycle. A reset during the test is applied only in shift cycles, where every
+scan flop takes its scan input, so it reaches the non-scan flops alone. The
+two pins are timed there as inputs of the 10 ns shift clock, with 40% of the
+period outside the unit, and the capture mode's timing holds both high.
+
 The TAP is not scanned and keeps ``test_mode`` through the test.
 Synchronizer flops are not in the chains, so the test tool must treat them as
 non-scan. The chain definitions in the hand-off give each chain in shift

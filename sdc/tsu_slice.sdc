@@ -72,12 +72,21 @@ set_output_delay {*}$ring_edge -max $ring_level [get_ports ring_out_*]
 set_output_delay {*}$ring_edge -min 0 [get_ports ring_out_*]
 
 # Resets
-# The pins assert asynchronously and are released through tsu_reset_sync, so
-# each is bounded like a crossing. In test mode they reach the registers
-# directly, inside the same bound.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# The release is resynchronized, so the pin has no hold relation to a clock.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+# In shift the tester drives the resets, which reach the registers directly
+# in test mode, so they are inputs of the 10 ns clocks with the split of the
+# scan ports. Through capture the scan procedure holds them high.
+if {$tsu_mode eq "shift"} {
+    set_input_delay {*}$clk_edge -max $level [get_ports rst_n]
+    set_input_delay {*}$clk_edge -min 0 [get_ports rst_n]
+    set_input_delay {*}$ring_edge -max $level [get_ports ring_rst_n]
+    set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]
+} else {
+    # Otherwise the pins assert asynchronously and are released through
+    # tsu_reset_sync, so each is bounded like a crossing.
+    set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+    # The release is resynchronized, so the pin has no hold relation to a clock.
+    set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+}
 
 # Static inputs
 # slice_id is tied at the top and differs between instances, so no value can

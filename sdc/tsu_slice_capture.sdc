@@ -5,6 +5,9 @@ set tsu_mode capture
 set_case_analysis 1 [get_ports test_mode]
 # The capture cycles run with scan_en low.
 set_case_analysis 0 [get_ports scan_en]
+# The scan procedure holds both resets high through capture, and resets
+# only in shift cycles.
+set_case_analysis 1 [get_ports {rst_n ring_rst_n}]
 
 # mbist_en is not held: MBIST_CTRL is independent of SCAN_CFG, so both of its
 # values are timed in this mode.

@@ -91,10 +91,22 @@ if {$tsu_mode ni {shift flow}} {
 # rst_n and ring_rst_n assert asynchronously and are released through
 # tsu_reset_sync, here and in every slice. jtag_trst_n clears the TAP
 # directly, and TMS held high keeps it in Test-Logic-Reset across a release
-# that lands next to a TCK edge. Each is bounded like a crossing.
-set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n jtag_trst_n}]
+# that lands next to a TCK edge. Each is bounded like a crossing. In shift
+# the tester drives rst_n and ring_rst_n, which reach the registers directly
+# in test mode, so they are inputs of the 10 ns clocks with the scan budget
+# there. Through capture the scan procedure holds them high.
+if {$tsu_mode eq "shift"} {
+    set_input_delay {*}$clk_edge -max $scan_budget [get_ports rst_n]
+    set_input_delay {*}$clk_edge -min 0 [get_ports rst_n]
+    set_input_delay {*}$ring_edge -max $scan_budget [get_ports ring_rst_n]
+    set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]
+    set crossing_resets [get_ports jtag_trst_n]
+} else {
+    set crossing_resets [get_ports {rst_n ring_rst_n jtag_trst_n}]
+}
+set_max_delay 1111 -ignore_clock_latency -from $crossing_resets
 # Asynchronous assertion and resynchronized release, so no hold relation.
-set_false_path -hold -from [get_ports {rst_n ring_rst_n jtag_trst_n}]
+set_false_path -hold -from $crossing_resets
 
 # Crossings between tck and clk
 # MBIST_CTRL (mbist_en, start) and SCAN_CFG (test_mode) enter clk through
