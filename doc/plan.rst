@@ -722,9 +722,10 @@ reserved band. The SRAMs bring their supply on M4 stripes, which the M5
 stripes pick up. Under the band, current reaches the SRAMs on M5 from the M6
 straps on either side, at most 25 um away. Each M2 rail reaches M5 through a
 single-cut via stack, which is most of the drop at a cell, so the M5 stripes
-stand 2.7 um apart per pair, and every channel between two SRAMs has an extra
-pair just inside each end of its rows, where the halos cut the regular
-stripes. The top grid has M7 straps that
+stand 2.7 um apart per pair. The SRAM halos and the 0.5 um inside each SRAM
+edge carry no stripe, so that the router reaches the SRAM pins there, and
+every stretch between them starts and ends with a pair, which feeds the ends
+of the channel rows from both sides. The top grid has M7 straps that
 join the M6 pins of the slices and an M8 and M9 mesh fed from bumps at 50 um
 pitch over the whole unit.
 

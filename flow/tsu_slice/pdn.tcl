@@ -39,40 +39,65 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
 # M1 and M2 rails, M5 stripes and M6 straps, the straps also being the
-# slice's supply pins. pdngen cuts the straps at the band blockage. Each M2
-# rail reaches M5 through a single-cut via stack, so the M5 stripes stand
-# 2.7 um apart per pair and no cell is more than 1.35 um of rail from one.
+# slice's supply pins. pdngen cuts the straps at the band blockage.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Channel row ends
-# The rows between two SRAMs end at the macro halos, where the regular
-# stripes leave the last cells fed from one side only. A stripe pair just
-# inside each end of a channel feeds them from both sides.
+# M5 stripes
+# Each M2 rail reaches M5 through a single-cut via stack, so the stripe pairs
+# stand 2.7 um apart and no cell is more than 1.35 um of rail from one. The
+# SRAM halos and the 0.5 um inside each SRAM edge carry no stripe, so that
+# the router reaches the SRAM pins there. Every stretch between those zones
+# gets a pair just inside each of its ends, where the rows of a channel end
+# and would otherwise be fed from one side only.
 set core [$block getCoreArea]
-set macro_boxes {}
+set halo [expr {round(1.0 * $dbu)}]
+set edge [expr {round(0.5 * $dbu)}]
+set inset [expr {round(0.1 * $dbu)}]
+set pair_width [expr {round(0.312 * $dbu)}]
+set half_width [expr {round(0.06 * $dbu)}]
+set stripe_pitch [expr {round(2.7 * $dbu)}]
+
+set keep_out {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-        lappend macro_boxes [$inst getBBox]
+        set box [$inst getBBox]
+        lappend keep_out [list [expr {[$box xMin] - $halo}] [expr {[$box xMin] + $edge}]]
+        lappend keep_out [list [expr {[$box xMax] - $edge}] [expr {[$box xMax] + $halo}]]
     }
 }
-set macro_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $macro_boxes]
-set halo [expr {round(1.0 * $dbu)}]
-set pair_width [expr {round(0.312 * $dbu)}]
-set inset [expr {round(0.1 * $dbu)}]
-foreach left [lrange $macro_boxes 0 end-1] right [lrange $macro_boxes 1 end] {
-    if {[$right xMin] - [$left xMax] < 10 * $dbu} {
+
+set stretches {}
+set start [$core xMin]
+foreach zone [lsort -integer -index 0 $keep_out] {
+    lassign $zone left right
+    if {$left > $start} {
+        lappend stretches [list $start $left]
+    }
+    set start [expr {max($start, $right)}]
+}
+if {$start < [$core xMax]} {
+    lappend stretches [list $start [$core xMax]]
+}
+
+foreach stretch $stretches {
+    lassign $stretch left right
+    set first [expr {$left + $inset}]
+    set last [expr {$right - $inset - $pair_width}]
+    if {$last < $first} {
         continue
     }
-    set row_ends [list [expr {[$left xMax] + $halo + $inset}] [expr {[$right xMin] - $halo - $inset - $pair_width}]]
-    foreach x $row_ends {
+    set count [expr {($last - $first) / $stripe_pitch + 1}]
+    add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -number_of_straps $count \
+        -offset [format %.3f [expr {double($first + $half_width - [$core xMin]) / $dbu}]]
+    if {$last - ($first + ($count - 1) * $stripe_pitch) > $stripe_pitch / 2} {
         add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -number_of_straps 1 \
-            -offset [format %.3f [expr {double($x - [$core xMin]) / $dbu}]]
+            -offset [format %.3f [expr {double($last + $half_width - [$core xMin]) / $dbu}]]
     }
 }
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
