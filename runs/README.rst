@@ -244,13 +244,22 @@ with the clock tree and routing stages.
      - not kept
      - top_flow.rst
    * - slice 5, M5 at 2.7 um with row-end pairs, repair margins
-     - detailed route, second pass (the first try killed in it)
+     - detailed route, seventh pass, stopped (the first try killed in its second)
      - +12.5 after global route
      - 0
      - +5.2 at FF
      - 0
-     - 44,884 after the first pass
+     - 44,884 after the first pass, 1,250 after six
      - 6,091.4 placed
+     - slice_route.rst
+   * - slice 6, run 5 with one site of padding on every cell
+     - detailed route, tenth pass, stopped
+     - +20.0 after global route
+     - 0
+     - met at global route
+     - 0
+     - 44,769 after the first pass, 1,084 after nine
+     - not kept
      - slice_route.rst
    * - top K, estimated views of slice run 5's first tree
      - global route

@@ -248,15 +248,131 @@ count:
        Completing 90% with 23554 violations.
        elapsed time = 00:29:56, memory = 25611.09 (MB).
 
-The second pass then stayed at 90% for more than 100 minutes, where run 4
-had finished all 20 passes in 102 minutes. We have not seen where the last
-tenth of the slice lies, since the router writes its report only at the
-end. The grid is the likely cause: at 2.7 um the regular M5 stripes also
-fall inside the 1 um halo along each SRAM's pin edge, and the row-end pair
-stands just outside it, so M5 right beside the SRAMs' M4 pins is blocked
-where the channel's wires leave the macros. The next slice run should keep
-the stripes out of the halos and the pin edges and judge the grid at the
-first router pass. The run was still in its second pass when this work
-ended, so no routed figure of run 5 exists.
+The log of that try, read again afterwards, shows that the second pass did
+finish. The file had lagged behind the router's output when it seemed to
+sit at 90%. Run 5 converged slowly but steadily and was in its seventh pass
+when the work stopped:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17979.   (pass 2, 32:57)
+   [INFO DRT-0199]   Number of violations = 17344.   (pass 3, 30:51)
+   [INFO DRT-0199]   Number of violations = 4726.    (pass 4, 32:20)
+   [INFO DRT-0199]   Number of violations = 2087.    (pass 5, 18:08)
+   [INFO DRT-0199]   Number of violations = 1250.    (pass 6, 16:09)
+
+The report written after the sixth pass places the 1,250 violations in the
+middle of the outer band, not at the SRAMs: 418 in the 20 um square at
+x 100 to 120 um and y 120 to 140 um, 218 and 196 in its neighbours, and most
+of the rest in the crossbar strip. The nets are those of ``u_line_index``
+and the repair buffers between it and the ports, and the rules are M2
+end-of-line keep-out, M2 shorts and M3 spacing. The grid at the SRAM pin
+edges is therefore not what slows the router down.
+
+Run 6: cell padding
+-------------------
+
+Run 6 is run 5 with one site of padding on each side of every cell in global
+and detailed placement, which gives the router room for pin access between
+cells. It was built from the commit of run 5 in a second checkout. Stage wall
+times on 12 threads, with other work beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+   * - synthesis
+     - 4 min 21 s
+   * - floorplan, macros, taps, grid
+     - 4 min 32 s
+   * - global placement (both steps and pins)
+     - 11 min 25 s
+   * - resizing and detailed placement
+     - 8 min 13 s
+   * - clock tree
+     - 8 min 31 s
+   * - global route
+     - 13 min 9 s
+   * - detailed route, nine passes
+     - 2 h 34 min, stopped
+
+Timing and congestion stayed as in run 5 (global route: 0 overflow, setup
++20.0 ps at SS, no hold violation). The router did not converge faster:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Run 5 violations
+     - Run 5 time
+     - Run 6 violations
+     - Run 6 time
+   * - 1
+     - 44,884
+     - 27:48
+     - 44,769
+     - 24:49
+   * - 2
+     - 17,979
+     - 32:57
+     - 19,156
+     - 35:32
+   * - 3
+     - 17,344
+     - 30:51
+     - 17,924
+     - 26:07
+   * - 4
+     - 4,726
+     - 32:20
+     - 5,107
+     - 20:50
+   * - 5
+     - 2,087
+     - 18:08
+     - 2,969
+     - 11:38
+   * - 6
+     - 1,250
+     - 16:09
+     - 2,185
+     - 9:01
+   * - 7
+     -
+     -
+     - 1,792
+     - 8:18
+   * - 8
+     -
+     -
+     - 1,399
+     - 7:18
+   * - 9
+     -
+     -
+     - 1,084
+     - 10:01
+
+Its report after the sixth pass has the same place as run 5's and more of
+it: 1,004 and 734 violations in the squares at x 120 and 100 um, y 120 um,
+2,609 of them on ``u_line_index`` nets and 446 on ``u_token_table`` nets.
+Padding every cell spreads the whole slice and does nothing for the one
+cluster where pins are too dense, and the first pass's 44,769 violations
+(12,177 M2 end-of-line keep-outs) show the same. We stopped run 6 in its
+tenth pass, since it could not reach a routed database before the end of
+this work. The padding is not kept. The next slice run pads the cells of
+``u_line_index`` and ``u_token_table`` alone, and is judged on the
+violations in that square after the first passes.
+
+Grid for the next run
+---------------------
+
+The SRAM halos and the 0.5 um inside each SRAM edge now carry no M5 stripe,
+and every stretch between them starts and ends with a stripe pair, which
+keeps the channel rows fed from both ends. Rebuilt on run 5's placed
+database, the flow's own analysis reads 0.35% on VDD and 0.34% on VSS,
+against 0.32% for run 5's grid. That analysis is relative only, and the
+sign-off ir check has not read either grid on a routed database.
 
 .. image:: tsu_slice_routed.png

@@ -13,20 +13,21 @@ in ASAP7 for 900 MHz at the slow corner.
 ![routed slice](runs/tsu_slice_routed.png)
 
 The design is **not signed off**. Both levels reach GDS. The slice of record
-is now the slice after its ECO stage (attempt 10 on routed run 4), whose
-full `signoff run` passes 23 checks and leaves routing (one violation), IR
-drop, slack, clocks and slew open (runs/slice_eco.rst). The only routed top
-is still run D, which was routed on views estimated from the slice's
-clock-tree database. Top run J, on attempt 10's views with an abstract whose
-interior is one obstruction a layer, routed globally without overflow, and
-its detailed routing was cut off in the first pass (runs/top_flow.rst).
-Slice run 5, with a denser grid for the IR drop and margins on repair,
-routed globally without overflow and with setup met (+12.5 ps at SS), but
-its detailed routing was still in the second pass at the end of this work,
-far slower than run 4's, probably because the denser stripes block M5 at the
-SRAMs' pin edges (runs/slice_route.rst). Its flow and grid differ from those
-of run 4, so the figures below belong to runs that the present scripts no
-longer rebuild exactly.
+is the slice after its ECO stage (attempt 10 on routed run 4), whose full
+`signoff run` passes 23 checks and leaves routing (one violation), IR drop,
+slack, clocks and slew open (runs/slice_eco.rst). The only routed top is
+run D, which was routed on views estimated from the slice's clock-tree
+database (runs/top_flow.rst). Slice runs 5 and 6, with the present grid and
+repair margins, routed globally without overflow and with setup met, but
+their detailed routing converges slowly, about 2.5 hours for six to nine
+passes with about 1,100 to 1,250 violations left, all in one dense cluster
+of the line index logic at the outer edge (runs/slice_route.rst). Their
+flows differ from run 4's, so the figures below belong to runs that the
+present scripts no longer rebuild exactly. The plan now defines one clock
+structure across both levels, a credit return buffer beside its pins and a
+synchronized `test_mode` in each slice (doc/plan.rst, reviewed as rows R30
+to R46 of doc/design_review.rst). Of these, only the reset constraints in
+the test modes are implemented so far.
 
 ## Targets and results
 
@@ -118,23 +119,32 @@ Open, each with its figure in `signoff/pending`:
 - Slice IR drop: 0.68% against 0.4%, at the ends of the channel rows
   beside the SRAMs, where a 0.018 um M2 rail is fed from one side through a
   single-cut via stack. The slice grid now has M5 stripes at 2.7 um per
-  pair and a stripe pair at each end of the channel rows, which the flow's
-  own IR analysis reads as 0.32% against 0.77% on the placed slice. Slice
-  run 5 carries it, and its detailed routing had not passed the second
-  pass at the end of this work, so no signoff figure exists for it, and the
-  grid may need to leave the SRAMs' pin edges free.
+  pair, none in the SRAM halos or within 0.5 um of an SRAM edge, and a pair
+  at both ends of every stretch between them. The flow's own IR analysis
+  reads it as 0.35% on the placed slice of run 5 (0.77% for run 4's grid),
+  a relative figure only. No routed slice has this grid yet, so no signoff
+  figure exists for it.
+- Slice routing time: the first router pass leaves about 44,800 violations
+  and the router needs about 2.5 hours for six to nine passes. What is left
+  sits in the line index and token table logic in the middle of the outer
+  band. Padding every cell by one site (run 6) did not help, and the next
+  run pads only that logic.
 - Top: engine inputs against the slices' input hold arcs (design review
   R26; the balance reaches hold at the cost of -128.6 ps of setup at SS in
-  run J, -195.6 ps after global route), and resets to the far slices over
-  the 1,111 ps bound. On estimated views (run K) the balance put 20 delay
-  buffers, 429 ps at SS, ahead of the top's registers, and the engine
-  inputs then missed setup by 188.5 ps at prod_credit_ready, which enters
-  the slice without a register. Each buffer gains about 9 ps of hold at FF
-  for 18 ps of setup at SS, on the balance and on hold buffers alike, so the
-  fix needs a narrower input hold arc of the slice model. Most of the top's
-  cells beyond its own logic are port and hold buffers for the same cause.
-  Run J, on the merged abstract of ECO attempt 10, has no global-route
-  overflow and its detailed route was cut off.
+  run J, -195.6 ps after global route). On estimated views (run K) the
+  balance put 20 delay buffers, 429 ps at SS, ahead of the top's registers,
+  and the engine inputs then missed setup by 188.5 ps at prod_credit_ready,
+  whose credit return registers sat 425 ps of wire and logic from the pin.
+  The plan's Clock distribution section replaces the delay buffers with a
+  copy of the slice insertion at each slice pin and repairs port hold in
+  the data path, and puts the credit return buffer beside its pins (design
+  review R30, R31, R38 to R42). Neither is implemented yet.
+- Resets and `test_mode` over the unit: flat timing read -244.4 ps in shift
+  and capture from rst_n and -256.5 ps in jtag from test_mode. The resets
+  are now timed as tester inputs of the 10 ns clock in shift and held high
+  by case analysis in capture, at both levels, which no flat timing run has
+  read yet. The `test_mode` synchronizer at each slice pin is planned
+  (design review R32, R44 to R46) and not implemented.
 - Skew: 93.3 ps in the slice at SS against 80 ps, and 344.9 ps across the
   unit, from the slices' SRAM clocks to the credit crossbar, against 100 ps.
 - Top IR drop: 6.36% on VDD and 5.17% on VSS against 2.0% in run D. The
@@ -147,7 +157,8 @@ Open, each with its figure in `signoff/pending`:
   (power and ir only). No routed top has this grid yet.
 - `crd_out_ready` and `prod_credit_ready` enter the slice's logic without
   an input register, since they act as ready at the edge where they are
-  sampled.
+  sampled. The ready of the credit return reaches only its two-entry buffer,
+  which still stands with the aggregator, away from its pins.
 - The slice's ring stage passes `ring_in_data` on without `ring_in_valid`,
   so the slice keeps "`ring_out_data` is 0 while `ring_out_valid` is 0"
   only because the stage before it sends zeros. The unit keeps it, since
