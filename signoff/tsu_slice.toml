@@ -44,6 +44,13 @@ name = ["crd_*", "mbist_cmd_*", "mbist_fail*", "scan_*", "ring_in_*", "ring_out_
 input_pct = [0.0, 65.0]
 output_pct = [0.0, 65.0]
 
+# In shift the tester drives the resets on the 10 ns clocks, with the same
+# split as the scan ports.
+[[timing.port]]
+name = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+input_pct = [0.0, 65.0]
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
