@@ -284,7 +284,8 @@ followed.
    * - R31
      - ``prod_credit_ready`` reaches the credit return registers through 425 ps
        of wire, logic and repair buffers at SS, since the buffer sat with the
-       aggregator, and the top misses setup on it by 186.7 ps (run D).
+       aggregator (slice run 5's tree), and top run D misses setup on it by
+       186.7 ps.
      - serious
      - The two-entry credit return buffer is its own unit, placed beside the
        ``prod_credit_`` pins, and the ready reaches nothing else.
@@ -374,8 +375,8 @@ followed.
      - top hold at FF on the credit return pins (open)
    * - R42
      - Moving the buffer to the outer edge puts a 140 um crossing on ``crd_in``
-       and ``crd_in_ready``, which have 389 ps, and run D needed 425 ps for the
-       ready.
+       and ``crd_in_ready``, which have 389 ps, and the ready needed 425 ps in
+       slice run 5's tree.
      - serious
      - Kept. The 425 ps contained four levels of logic and repair buffers.
        The new crossing is wire with repeaters and no logic, about 110 ps at

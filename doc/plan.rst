@@ -270,9 +270,9 @@ nothing but the registers of a two-entry buffer (a head and a spare) that
 stands beside the ``prod_credit_`` pins on the outer edge. The head drives
 the credit outputs, and ``crd_in_ready`` is a register that says the spare
 is free, so the buffer accepts from the crossbar without looking at the
-ready. In run D the buffer sat with the aggregator, 425 ps of wire and
-repair buffers from the ready pin at SS, and the top missed setup on it by
-186.7 ps. The buffer is its own unit (``tsu_slice_credit_return``), which
+ready. The buffer sat with the aggregator, and in the clock tree of slice
+run 5 the ready reached it through 425 ps of wire, logic and repair buffers
+at SS. Top run D missed setup on the ready by 186.7 ps. The buffer is its own unit (``tsu_slice_credit_return``), which
 the floorplan places at the pins. The crossing of the slice then moves to
 ``crd_in`` and ``crd_in_ready``, which have the 389 ps that the slice keeps
 for its ``crd_`` ports. That is about 140 um of wire with repeaters and no
