@@ -21,7 +21,9 @@ database (runs/top_flow.rst). Slice runs 5 and 6, with the present grid and
 repair margins, routed globally without overflow and with setup met, but
 their detailed routing converges slowly, about 2.5 hours for six to nine
 passes with about 1,100 to 1,250 violations left, all in one dense cluster
-of the line index logic at the outer edge (runs/slice_route.rst). Their
+of the line index logic at the outer edge (runs/slice_route.rst; run 5 built
+at commit 7ba3f6f, run 6 at commit 71e48ea with one site of cell padding
+added). Their
 flows differ from run 4's, so the figures below belong to runs that the
 present scripts no longer rebuild exactly. The plan now defines one clock
 structure across both levels, a credit return buffer beside its pins and a
