@@ -366,6 +366,31 @@ module tsu_tb;
   bit         capture_reads = 1'b0;
   bit [127:0] read_capture [CONSUMER_PORTS][$];
 
+  // Engines that reserve against their credits
+  bit         credit_watch = 1'b0;
+  bit         engines_reserving = 1'b0;
+  bit [7:0]   ready_toggle = '0;
+  int         free_gap_low = 0;
+  int         free_gap_high = 0;
+  int         pair_percent = 0;
+  int         engine_credits [SLICES][RINGS];
+  int         engine_requests [SLICES][RINGS];
+  int         held_slots [SLICES][RINGS][$];
+  longint     next_free [SLICES][RINGS];
+
+  // Tail advances per edge and the credits that came back against them
+  int         advance_base [SLICES][RINGS];
+  int         advance_last [SLICES][RINGS];
+  longint     advance_edge [SLICES][RINGS][$];
+  int         advance_total [SLICES][RINGS][$];
+  int         advance_cursor [SLICES][RINGS];
+  int         credit_received [SLICES][RINGS];
+  longint     order_mark [SLICES][SLICES];
+  bit         offer_waiting [SLICES];
+  credit_item offer [SLICES];
+  int         return_messages = 0;
+  int         refused_offers = 0;
+
   always @(posedge clk) begin
     posedge_count <= posedge_count + 1;
   end
@@ -762,10 +787,17 @@ module tsu_tb;
       end
     end
 
+    if (credit_watch) begin
+      credit_return_edge();
+    end
     for (int target = 0; target < slice_count; target++) begin
       if (edge_credit_valid[target] && edge_credit_ready[target]) begin
         model.credit(target, int'(edge_credit_src[target*3 +: 3]), int'(edge_credit_ring[target*3 +: 3]),
                      int'(edge_credit_count[target*5 +: 5]), cycle);
+        if (credit_watch) begin
+          credit_return_take(target, int'(edge_credit_src[target*3 +: 3]), int'(edge_credit_ring[target*3 +: 3]),
+                             int'(edge_credit_count[target*5 +: 5]));
+        end
         credit_messages[target]++;
         credit_log[target].push_back('{source: int'(edge_credit_src[target*3 +: 3]), ring: int'(edge_credit_ring[target*3 +: 3]),
                                        count: int'(edge_credit_count[target*5 +: 5])});
@@ -2886,6 +2918,265 @@ module tsu_tb;
     end
   endtask
 
+  // Credit return checks
+
+  // Tail advances of the last edge, and refused offers that must still stand
+  function automatic void credit_return_edge();
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int ring = 0; ring < ring_count; ring++) begin
+        int total;
+        total = 0;
+        for (int target = 0; target < slice_count; target++) begin
+          total += model.owed[target][slice][ring];
+        end
+        if (total != advance_last[slice][ring]) begin
+          advance_last[slice][ring] = total;
+          advance_edge[slice][ring].push_back(cycle);
+          advance_total[slice][ring].push_back(total - advance_base[slice][ring]);
+        end
+      end
+    end
+
+    for (int target = 0; target < slice_count; target++) begin
+      credit_item current;
+      current.source = int'(edge_credit_src[target*3 +: 3]);
+      current.ring = int'(edge_credit_ring[target*3 +: 3]);
+      current.count = int'(edge_credit_count[target*5 +: 5]);
+      if (offer_waiting[target] && (!edge_credit_valid[target] || current.source != offer[target].source
+                                    || current.ring != offer[target].ring || current.count != offer[target].count)) begin
+        fail($sformatf("slice %0d credit return changed while not ready: slice %0d ring %0d count %0d became %s", target,
+                       offer[target].source, offer[target].ring, offer[target].count,
+                       edge_credit_valid[target] ? $sformatf("slice %0d ring %0d count %0d", current.source, current.ring,
+                                                             current.count) : "no message"));
+      end
+      offer_waiting[target] = edge_credit_valid[target] && !edge_credit_ready[target];
+      offer[target] = current;
+      if (offer_waiting[target]) begin
+        refused_offers++;
+      end
+    end
+  endfunction
+
+  // A message carries its ring's whole count at the edge it leaves, so its
+  // running total must end on an edge of tail advances. The engines free in
+  // ring order and at most two slots of a ring per edge, which keeps these
+  // edges the slice's own, a fixed delay later. The next advance then bounds
+  // when the message left, and no earlier message of its source may have left
+  // after that.
+  function automatic void credit_return_take(int target, int source, int ring, int count);
+    int index;
+    int total;
+    int size;
+    credit_received[source][ring] += count;
+    engine_credits[source][ring] += count;
+    return_messages++;
+
+    total = credit_received[source][ring];
+    size = advance_total[source][ring].size();
+    index = advance_cursor[source][ring];
+    while (index < size && advance_total[source][ring][index] < total) begin
+      index++;
+    end
+    advance_cursor[source][ring] = index;
+    if (index == size || advance_total[source][ring][index] != total) begin
+      fail($sformatf("credit to slice %0d from slice %0d ring %0d with count %0d brings it to %0d, which no edge of tail advances ends on",
+                     target, source, ring, count, total));
+      return;
+    end
+    if (index + 1 < size && advance_edge[source][ring][index + 1] <= order_mark[target][source]) begin
+      fail($sformatf("credit to slice %0d from slice %0d ring %0d with count %0d left before edge %0d, after a message of the same source that left at edge %0d or later",
+                     target, source, ring, count, advance_edge[source][ring][index + 1], order_mark[target][source]));
+    end
+    if (advance_edge[source][ring][index] > order_mark[target][source]) begin
+      order_mark[target][source] = advance_edge[source][ring][index];
+    end
+  endfunction
+
+  // Grants, reservations against credits, and frees in ring order
+  function automatic void credit_engines_step();
+    for (int port = 0; port < producer_port_count; port++) begin
+      while (grant_log[port].size() != 0) begin
+        grant_event granted;
+        int slice;
+        granted = grant_log[port].pop_front();
+        slice = port / PRODUCERS;
+        engine_requests[slice][granted.ring]--;
+        if (granted.error) begin
+          fail($sformatf("producer %0d reservation on ring %0d refused", port, granted.ring));
+        end else begin
+          held_slots[slice][granted.ring].push_back(granted.slot);
+        end
+      end
+    end
+
+    // Port p serves rings p and p + 4
+    if (engines_reserving) begin
+      for (int port = 0; port < producer_port_count; port++) begin
+        if (request_queue[port].size() != 0) begin
+          continue;
+        end
+        for (int choice = 0; choice < 2; choice++) begin
+          int slice;
+          int ring;
+          slice = port / PRODUCERS;
+          ring = port % PRODUCERS + PRODUCERS * int'((cycle + choice) % 2);
+          if (engine_credits[slice][ring] > 0) begin
+            request_queue[port].push_back('{ring: ring, at: 0});
+            engine_credits[slice][ring]--;
+            engine_requests[slice][ring]++;
+            break;
+          end
+        end
+      end
+    end
+
+    // Both ports of a slice free together, one ring each or two slots of one ring
+    for (int slice = 0; slice < slice_count; slice++) begin
+      int ready_rings [$];
+      int first;
+      int ring;
+      int port;
+      port = slice * CONSUMERS;
+      if (free_queue[port].size() != 0 || free_queue[port + 1].size() != 0) begin
+        continue;
+      end
+      for (int candidate = 0; candidate < ring_count; candidate++) begin
+        if (held_slots[slice][candidate].size() != 0 && next_free[slice][candidate] <= cycle) begin
+          ready_rings.push_back(candidate);
+        end
+      end
+      if (ready_rings.size() == 0) begin
+        continue;
+      end
+      first = pick(ready_rings.size());
+      ring = ready_rings[first];
+      port += pick(CONSUMERS);
+      free_slot(port, ring, held_slots[slice][ring].pop_front());
+      port = slice * CONSUMERS + (port + 1) % CONSUMERS;
+      if (held_slots[slice][ring].size() != 0 && chance(pair_percent)) begin
+        free_slot(port, ring, held_slots[slice][ring].pop_front());
+      end else if (ready_rings.size() > 1) begin
+        int second;
+        second = ready_rings[(first + 1 + pick(ready_rings.size() - 1)) % ready_rings.size()];
+        free_slot(port, second, held_slots[slice][second].pop_front());
+        next_free[slice][second] = cycle + free_gap_low + pick(free_gap_high - free_gap_low + 1);
+      end
+      next_free[slice][ring] = cycle + free_gap_low + pick(free_gap_high - free_gap_low + 1);
+    end
+
+    credit_hold = ready_toggle & (cycle % 2 == 0 ? 8'b0101_0101 : 8'b1010_1010);
+  endfunction
+
+  task automatic credit_run(int count);
+    repeat (count) begin
+      step();
+      credit_engines_step();
+    end
+  endtask
+
+  function automatic bit credit_engines_idle();
+    for (int port = 0; port < producer_port_count; port++) begin
+      if (request_queue[port].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    for (int port = 0; port < consumer_port_count; port++) begin
+      if (free_queue[port].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int ring = 0; ring < ring_count; ring++) begin
+        if (engine_requests[slice][ring] != 0 || held_slots[slice][ring].size() != 0) begin
+          return 1'b0;
+        end
+      end
+    end
+    return model.credits_settled();
+  endfunction
+
+  // Every ring empty, with all its credits at its engines
+  task automatic credit_engines_start();
+    free_everything(8'hff);
+    settle();
+    drain_credits();
+    for (int port = 0; port < producer_port_count; port++) begin
+      grant_log[port].delete();
+    end
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int ring = 0; ring < ring_count; ring++) begin
+        int total;
+        total = 0;
+        for (int target = 0; target < slice_count; target++) begin
+          total += model.owed[target][slice][ring];
+        end
+        engine_credits[slice][ring] = int'(model.size[slice][ring]);
+        engine_requests[slice][ring] = 0;
+        held_slots[slice][ring].delete();
+        next_free[slice][ring] = 0;
+        advance_base[slice][ring] = total;
+        advance_last[slice][ring] = total;
+        advance_edge[slice][ring].delete();
+        advance_total[slice][ring].delete();
+        advance_cursor[slice][ring] = 0;
+        credit_received[slice][ring] = 0;
+      end
+      for (int source = 0; source < slice_count; source++) begin
+        order_mark[slice][source] = -1;
+      end
+      offer_waiting[slice] = 1'b0;
+    end
+    return_messages = 0;
+    refused_offers = 0;
+    ready_toggle = '0;
+    credit_watch = 1'b1;
+    engines_reserving = 1'b1;
+  endtask
+
+  // Frees what the engines hold, then every ring's credits must be back
+  task automatic credit_engines_finish();
+    int waited;
+    engines_reserving = 1'b0;
+    free_gap_low = 0;
+    free_gap_high = 0;
+    waited = 0;
+    while (!credit_engines_idle() && waited < 4000) begin
+      credit_run(1);
+      waited++;
+    end
+    if (!credit_engines_idle()) begin
+      fail("credit traffic of the engines did not settle");
+    end
+    credit_run(40);
+    credit_watch = 1'b0;
+    ready_toggle = '0;
+    credit_hold = '0;
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int ring = 0; ring < ring_count; ring++) begin
+        if (engine_credits[slice][ring] != int'(model.size[slice][ring])) begin
+          fail($sformatf("engines of cluster %0d hold %0d credits for slice %0d ring %0d, expected %0d",
+                         model.destination(slice, ring), engine_credits[slice][ring], slice, ring, model.size[slice][ring]));
+        end
+      end
+    end
+  endtask
+
+  // Ready toggling every cycle, with even and odd destinations in opposite
+  // phases, under credit messages of one and two slots per cycle
+  task automatic credit_ready_toggle();
+    credit_engines_start();
+    free_gap_low = 0;
+    free_gap_high = 12;
+    pair_percent = 50;
+    ready_toggle = 8'hff;
+    credit_run(1200);
+    credit_engines_finish();
+    if (return_messages == 0 || refused_offers == 0) begin
+      fail($sformatf("ready toggling met %0d messages and refused %0d", return_messages, refused_offers));
+    end
+    $display("credit ready toggling: %0d messages, %0d offers refused", return_messages, refused_offers);
+  endtask
+
   // Credits of two slices with equal ring numbers, then a storm into one destination
 
   task automatic test_credit();
@@ -2944,6 +3235,8 @@ module tsu_tb;
     credit_timeout_edge();
     credit_age_reset();
     credit_round_robin();
+    configure_all(slots);
+    credit_ready_toggle();
     free_everything(8'hff);
     finish_run();
   endtask
