@@ -369,6 +369,7 @@ module tsu_tb;
   // Engines that reserve against their credits
   bit         credit_watch = 1'b0;
   bit         engines_reserving = 1'b0;
+  bit [7:0]   ready_stall = '0;
   bit [7:0]   ready_toggle = '0;
   int         free_gap_low = 0;
   int         free_gap_high = 0;
@@ -388,6 +389,7 @@ module tsu_tb;
   longint     order_mark [SLICES][SLICES];
   bit         offer_waiting [SLICES];
   credit_item offer [SLICES];
+  bit [7:0]   merged_source = '0;
   int         return_messages = 0;
   int         refused_offers = 0;
 
@@ -2970,6 +2972,9 @@ module tsu_tb;
     credit_received[source][ring] += count;
     engine_credits[source][ring] += count;
     return_messages++;
+    if (count > 1) begin
+      merged_source[source] = 1'b1;
+    end
 
     total = credit_received[source][ring];
     size = advance_total[source][ring].size();
@@ -3064,7 +3069,7 @@ module tsu_tb;
       next_free[slice][ring] = cycle + free_gap_low + pick(free_gap_high - free_gap_low + 1);
     end
 
-    credit_hold = ready_toggle & (cycle % 2 == 0 ? 8'b0101_0101 : 8'b1010_1010);
+    credit_hold = ready_stall | (ready_toggle & (cycle % 2 == 0 ? 8'b0101_0101 : 8'b1010_1010));
   endfunction
 
   task automatic credit_run(int count);
@@ -3128,6 +3133,7 @@ module tsu_tb;
     end
     return_messages = 0;
     refused_offers = 0;
+    ready_stall = '0;
     ready_toggle = '0;
     credit_watch = 1'b1;
     engines_reserving = 1'b1;
@@ -3175,6 +3181,54 @@ module tsu_tb;
       fail($sformatf("ready toggling met %0d messages and refused %0d", return_messages, refused_offers));
     end
     $display("credit ready toggling: %0d messages, %0d offers refused", return_messages, refused_offers);
+  endtask
+
+  // Engine stalls long enough to fill the slice's buffer, the top's output
+  // buffer and queue, and then the source buffers. Frees of a ring are at
+  // least 28 cycles apart, more than the 16-cycle batch timeout and seven
+  // rings of round robin, so a source that is never held back sends every
+  // credit alone. A message of 2 or more means crd_out_ready held it back.
+  task automatic credit_ready_stall();
+    bit [7:0] single_stall;
+    credit_engines_start();
+    free_gap_low = 28;
+    free_gap_high = 36;
+    pair_percent = 0;
+    credit_run(100);
+
+    // One destination
+    merged_source = '0;
+    ready_stall = 8'b0000_0100;
+    credit_run(500);
+    ready_stall = '0;
+    credit_run(200);
+    single_stall = merged_source;
+    if (single_stall == 0) begin
+      fail("no source was held back while the engines of slice 2 stalled");
+    end
+
+    // Two destinations, overlapping
+    ready_stall = 8'b0010_0000;
+    credit_run(150);
+    ready_stall = 8'b0110_0000;
+    credit_run(250);
+    ready_stall = 8'b0100_0000;
+    credit_run(150);
+    ready_stall = '0;
+    credit_run(200);
+
+    // Every destination, released together
+    merged_source = '0;
+    ready_stall = 8'hff;
+    credit_run(400);
+    ready_stall = '0;
+    credit_run(200);
+    if (merged_source != 8'hff) begin
+      fail($sformatf("only slices %08b were held back while every engine stalled", merged_source));
+    end
+    credit_engines_finish();
+    $display("credit ready stalls: %0d messages, sources held back %08b by slice 2 and %08b by all slices", return_messages,
+             single_stall, merged_source);
   endtask
 
   // Credits of two slices with equal ring numbers, then a storm into one destination
@@ -3237,6 +3291,7 @@ module tsu_tb;
     credit_round_robin();
     configure_all(slots);
     credit_ready_toggle();
+    credit_ready_stall();
     free_everything(8'hff);
     finish_run();
   endtask
