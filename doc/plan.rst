@@ -1042,7 +1042,11 @@ one run only, as a line ``FIGURE name value``.
      - credit storm into one destination, two sources with equal ring
        numbers, frees out of order, a ring reset while its credit is held,
        batch timeout on every ring (advances 16 cycles apart join, 17 apart
-       do not), round robin between two sources after a stalled queue
+       do not), round robin between two sources after a stalled queue, and
+       engines that reserve only against their credits while
+       ``prod_credit_ready`` toggles every cycle or stalls until the sources
+       are held back, with every credit, the order per source and each
+       refused message checked
      -
    * - ring_tap
      - register ring reads, writes and updates, power-up configuration,
