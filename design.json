@@ -8,6 +8,7 @@
     "rtl/tsu_slice_bank.sv",
     "rtl/tsu_slice_config.sv",
     "rtl/tsu_slice_credit_aggregator.sv",
+    "rtl/tsu_slice_credit_return.sv",
     "rtl/tsu_slice_line_index.sv",
     "rtl/tsu_slice_producer_port.sv",
     "rtl/tsu_slice_read_crossbar.sv",

@@ -484,7 +484,7 @@ module tsu_slice #(
     );
   end
 
-  // Credits
+  // Credit batching
   tsu_slice_credit_aggregator u_credit (
     .clk           (clk),
     .reset_n       (reset_n),
@@ -496,17 +496,25 @@ module tsu_slice #(
     .crd_out_dest  (crd_out_dest),
     .crd_out_ring  (crd_out_ring),
     .crd_out_count (crd_out_count),
-    .crd_out_ready (crd_out_ready),
-    .crd_in_valid  (crd_in_valid),
-    .crd_in_src    (crd_in_src),
-    .crd_in_ring   (crd_in_ring),
-    .crd_in_count  (crd_in_count),
-    .crd_in_ready  (crd_in_ready),
-    .credit_valid  (prod_credit_valid),
-    .credit_src    (prod_credit_src),
-    .credit_ring   (prod_credit_ring),
-    .credit_count  (prod_credit_count),
-    .credit_ready  (prod_credit_ready)
+    .crd_out_ready (crd_out_ready)
+  );
+
+  // Credit return to the engines
+  // The floorplan places this instance by name beside the prod_credit_ pins,
+  // so that prod_credit_ready only crosses a short wire to its registers.
+  tsu_slice_credit_return u_credit_return (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .crd_in_valid (crd_in_valid),
+    .crd_in_src   (crd_in_src),
+    .crd_in_ring  (crd_in_ring),
+    .crd_in_count (crd_in_count),
+    .crd_in_ready (crd_in_ready),
+    .credit_valid (prod_credit_valid),
+    .credit_src   (prod_credit_src),
+    .credit_ring  (prod_credit_ring),
+    .credit_count (prod_credit_count),
+    .credit_ready (prod_credit_ready)
   );
 
 endmodule
