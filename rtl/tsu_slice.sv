@@ -83,6 +83,21 @@ module tsu_slice #(
   // Scan chains are stitched after synthesis
   assign scan_out = 8'd0;
 
+  // Test mode
+  // test_mode arrives from SCAN_CFG on tck, so only this clk copy drives the
+  // clk clock gates and reset multiplexer. The synchronizer has no reset,
+  // because a reset pulse in a shift cycle would drop test mode and corrupt
+  // the loaded chains.
+  logic test_mode_synced;
+
+  tsu_sync #(
+    .WIDTH (1)
+  ) u_test_mode_sync (
+    .clk      (clk),
+    .async_in (test_mode),
+    .sync_out (test_mode_synced)
+  );
+
   // Resets
   logic reset_n;
   logic ring_transport_reset_n;
@@ -92,10 +107,12 @@ module tsu_slice #(
   tsu_reset_sync u_reset_sync (
     .clk         (clk),
     .reset_n_in  (rst_n),
-    .test_mode   (test_mode),
+    .test_mode   (test_mode_synced),
     .reset_n_out (reset_n)
   );
 
+  // The ring_clk synchronizers take the test_mode pin as a static level,
+  // since the clk copy would add a crossing into ring_clk.
   tsu_reset_sync u_ring_reset_sync (
     .clk         (ring_clk),
     .reset_n_in  (ring_rst_n),
@@ -318,7 +335,7 @@ module tsu_slice #(
     tsu_slice_producer_port u_port (
       .clk           (clk),
       .reset_n       (reset_n),
-      .test_mode     (test_mode),
+      .test_mode     (test_mode_synced),
       .port_enable   (port_enable),
       .beat_valid    (prod_valid[p]),
       .beat_data     (prod_data[p*64 +: 64]),
@@ -413,7 +430,7 @@ module tsu_slice #(
     tsu_slice_bank u_collar (
       .clk             (clk),
       .reset_n         (reset_n),
-      .test_mode       (test_mode),
+      .test_mode       (test_mode_synced),
       .mbist_active    (mbist_active),
       .request_valid   (bank_valid[b]),
       .request_write   (bank_write[b]),
@@ -451,7 +468,7 @@ module tsu_slice #(
   tsu_slice_read_crossbar u_read_crossbar (
     .clk            (clk),
     .reset_n        (reset_n),
-    .test_mode      (test_mode),
+    .test_mode      (test_mode_synced),
     .return_valid   (return_valid),
     .return_reader  (return_reader),
     .bank_read_data (bank_read_data),
@@ -464,7 +481,7 @@ module tsu_slice #(
     tsu_slice_wait_match u_match (
       .clk               (clk),
       .reset_n           (reset_n),
-      .test_mode         (test_mode),
+      .test_mode         (test_mode_synced),
       .port_enable       (port_enable),
       .wait_valid        (cons_wait_valid[c]),
       .wait_id           (cons_wait_id[c*4 +: 4]),

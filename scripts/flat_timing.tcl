@@ -158,6 +158,19 @@ if {$mode eq "shift"} {
         set_false_path -hold -from [get_clocks $launch] -to $data_pins
     }
 }
+
+# Each slice passes test_mode through a synchronizer, where the top's case
+# analysis stops. The slices' own modes hold the synchronized copy as well,
+# so it takes the value that the top holds here. In jtag mode nothing is
+# held and the copy is timed as a clk path.
+set test_mode_value [sta::pin_sim_logic_value [get_pins -of_objects [get_nets test_mode] -filter "direction == output"]]
+if {$test_mode_value in {0 1}} {
+    foreach slice $slices {
+        set copy [get_nets [get_full_name $slice]/test_mode_synced]
+        set_case_analysis $test_mode_value [get_pins -of_objects $copy -filter "direction == output"]
+    }
+}
+
 if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
     source $::env(FLAT_EXTRA_SDC)
 }

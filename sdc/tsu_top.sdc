@@ -120,8 +120,9 @@ set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # Mode signals into the slices
-# mbist_en and test_mode leave TAP registers for every slice, where mbist_en
-# passes tsu_sync and test_mode is static.
+# mbist_en and test_mode leave TAP registers for every slice, where both pass
+# tsu_sync into clk at the pin. test_mode also reaches the slice's ring_clk
+# reset synchronizers as a static level.
 set slice_modes [get_pins {u_slice_*/mbist_en u_slice_*/test_mode}]
 set_max_delay 1111 -ignore_clock_latency -to $slice_modes
 # The slices resynchronize or hold these, so no hold relation exists.

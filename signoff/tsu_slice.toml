@@ -93,8 +93,19 @@ reason = "the clk side holds its error sample while the request is up, and ring_
 
 [[crossing]]
 scheme = "static"
-from = ["slice_id", "test_mode"]
-reason = "slice_id is tied at the top; test_mode is written through the TAP before the scan clocks start and held for the whole test"
+from = ["slice_id"]
+reason = "tied at the top"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+to = ["u_ring_stage.*"]
+reason = "the ring_clk reset synchronizers take the pin directly, and SCAN_CFG is written through the TAP before the scan clocks start and held for the whole test"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["test_mode"]
+reason = "SCAN_CFG in the TAP, on tck, through tsu_sync without a reset into clk at the pin"
 
 # Scan
 [[inserted]]
