@@ -53,7 +53,9 @@ coverage:
 	done
 
 # Every landing: each level's function checks and the slice flow run side by
-# side, so make is started with -j3 by ci.
+# side. Inside the flow, the top's synthesis and early run overlap the
+# slice's placement, and the slice's three checks run together, so ci
+# starts make with -j6.
 .PHONY: ci-function-tsu_slice ci-function-tsu_top ci-flow
 ci-function-tsu_slice:
 	$(SIGNOFF) run signoff/tsu_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tsu_slice
@@ -61,10 +63,10 @@ ci-function-tsu_slice:
 ci-function-tsu_top:
 	$(SIGNOFF) run signoff/tsu_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tsu_top
 
-ci-flow: early check-floorplan
+ci-flow: check-gp-slice early check-floorplan
 
 ci:
-	$(MAKE) -j3 ci-function-tsu_slice ci-function-tsu_top ci-flow
+	$(MAKE) -j6 ci-function-tsu_slice ci-function-tsu_top ci-flow
 
 # Sign-off
 # Both levels are built to GDS with their views, each level gets a full

@@ -21,12 +21,36 @@ ORFS_TOP   = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/tsu_top/co
 	WORK_HOME=$(TOP_WORK) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 OPENROAD   = openroad -no_init -no_splash -exit
 
-.PHONY: synth-slice place-slice synth-top early check-floorplan slice-picture slice-report cts-slice route-slice eco-slice slice-views
+.PHONY: synth-slice gp-slice check-gp-slice place-slice synth-top early early-slice early-top check-floorplan slice-picture slice-report cts-slice route-slice eco-slice slice-views
 
 synth-slice:
 	$(ORFS_SLICE) synth
 	COUNT_IN=$(SLICE_RESULTS)/1_synth.odb COUNT_OUT=$(SLICE_WORK)/cells_synth.txt \
 		$(OPENROAD) -threads 1 flow/lib/count_cells.tcl
+
+# Through global placement, where the scan chains are stitched. CI stops
+# here, and the stamp lets its checks start together on this database.
+SLICE_GP = $(SLICE_RESULTS)/3_3_place_gp.odb
+
+gp-slice: synth-slice
+	rm -f $(SLICE_WORK)/gp.ok
+	$(ORFS_SLICE) 3_3_place_gp
+	touch $(SLICE_WORK)/gp.ok
+
+$(SLICE_WORK)/gp.ok:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) gp-slice
+
+# Placed checks on the global placement. The cells that placement adds join
+# the supplies only in detailed placement, so the checks read a copy on
+# which supply_connect.tcl has run.
+check-gp-slice: $(SLICE_WORK)/gp.ok
+	COUNT_IN=$(SLICE_GP) COUNT_OUT=$(SLICE_WORK)/cells_gp.txt \
+		$(OPENROAD) -threads 1 flow/lib/count_cells.tcl
+	JOIN_IN=$(SLICE_GP) JOIN_OUT=$(SLICE_WORK)/gp_joined.odb \
+		$(OPENROAD) -threads 1 flow/lib/supply_join.tcl
+	PLACED_STAGE=global PLACED_ODB=$(SLICE_WORK)/gp_joined.odb PLACED_SDC=sdc/tsu_slice.sdc \
+		$(OPENROAD) -threads 8 flow/lib/check_placed.tcl | tee $(SLICE_WORK)/check_gp.log
+	grep -q '^PLACED CHECKS PASS' $(SLICE_WORK)/check_gp.log
 
 # Through detailed placement, then the placed checks. A stage that fails
 # stops make, and so does any finding of the checks. The stamp lets the
@@ -50,15 +74,19 @@ synth-top:
 	COUNT_IN=$(TOP_RESULTS)/1_2_yosys.v COUNT_OUT=$(TOP_WORK)/cells_synth.txt \
 		$(OPENROAD) -threads 1 flow/lib/count_cells.tcl
 
-# The slice is judged on its placed database, the top on its netlist. The
-# two runs share the 8 cores.
-early: $(SLICE_WORK)/placed.ok synth-top
-	signoff run signoff/tsu_slice.toml --early $(SLICE_RESULTS)/3_place.odb -j 4 & slice=$$!; \
-	top=0; signoff run signoff/tsu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 4 || top=1; \
-	wait $$slice && test $$top -eq 0
+# The slice is judged on its global placement, the top on its netlist. The
+# top's run overlaps the slice's placement, so it takes 4 cores. The slice's
+# run comes last and takes 12, one for each mode and corner.
+early: early-slice early-top
 
-check-floorplan: $(SLICE_WORK)/placed.ok
-	CHECK_ODB=$(SLICE_RESULTS)/3_place.odb CHECK_CONFIG=flow/tsu_slice/config.mk \
+early-slice: $(SLICE_WORK)/gp.ok
+	signoff run signoff/tsu_slice.toml --early $(SLICE_GP) -j 12
+
+early-top: synth-top
+	signoff run signoff/tsu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -j 4
+
+check-floorplan: $(SLICE_WORK)/gp.ok
+	CHECK_STAGE=global CHECK_ODB=$(SLICE_GP) CHECK_CONFIG=flow/tsu_slice/config.mk \
 		$(OPENROAD) -threads 1 scripts/check_floorplan.tcl
 
 # Picture of the placed slice, cells coloured by unit

@@ -79,25 +79,37 @@ foreach {even odd} $banks {
 }
 
 # Keep-outs
-# No standard cell within 1 um of an SRAM, which also keeps the gaps between
-# pairs empty.
+# No row and no standard cell within 1 um of an SRAM, which also keeps the
+# gaps between pairs empty. Cells are legalized only after global placement,
+# so on that database (CHECK_STAGE global) only the fixed cells (taps and
+# end caps) are held to the keep-out, and the rows keep the rest out.
 set halo [expr {round(1.0 * $dbu)}]
-set intruders 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-        continue
-    }
-    set box [$inst getBBox]
+proc in_keep_out {box} {
+    global macros halo
     foreach macro $macros {
         set keep [$macro getBBox]
         if {[$box xMin] < [$keep xMax] + $halo && [$box xMax] > [$keep xMin] - $halo
             && [$box yMin] < [$keep yMax] + $halo && [$box yMax] > [$keep yMin] - $halo} {
-            incr intruders
-            break
+            return 1
         }
     }
+    return 0
 }
-rule "SRAM keep-out" [expr {$intruders == 0}] "$intruders cells within 1 um of an SRAM"
+set global [expr {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "global"}]
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || ($global && ![$inst isFixed])} {
+        continue
+    }
+    incr intruders [in_keep_out [$inst getBBox]]
+}
+set judged [expr {$global ? "fixed cells" : "cells"}]
+rule "SRAM keep-out" [expr {$intruders == 0}] "$intruders $judged within 1 um of an SRAM"
+set rows 0
+foreach row [$block getRows] {
+    incr rows [in_keep_out [$row getBBox]]
+}
+rule "SRAM keep-out rows" [expr {$rows == 0}] "$rows rows within 1 um of an SRAM"
 
 # Reserved M6 band
 # One band of a third of the slice's M6 tracks, over the SRAM row, with no

@@ -80,9 +80,16 @@ foreach inst [$block getInsts] {
     }
     lappend macros $inst
 }
-set illegal [check_placement -verbose]
-if {$illegal ne "" && $illegal != 0} {
-    finding "placement: $illegal cells are not legally placed"
+# Standard cells reach legal sites only in detailed placement, so on a
+# global placement (PLACED_STAGE global) the macro rules above stand alone.
+set global [expr {[info exists ::env(PLACED_STAGE)] && $::env(PLACED_STAGE) eq "global"}]
+if {$global} {
+    puts "placement: standard cells not judged on a global placement"
+} else {
+    set illegal [check_placement -verbose]
+    if {$illegal ne "" && $illegal != 0} {
+        finding "placement: $illegal cells are not legally placed"
+    }
 }
 
 # Supplies
@@ -98,8 +105,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Cells off the rails after global placement are left out of the grid
+# check, which then covers the grid, macros, taps and end caps.
+set grid_options [expr {$global ? "-floorplanning" : ""}]
 foreach net {VDD VSS} {
-    if {[catch {check_power_grid -net $net} connected] || $connected != 1} {
+    if {[catch {check_power_grid -net $net {*}$grid_options} connected] || $connected != 1} {
         finding "supply: $net grid is not connected"
     }
 }
