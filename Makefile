@@ -63,6 +63,10 @@ ci-function-tsu_slice:
 ci-function-tsu_top:
 	$(SIGNOFF) run signoff/tsu_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tsu_top
 
+# The flow's metric reports are skipped in CI, where nothing reads them.
+# They took about 2 minutes of the floorplan stage and 1.5 of global
+# placement, and the databases come out the same.
+ci-flow: export SKIP_REPORT_METRICS = 1
 ci-flow: check-gp-slice early check-floorplan
 
 ci:
