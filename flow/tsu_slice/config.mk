@@ -55,6 +55,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(TSU_FLOW)/tsu_slice/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TSU_FLOW)/tsu_slice/credit_return.tcl
 export IO_PLACER_H          = M4
 export IO_PLACER_V          = M5
 # The middle of the slice, where the write bus and the read data cross,

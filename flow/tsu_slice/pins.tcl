@@ -11,7 +11,17 @@ proc port_names {pattern} {
 }
 
 # Outer edge, facing the engines
-set_io_pin_constraint -region top:0-$middle -pin_names [port_names prod_*]
+# The credit return pins sit together just left of the middle, where the
+# buffer behind them is nearest the crd_ pins on the spine edge.
+set credit_pins [port_names prod_credit_*]
+set producer_pins {}
+foreach name [port_names prod_*] {
+    if {$name ni $credit_pins} {
+        lappend producer_pins $name
+    }
+}
+set_io_pin_constraint -region top:[expr {$middle - 13}]-[expr {$middle - 1}] -pin_names $credit_pins
+set_io_pin_constraint -region top:0-[expr {$middle - 13}] -pin_names $producer_pins
 set_io_pin_constraint -region top:$middle-$width -pin_names [port_names cons_*]
 
 # Spine edge, clk in its middle
