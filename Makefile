@@ -58,10 +58,10 @@ coverage:
 # starts make with -j6.
 .PHONY: ci-function-tsu_slice ci-function-tsu_top ci-flow
 ci-function-tsu_slice:
-	$(SIGNOFF) run signoff/tsu_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tsu_slice
+	$(SIGNOFF) run signoff/tsu_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_tsu_slice
 
 ci-function-tsu_top:
-	$(SIGNOFF) run signoff/tsu_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci_tsu_top
+	$(SIGNOFF) run signoff/tsu_top.toml --only lock,design,bench,coverage,mutants -j 12 --out build/signoff/ci_tsu_top
 
 # The flow's metric reports are skipped in CI, where nothing reads them.
 # They took about 2 minutes of the floorplan stage and 1.5 of global

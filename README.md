@@ -180,10 +180,11 @@ check.
 | `make mutants` | mutant runs at both levels |
 | `make coverage` | line and branch coverage at both levels |
 | `make model` | the two Murphi models (needs `rumur`; outside CI) |
-| `make synth-slice`, `make place-slice` | slice synthesis, and the flow through placement |
+| `make synth-slice`, `make place-slice` | slice synthesis, and the flow through detailed placement with its placed checks |
+| `make gp-slice`, `make check-gp-slice` | the slice flow through global placement, where CI stops, and the placed checks on it |
 | `make synth-top` | top synthesis with the slice as a black box |
-| `make early` | `signoff run --early` on the placed slice and the top's netlist |
-| `make check-floorplan` | placed slice and flow settings against the floorplan and scan rules, chains traced |
+| `make early` | `signoff run --early` on the slice's global placement and the top's netlist |
+| `make check-floorplan` | the slice's global placement and flow settings against the floorplan and scan rules, chains traced |
 | `make route-slice`, `make eco-slice`, `make slice-views` | slice clock tree, routing and GDS, the ECO stage on the routed database, then its LEF, Liberty (SS, TT, FF), netlist, SPEF and chains |
 | `make place-top`, `make grt-top`, `make route-top`, `make top-views` | the top on the slice's views, to global route, to GDS, and its views |
 | `make power-sources` | the bump array of the routed top written into `signoff/tsu_top.toml` |
