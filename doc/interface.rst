@@ -112,9 +112,10 @@ Clocks, resets, strap and test
    * - ``test_mode``
      - in
      - 1
-     - static, from SCAN_CFG; forces clock gates on and takes the
-       synchronous resets from ``rst_n`` and ``ring_rst_n`` directly;
-       function is not defined while it is 1, and ``rst_n`` and
+     - static, from SCAN_CFG, synchronized into ``clk`` in the slice
+       (two ``clk`` edges); forces clock gates on and takes the
+       synchronous resets from ``rst_n`` and ``ring_rst_n`` directly.
+       Function is not defined while it is 1, and ``rst_n`` and
        ``ring_rst_n`` must be applied together after it returns to 0
    * - ``mbist_en``
      - in
