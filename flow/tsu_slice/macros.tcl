@@ -83,10 +83,12 @@ foreach {even odd} $banks {
 # The crossbars take or give a line of every bank. Left free, the placer
 # pulls their muxes down to the SRAM pins, from where each needs horizontal
 # wires across the macros, where M2 and M4 are blocked and the reserved band
-# has taken M6 (24,000 global-route overflows). An exclusive strip of 80 rows
-# right above the SRAM row holds them instead. At 50 rows the crossbars
-# packed into the middle of the strip, where detailed routing left 4,870
-# violations after six passes.
+# has taken M6 (24,000 global-route overflows). An exclusive strip right
+# above the SRAM row holds them instead. At 50 rows the crossbars packed into
+# the middle of the strip, where detailed routing left 4,870 violations after
+# six passes. At 80 rows the strip was 10 to 22% full while the band above it
+# held the rest of the logic at 55 to 65%, and detailed routing stalled in
+# the line index logic there, so the strip has 60 rows.
 set sram_top 0
 foreach entry $banks {
     set sram_top [expr {max($sram_top, [[[lindex $entry 1] getBBox] yMax])}]
@@ -94,7 +96,7 @@ foreach entry $banks {
 set rows [expr {($sram_top + $halo - [$core yMin] + $row_height - 1) / $row_height}]
 set strip_bottom [expr {[$core yMin] + $rows * $row_height}]
 set region [odb::dbRegion_create $block crossbars]
-odb::dbBox_create $region [$core xMin] $strip_bottom [$core xMax] [expr {$strip_bottom + 80 * $row_height}]
+odb::dbBox_create $region [$core xMin] $strip_bottom [$core xMax] [expr {$strip_bottom + 60 * $row_height}]
 $region setRegionType EXCLUSIVE
 set group [odb::dbGroup_create $region crossbars]
 set members 0
