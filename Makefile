@@ -18,7 +18,7 @@ include model/model.mk
 include scripts/sim.mk
 include scripts/checks.mk
 
-.PHONY: help ci lock bench mutants coverage signoff handoff
+.PHONY: help ci lock bench mutants coverage signoff signoff-own-checks handoff
 
 help:
 	@echo "make ci        checks that run on every landing"
@@ -75,21 +75,38 @@ ci:
 # Sign-off
 # Both levels are built to GDS with their views, each level gets a full
 # signoff run, and the own checks and simulations run on the final views.
-# Every step runs, and any failure fails the whole.
+# The slice's run goes beside the top's flow, and the own checks and
+# simulations beside the top's run. Every step runs and leaves its verdict in
+# $(SIGNOFF_VERDICTS), and any failure fails the whole.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_VERDICTS = $(SIGNOFF_OUT)/verdicts
+SIGNOFF_CHECKS = checks scan-sim mbist-sim reset-sim reset-sim-gate
 
 signoff:
-	$(MAKE) slice-views
-	$(MAKE) top-views
-	failed=""; \
-	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_$$level || failed="$$failed $$level"; \
-	done; \
-	for target in checks scan-sim mbist-sim reset-sim reset-sim-gate; do \
-	  $(MAKE) $$target || failed="$$failed $$target"; \
+	rm -rf $(SIGNOFF_VERDICTS)
+	mkdir -p $(SIGNOFF_VERDICTS)
+	$(MAKE) verdict-slice-views
+	$(MAKE) -j2 verdict-run-tsu_slice verdict-top-views
+	$(MAKE) -j2 verdict-run-tsu_top signoff-own-checks
+	@failed=""; \
+	for step in slice-views run-tsu_slice top-views run-tsu_top $(SIGNOFF_CHECKS); do \
+	  verdict=$$(cat $(SIGNOFF_VERDICTS)/$$step 2>/dev/null || echo MISSING); \
+	  echo "$$verdict  $$step"; \
+	  [ "$$verdict" = PASS ] || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "MAKE SIGNOFF FAIL:$$failed"; exit 1; fi; echo "MAKE SIGNOFF PASS"
+
+# The simulations share one gate-level build, so they run one after another.
+signoff-own-checks:
+	for target in $(SIGNOFF_CHECKS); do $(MAKE) verdict-$$target; done
+
+verdict-run-%:
+	if $(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/full_$*; then \
+	  verdict=PASS; else verdict=FAIL; fi; echo $$verdict > $(SIGNOFF_VERDICTS)/run-$*
+
+verdict-%:
+	if $(MAKE) $*; then verdict=PASS; else verdict=FAIL; fi; echo $$verdict > $(SIGNOFF_VERDICTS)/$*
 
 # Hand-off views
 HANDOFF = build/handoff
