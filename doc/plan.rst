@@ -685,7 +685,11 @@ and the slice after the clock tree 53.6%. The check holds the placed figure
 to 53% within 4 points.
 
 Across, the SRAM row takes 84 um from the spine edge and leaves 55 um for the
-crossbar strip, the control band and the port logic. With the 1.08 um margin
+crossbar strip, the control band and the port logic. The crossbar strip is
+60 rows (16.2 um) directly above the SRAM row, which leaves about 38 um for
+the control band and the port logic. With 80 rows the strip was 10 to 22%
+full and the band above it 55 to 65% (slice run 5), which is where detailed
+routing stalled. With the 1.08 um margin
 around the core, the slice is 242.1 um by 142.3 um, and the unit comes to
 1,006.8 um by 308.3 um. This outline is fixed at RTL freeze.
 
