@@ -23,9 +23,14 @@ if {[llength $pin_x] == 0} {
     error "no placed prod_credit_ pins"
 }
 
-set margin [expr {round(2.0 * $dbu)}]
+# The edges sit on the site grid, since the placement check fails a cell
+# that stands on a site cut by the region's edge.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set margin [expr {round(5.0 * $dbu)}]
 set left [expr {max([$core xMin], [tcl::mathfunc::min {*}$pin_x] - $margin)}]
+set left [expr {[$core xMin] + ($left - [$core xMin] + $site - 1) / $site * $site}]
 set right [expr {min([$core xMax], [tcl::mathfunc::max {*}$pin_x] + $margin)}]
+set right [expr {[$core xMin] + ($right - [$core xMin]) / $site * $site}]
 set top [expr {[$core yMin] + ([$core dy] / $row_height) * $row_height}]
 set region [odb::dbRegion_create $block credit_return]
 odb::dbBox_create $region $left [expr {$top - 20 * $row_height}] $right $top
