@@ -3,7 +3,7 @@
 
 .PHONY: checks check-cases flat-timing skew chain-balance slvt utilization check-top-floorplan
 .PHONY: flat-timing-case skew-case chain-balance-case slvt-case utilization-case check-top-floorplan-case check-floorplan-case
-.PHONY: placed-check placed-check-case band-check-case
+.PHONY: placed-check placed-check-case band-check-case scan-defs scan-defs-case
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -40,7 +40,7 @@ expect_failure = if $(1) > $(2) 2>&1; then echo "FAIL  the check passed on a bad
 # and any failure fails the whole.
 CHECK_TARGETS = flat-timing skew chain-balance slvt utilization check-top-floorplan
 CASE_TARGETS = flat-timing-case skew-case chain-balance-case slvt-case utilization-case check-top-floorplan-case check-floorplan-case \
-	placed-check-case band-check-case
+	placed-check-case band-check-case scan-defs-case
 
 checks:
 	failed=""; for target in $(CHECK_TARGETS); do $(CHECK_MAKE) $$target || failed="$$failed $$target"; done; \
@@ -128,6 +128,41 @@ chain-balance-case:
 	  echo "FAIL  tests/cases/chains_lockup_dropped.sed left $(SLICE_CHAINS) unchanged"; exit 1; fi
 	@$(call expect_failure,$(CHECK_MAKE) chain-balance SLICE_CHAINS=$(CHECKS_OUT)/case_chains/tsu_slice.chains \
 	  CHECKS_OUT=$(CHECKS_OUT)/case_chains,$(CHECKS_OUT)/chain_balance_case.log,'FAIL  slice chain [0-9]* path')
+
+# Scan chain definitions
+# STIL for each level from the chain files and netlists of the views, with
+# the unit's test_setup taken from the scan set-up sequence of the test
+# procedures. The script fails on a chain file that the netlist does not
+# bear out, so nothing is written then.
+SCAN_DEFS_OUT  ?= build/scan_defs
+SCAN_SEQUENCE  ?= doc/sequences/scan_setup.tap
+SCAN_DEFS_CASE  = $(CHECKS_OUT)/case_scan_defs
+
+scan-defs:
+	@$(call check_inputs,$(SLICE_CHAINS) $(TOP_CHAINS) $(SLICE_NETLIST) $(TOP_NETLIST) $(SCAN_SEQUENCE))
+	mkdir -p $(SCAN_DEFS_OUT)
+	rm -f $(SCAN_DEFS_OUT)/tsu_slice.stil $(SCAN_DEFS_OUT)/tsu_top.stil
+	timeout $(CHECK_TIMEOUT) python3 scripts/scan_defs.py --level tsu_slice --slice-chains $(SLICE_CHAINS) \
+	  --slice-netlist $(SLICE_NETLIST) --lef $(CHAIN_LEF) --out $(SCAN_DEFS_OUT)/tsu_slice.stil | tee $(SCAN_DEFS_OUT)/tsu_slice.txt
+	timeout $(CHECK_TIMEOUT) python3 scripts/scan_defs.py --level tsu_top --slice-chains $(SLICE_CHAINS) \
+	  --slice-netlist $(SLICE_NETLIST) --top-chains $(TOP_CHAINS) --top-netlist $(TOP_NETLIST) --sequence $(SCAN_SEQUENCE) \
+	  --lef $(CHAIN_LEF) --out $(SCAN_DEFS_OUT)/tsu_top.stil | tee $(SCAN_DEFS_OUT)/tsu_top.txt
+
+scan-defs-case:
+	@$(call check_inputs,$(SLICE_CHAINS))
+	mkdir -p $(SCAN_DEFS_CASE)
+	for edit in swapped_flops truncated; do \
+	  awk -f tests/cases/scan_defs_$$edit.awk $(SLICE_CHAINS) > $(SCAN_DEFS_CASE)/$$edit.chains; \
+	  if cmp -s $(SLICE_CHAINS) $(SCAN_DEFS_CASE)/$$edit.chains; then \
+	    echo "FAIL  tests/cases/scan_defs_$$edit.awk left $(SLICE_CHAINS) unchanged"; exit 1; fi; \
+	done
+	@$(call expect_failure,$(CHECK_MAKE) scan-defs SLICE_CHAINS=$(SCAN_DEFS_CASE)/swapped_flops.chains \
+	  SCAN_DEFS_OUT=$(SCAN_DEFS_CASE)/swapped_flops,$(SCAN_DEFS_CASE)/swapped_flops.log,'FAIL  chain 2: .* is not reached from the cell before it')
+	@$(call expect_failure,$(CHECK_MAKE) scan-defs SLICE_CHAINS=$(SCAN_DEFS_CASE)/truncated.chains \
+	  SCAN_DEFS_OUT=$(SCAN_DEFS_CASE)/truncated,$(SCAN_DEFS_CASE)/truncated.log,'FAIL  .*chain 7 has no end')
+	@for edit in swapped_flops truncated; do \
+	  if [ -e $(SCAN_DEFS_CASE)/$$edit/tsu_slice.stil ]; then echo "FAIL  scan-defs wrote $(SCAN_DEFS_CASE)/$$edit/tsu_slice.stil from a bad input"; exit 1; fi; \
+	done
 
 # SLVT share and utilization
 slvt:
