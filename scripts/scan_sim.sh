@@ -8,6 +8,7 @@ export SIM_TOP_NETLIST=${SIM_TOP_NETLIST:-$root/build/tsu_top/views/tsu_top.v}
 export SIM_SLICE_NETLIST=${SIM_SLICE_NETLIST:-$root/build/tsu_slice/views/tsu_slice.v}
 top_chains=${SIM_TOP_CHAINS:-$root/build/tsu_top/views/tsu_top.chains}
 slice_chains=${SIM_SLICE_CHAINS:-$root/build/tsu_slice/views/tsu_slice.chains}
+sequence=$root/doc/sequences/scan_setup.tap
 export SIM_BUILD=$build
 
 # A failing case is an awk edit of the slice chains
@@ -20,7 +21,7 @@ fi
 
 dir=$build/scan
 mkdir -p "$dir"
-for file in "$top_chains" "$slice_chains" $edit; do
+for file in "$top_chains" "$slice_chains" "$sequence" $edit; do
   if [ ! -s "$file" ]; then
     echo "SCAN SIM FAIL: missing $file"
     exit 1
@@ -48,4 +49,4 @@ if ! "$root/scripts/sim_gate_build.sh"; then
 fi
 
 exec "$root/scripts/sim_run.sh" SCAN "$dir/scan_$expect.log" "$expect" \
-  "$build/gate/obj/Vtsu_gate_tb" +test=scan +chain_table="$dir/chain_table.txt"
+  "$build/gate/obj/Vtsu_gate_tb" +test=scan +chain_table="$dir/chain_table.txt" +tap_sequence="$sequence"

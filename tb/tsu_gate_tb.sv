@@ -1,6 +1,9 @@
+// Scan shift and MBIST on the unit's netlists, driven from the pins
 `timescale 1ns / 1ps
 
-// Scan shift and MBIST on the unit's netlists, driven from the pins
+// Probes into the netlist, written by the gate build
+`include "tsu_gate_probes.svh"
+
 module tsu_gate_tb;
 
   localparam int CHAINS = 16;
@@ -12,12 +15,8 @@ module tsu_gate_tb;
   localparam real TCK_HALF = 10.0;
   localparam int EXTRA_SHIFTS = 256;
   localparam int MBIST_LIMIT = 3000;
-  localparam int MBIST_GIVE_UP = 8000;
   localparam bit [3:0] IR_IDCODE = 4'b0001;
-  localparam bit [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam bit [3:0] IR_MBIST_STATUS = 4'b1001;
-  localparam bit [3:0] IR_SCAN_CFG = 4'b1010;
-  localparam bit [31:0] IDCODE_VALUE = 32'h1075_1001;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -169,8 +168,6 @@ module tsu_gate_tb;
   // JTAG driver
   // TCK runs only inside these tasks. TMS and TDI are set in the low half and
   // TDO is taken just before the rising edge, which launches the next bit.
-  longint tck_edge_clk = 0;
-
   task automatic tap_cycle(input bit tms, input bit tdi, output bit tdo);
     jtag_tms = tms;
     jtag_tdi = tdi;
@@ -178,7 +175,6 @@ module tsu_gate_tb;
     tdo = jtag_tdo;
     #(1.0);
     jtag_tck = 1'b1;
-    tck_edge_clk = clk_edges;
     #(TCK_HALF);
     jtag_tck = 1'b0;
   endtask
@@ -210,10 +206,7 @@ module tsu_gate_tb;
     end
   endtask
 
-  // Data scan, least significant bit first; update_clk is the clk count at
-  // the TCK edge that leaves Update-DR
-  longint update_clk = 0;
-
+  // Data scan, least significant bit first
   task automatic tap_data(int length, bit [127:0] data_in, output bit [127:0] data_out);
     bit tdo;
     data_out = '0;
@@ -226,7 +219,6 @@ module tsu_gate_tb;
     end
     tap_cycle(1'b1, 1'b0, tdo);
     tap_cycle(1'b0, 1'b0, tdo);
-    update_clk = tck_edge_clk;
   endtask
 
   // Power-up with the JTAG reset, as the interface asks
@@ -240,13 +232,159 @@ module tsu_gate_tb;
     #(100.0);
   endtask
 
-  task automatic check_idcode();
-    bit [127:0] data_out;
-    tap_instruction(IR_IDCODE);
-    tap_data(32, '0, data_out);
-    if (data_out[31:0] != IDCODE_VALUE) begin
-      fail($sformatf("IDCODE read %08h, expected %08h", data_out[31:0], IDCODE_VALUE));
+  // TAP sequence files
+  // One step a line, as the test procedures define them: reset, ir CODE,
+  // dr LENGTH VALUE [expect VALUE], idle COUNT and clk COUNT. Codes are
+  // binary, register values hex with bit 0 shifted first.
+  bit [3:0] current_instruction = IR_IDCODE;
+  bit [127:0] status_faults = '0;
+  int sequence_steps = 0;
+  int status_reads = 0;
+
+  // clk COUNT: with the clocks stopped, pulses of clk and ring_clk together
+  // at the shift period; with them running, COUNT clk edges
+  task automatic clock_pulses(int count);
+    if (clocks_free) begin
+      repeat (count) @(posedge clk);
+      return;
     end
+    repeat (count) begin
+      #(SHIFT_PERIOD / 2.0);
+      clk = 1'b1;
+      ring_clk = 1'b1;
+      #(SHIFT_PERIOD / 2.0);
+      clk = 1'b0;
+      ring_clk = 1'b0;
+    end
+  endtask
+
+  // Captured value against the step's expected value. On MBIST_STATUS the
+  // fail bits of the injected faults are expected set.
+  task automatic check_capture(string where, int length, bit [127:0] captured, bit [127:0] expected);
+    bit [127:0] mask;
+    mask = (128'b1 << length) - 1;
+    if (current_instruction == IR_MBIST_STATUS) begin
+      status_reads++;
+      expected ^= status_faults;
+      if (captured[1:0] != expected[1:0]) begin
+        fail($sformatf("%s: MBIST_STATUS done %0d running %0d, expected done %0d running %0d", where, captured[0],
+                       captured[1], expected[0], expected[1]));
+      end
+      for (int macro = 0; macro < SLICES * BANKS; macro++) begin
+        if (captured[2 + macro] != expected[2 + macro]) begin
+          fail($sformatf("%s: fail bit of slice %0d bank %0d is %0d, expected %0d", where, macro / BANKS, macro % BANKS,
+                         captured[2 + macro], expected[2 + macro]));
+        end
+      end
+      $display("fail bits: %016h", captured[65:2]);
+    end else if ((captured & mask) != (expected & mask)) begin
+      fail($sformatf("%s: captured %0h, expected %0h", where, captured & mask, expected & mask));
+    end
+  endtask
+
+  function automatic bit binary_code(string text, output bit [3:0] code);
+    code = '0;
+    if (text.len() != 4) begin
+      return 1'b0;
+    end
+    for (int index = 0; index < 4; index++) begin
+      if (text[index] != "0" && text[index] != "1") begin
+        return 1'b0;
+      end
+      code[3 - index] = text[index] == "1";
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic run_sequence(string path);
+    int handle;
+    int number;
+    int words;
+    string line;
+    string step;
+    string first;
+    string second;
+    string keyword;
+    string third;
+    string extra;
+    string where;
+    int count;
+    bit [3:0] code;
+    bit [127:0] value;
+    bit [127:0] expected;
+    bit [127:0] data_out;
+    bit tdo;
+
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail($sformatf("cannot open TAP sequence %s", path));
+      return;
+    end
+    number = 0;
+    while ($fgets(line, handle) > 0) begin
+      number++;
+      for (int index = 0; index < line.len(); index++) begin
+        if (line[index] == "#") begin
+          line = line.substr(0, index - 1);
+          break;
+        end
+      end
+      step = "";
+      first = "";
+      second = "";
+      keyword = "";
+      third = "";
+      extra = "";
+      // $sscanf returns -1 here when the line ends before the last field, so
+      // we count the words ourselves.
+      void'($sscanf(line, "%s %s %s %s %s %s", step, first, second, keyword, third, extra));
+      words = int'(step != "") + int'(first != "") + int'(second != "") + int'(keyword != "") + int'(third != "")
+              + int'(extra != "");
+      if (words == 0) begin
+        continue;
+      end
+      where = $sformatf("%s line %0d", path, number);
+      sequence_steps++;
+      if (step == "reset" && words == 1) begin
+        tap_reset();
+        current_instruction = IR_IDCODE;
+      end else if (step == "ir" && words == 2 && binary_code(first, code)) begin
+        tap_instruction(code);
+        current_instruction = code;
+      end else if (step == "dr" && (words == 3 || (words == 5 && keyword == "expect")) && $sscanf(first, "%d", count) == 1
+                   && count >= 1 && count <= 128 && $sscanf(second, "%h", value) == 1) begin
+        tap_data(count, value, data_out);
+        if (words == 5) begin
+          if ($sscanf(third, "%h", expected) != 1) begin
+            fail($sformatf("%s: cannot read the expected value '%s'", where, third));
+          end else begin
+            check_capture(where, count, data_out, expected);
+          end
+        end
+      end else if (step == "idle" && words == 2 && $sscanf(first, "%d", count) == 1 && count >= 0) begin
+        repeat (count) begin
+          tap_cycle(1'b0, 1'b0, tdo);
+        end
+      end else if (step == "clk" && words == 2 && $sscanf(first, "%d", count) == 1 && count >= 0) begin
+        clock_pulses(count);
+      end else begin
+        fail($sformatf("%s: cannot read the step", where));
+        break;
+      end
+    end
+    $fclose(handle);
+    if (sequence_steps == 0) begin
+      fail($sformatf("TAP sequence %s holds no step", path));
+    end
+  endtask
+
+  task automatic sequence_from_plusargs();
+    string path;
+    if (!$value$plusargs("tap_sequence=%s", path)) begin
+      fail("no +tap_sequence given");
+      return;
+    end
+    run_sequence(path);
   endtask
 
   // Scan shift
@@ -314,7 +452,6 @@ module tsu_gate_tb;
   endfunction
 
   task automatic run_scan();
-    bit [127:0] data_out;
     bit pattern [CHAINS][];
     bit observed [CHAINS][];
     int longest;
@@ -332,18 +469,13 @@ module tsu_gate_tb;
     end
     shifts = longest + EXTRA_SHIFTS;
 
-    // test_mode through SCAN_CFG, with the functional clocks stopped
+    // Scan set-up from its sequence file, with the functional clocks stopped
     #(100.0);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     jtag_trst_n = 1'b1;
-    tap_reset();
-    check_idcode();
-    tap_instruction(IR_SCAN_CFG);
-    tap_data(1, 128'b1, data_out);
-    tap_data(1, 128'b1, data_out);
-    if (data_out[0] != 1'b1) begin
-      fail("SCAN_CFG did not keep test_mode");
+    sequence_from_plusargs();
+    if (errors > 0) begin
       return;
     end
 
@@ -408,89 +540,72 @@ module tsu_gate_tb;
   endtask
 
   // MBIST
+  // The sequencer's running and done flops are watched at every clk edge.
+  // Running rises at the edge that takes start and done at the edge that ends
+  // the test, so the cycle count does not depend on how the TAP is driven.
+  bit probes_on = 1'b0;
+  int launches = 0;
+  int done_rises = 0;
+  longint start_edge = -1;
+  longint done_edge = -1;
+
+`ifdef MBIST_DONE_PROBE
+  bit running_before = 1'b0;
+  bit done_before = 1'b0;
+
+  always @(posedge clk) begin
+    #(0.1);
+    if (probes_on && `MBIST_RUNNING_PROBE && !running_before) begin
+      launches++;
+      start_edge = clk_edges;
+    end
+    if (probes_on && `MBIST_DONE_PROBE && !done_before) begin
+      done_rises++;
+      done_edge = clk_edges;
+    end
+    running_before = `MBIST_RUNNING_PROBE;
+    done_before = `MBIST_DONE_PROBE;
+  end
+`endif
 
   task automatic run_mbist();
-    bit [127:0] data_out;
-    bit tdo;
-    bit done;
-    bit running;
-    bit running_seen;
-    longint start_clk;
-    longint done_clk;
-    longint last_busy_clk;
     int expect_slice;
     int expect_bank;
     int expected_macro;
+    longint cycles;
+
+`ifndef MBIST_DONE_PROBE
+    fail("the netlist gave no probe for the sequencer's running and done flops");
+    return;
+`endif
 
     // The fault run names the one macro that must fail
     expected_macro = -1;
     if ($value$plusargs("expect_fail_slice=%d", expect_slice) && $value$plusargs("expect_fail_bank=%d", expect_bank)) begin
       expected_macro = expect_slice * BANKS + expect_bank;
+      status_faults[2 + expected_macro] = 1'b1;
     end
 
     power_up();
-    tap_reset();
-    check_idcode();
-
-    tap_instruction(IR_MBIST_CTRL);
-    tap_data(2, 128'b11, data_out);
-    if (data_out[1:0] != 2'b00) begin
-      fail($sformatf("MBIST_CTRL captured %02b after reset, expected 00", data_out[1:0]));
+    probes_on = 1'b1;
+    sequence_from_plusargs();
+    probes_on = 1'b0;
+    if (status_reads == 0) begin
+      fail("the sequence reads no MBIST_STATUS with an expected value");
     end
-    start_clk = update_clk;
-
-    // Poll done and running, one capture each pass
-    tap_instruction(IR_MBIST_STATUS);
-    done = 1'b0;
-    running_seen = 1'b0;
-    last_busy_clk = start_clk;
-    done_clk = start_clk;
-    while (!done && clk_edges - start_clk < MBIST_GIVE_UP) begin
-      tap_cycle(1'b1, 1'b0, tdo);
-      tap_cycle(1'b0, 1'b0, tdo);
-      tap_cycle(1'b0, 1'b0, tdo);
-      done_clk = tck_edge_clk;
-      tap_cycle(1'b0, 1'b0, done);
-      tap_cycle(1'b1, 1'b0, running);
-      tap_cycle(1'b1, 1'b0, tdo);
-      tap_cycle(1'b0, 1'b0, tdo);
-      running_seen |= running;
-      if (done && running) begin
-        fail("MBIST_STATUS shows done and running together");
-      end
-      if (!done) begin
-        last_busy_clk = done_clk;
-      end
-    end
-    if (!done) begin
-      fail($sformatf("MBIST not done %0d clk cycles after start", MBIST_GIVE_UP));
+    if (launches != 1 || done_rises != 1) begin
+      fail($sformatf("the sequencer took start %0d times and raised done %0d times, once each expected", launches,
+                     done_rises));
       return;
     end
-    if (!running_seen) begin
-      fail("MBIST_STATUS never showed running");
+    cycles = done_edge - start_edge;
+    $display("MBIST done %0d clk cycles after start, from the edge that takes start (%0d) to the one where done rises (%0d)",
+             cycles, start_edge, done_edge);
+    if (cycles > MBIST_LIMIT) begin
+      fail($sformatf("MBIST took %0d clk cycles, limit %0d", cycles, MBIST_LIMIT));
     end
-    $display("MBIST done between clk cycle %0d and %0d after start, as seen at the TAP", last_busy_clk - start_clk,
-             done_clk - start_clk);
-    if (done_clk - start_clk > MBIST_LIMIT) begin
-      fail($sformatf("MBIST took up to %0d clk cycles, limit %0d", done_clk - start_clk, MBIST_LIMIT));
-    end
-
-    // Full status
-    tap_data(66, '0, data_out);
-    if (data_out[0] != 1'b1 || data_out[1] != 1'b0) begin
-      fail($sformatf("MBIST_STATUS done %0d running %0d after the test", data_out[0], data_out[1]));
-    end
-    for (int macro = 0; macro < SLICES * BANKS; macro++) begin
-      bit expected;
-      expected = macro == expected_macro;
-      if (data_out[2 + macro] != expected) begin
-        fail($sformatf("fail bit of slice %0d bank %0d is %0d, expected %0d", macro / BANKS, macro % BANKS,
-                       data_out[2 + macro], expected));
-      end
-    end
-    $display("fail bits: %016h", data_out[65:2]);
     label = expected_macro < 0 ? "no macro fails" : $sformatf("slice %0d bank %0d alone fails", expect_slice, expect_bank);
-    label = $sformatf("%s, done by clk cycle %0d", label, done_clk - start_clk);
+    label = $sformatf("%s, done %0d clk cycles after start", label, cycles);
   endtask
 
   // Main
