@@ -27,6 +27,7 @@ help:
 	@echo "make model     Murphi protocol models"
 	@echo "make signoff   both levels to GDS, the sign-off runs and the own checks"
 	@echo "make handoff   the hand-off views of both levels in build/handoff"
+	@echo "make scan-defs STIL scan chain definitions of both levels from their views"
 	@echo "make checks    own checks on the final views of both levels"
 	@echo "make check-cases  the own checks on their failing inputs"
 	@echo "make scan-sim mbist-sim reset-sim  own simulations"
@@ -88,12 +89,16 @@ signoff:
 # Hand-off views
 HANDOFF = build/handoff
 
+# The scan chain definitions are written from the views just built.
 handoff: slice-views top-views
+	$(MAKE) scan-defs
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/tsu_slice $(HANDOFF)/tsu_top
+	mkdir -p $(HANDOFF)/tsu_slice $(HANDOFF)/tsu_top/sequences
 	cp $(SLICE_VIEWS)/tsu_slice.gds $(SLICE_VIEWS)/tsu_slice.lef $(SLICE_VIEWS)/tsu_slice_*.lib \
 	  $(SLICE_VIEWS)/tsu_slice.v $(SLICE_VIEWS)/tsu_slice.spef $(SLICE_VIEWS)/tsu_slice.chains $(HANDOFF)/tsu_slice/
-	cp sdc/tsu_slice*.sdc $(HANDOFF)/tsu_slice/
+	cp sdc/tsu_slice*.sdc $(SCAN_DEFS_OUT)/tsu_slice.stil $(HANDOFF)/tsu_slice/
 	cp $(TOP_VIEWS)/tsu_top.gds $(TOP_VIEWS)/tsu_top.v $(TOP_VIEWS)/tsu_top.spef $(TOP_VIEWS)/tsu_top.chains $(HANDOFF)/tsu_top/
-	cp sdc/tsu_top*.sdc doc/interface.rst doc/integration.rst $(HANDOFF)/tsu_top/
-	ls -l $(HANDOFF)/tsu_slice $(HANDOFF)/tsu_top
+	cp sdc/tsu_top*.sdc $(SCAN_DEFS_OUT)/tsu_top.stil $(HANDOFF)/tsu_top/
+	cp doc/interface.rst doc/integration.rst doc/test_procedures.rst $(HANDOFF)/tsu_top/
+	cp doc/sequences/mbist.tap doc/sequences/scan_setup.tap $(HANDOFF)/tsu_top/sequences/
+	ls -l $(HANDOFF)/tsu_slice $(HANDOFF)/tsu_top $(HANDOFF)/tsu_top/sequences

@@ -161,10 +161,15 @@ so a chain fault points at one slice. A test is set up as follows:
 1. With ``jtag_trst_n`` high, load SCAN_CFG with ``test_mode`` = 1 through the
    TAP. This forces the clock gates on and takes the resets straight from the
    pins.
-2. Shift with ``scan_en`` high at up to 100 MHz, pulsing ``clk`` and
+2. Give at least two ``clk`` cycles after the TCK edge that leaves Update-DR,
+   since each slice synchronizes ``test_mode`` on ``clk`` through two flops.
+3. Shift with ``scan_en`` high at up to 100 MHz, pulsing ``clk`` and
    ``ring_clk`` together.
-3. Capture with ``scan_en`` low, at speed on ``clk`` (900 MHz), launched off
+4. Capture with ``scan_en`` low, at speed on ``clk`` (900 MHz), launched off
    capture.
+
+Steps 1 and 2 are the scan set-up sequence of the Test procedures (section
+Scan), pin by pin.
 
 The tester holds ``rst_n`` and ``ring_rst_n`` high through every capture
 cycle. A reset during the test is applied only in shift cycles, where every
@@ -174,8 +179,10 @@ period outside the unit, and the capture mode's timing holds both high.
 
 The TAP is not scanned and keeps ``test_mode`` through the test.
 Synchronizer flops are not in the chains, so the test tool must treat them as
-non-scan. The chain definitions in the hand-off give each chain in shift
-order, with its lockup latches.
+non-scan. The chain definitions in the hand-off are STIL files, one for the
+slice and one for the unit. They give each chain in shift order with its
+inversion, clock segments and lockup latches, and the shift, capture and
+set-up procedures (Test procedures, section Chain definitions).
 
 MBIST
 -----
@@ -186,14 +193,14 @@ March C- runs on all 64 macros at once through the TAP, in at most 3,000
 1. Write MBIST_CTRL with ``mbist_en`` = 1 and start = 0, then with both 1.
    While ``mbist_en`` is set, the ``prod_`` and ``cons_`` ready signals are
    low.
-2. Read MBIST_STATUS until done (bit 0) is 1.
+2. Wait for done (MBIST_STATUS bit 0), by a fixed wait or by polling.
 3. Read the fail bits, bit ``2 + 8s + b`` for bank ``b`` of slice ``s``.
 4. Write MBIST_CTRL with 0, then apply ``rst_n`` or update every ring before
    functional traffic.
 
-Instruction codes and data registers are in the Interface specification
-(sections Test access port and MBIST), which serves as the TAP and BIST
-instruction description.
+The Test procedures document is the TAP and BIST instruction description. It
+gives the instruction codes, the data registers bit by bit and this sequence
+pin by pin.
 
 Hand-off views
 --------------
@@ -224,8 +231,11 @@ from, so they need that file at integration too.
      - SDC for each mode, ``func``, ``shift``, ``capture``, ``mbist``, and
        ``jtag`` at the unit only
    * - scan chain definitions
-     - unit
-     - the 16 chains with their cells and lockup latches in shift order
+     - slice and unit
+     - STIL, the 8 slice chains and the 16 unit chains with their cells in
+       shift order, inversion, clock segments and lockup latches, and the
+       shift, capture and set-up procedures
    * - TAP and BIST instruction description
      - unit
-     - the Interface specification, sections Test access port and MBIST
+     - the Test procedures, with the MBIST and scan set-up sequences that it
+       includes

@@ -188,7 +188,8 @@ check.
 | `make place-top`, `make grt-top`, `make route-top`, `make top-views` | the top on the slice's views, to global route, to GDS, and its views |
 | `make power-sources` | the bump array of the routed top written into `signoff/tsu_top.toml` |
 | `make signoff` | both levels to GDS, `signoff run` at both levels, then the own checks and simulations |
-| `make handoff` | the hand-off views of both levels in `build/handoff/` |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`, with the STIL scan chain definitions and the test procedures |
+| `make scan-defs` | STIL scan chain definitions of both levels from the views' chain files and netlists |
 | `make checks`, `make check-cases` | the own checks on the final views, and on their failing inputs |
 | `make scan-sim`, `make mbist-sim`, `make reset-sim`, `make reset-sim-gate` | the own simulations |
 | `make slice-picture`, `make top-picture` | layout pictures for `runs/` |
@@ -210,5 +211,5 @@ detailed route and its ECO each need about 26 GB of memory.
 | `flow/` | flow settings and Tcl for synthesis, floorplan, power grid, placement, scan, clock tree, routing, ECO and views |
 | `scripts/` | the project's own checks and simulations |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `doc/` | specification, interface, design review, protocol models, integration notes |
+| `doc/` | specification, interface, design review, protocol models, integration notes, test procedures with their TAP sequences |
 | `runs/` | run table, run records and layout pictures |
