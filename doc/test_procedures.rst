@@ -5,10 +5,9 @@ Production test of the tensor sync unit uses the JTAG TAP and the scan ports.
 Through the TAP the tester starts the memory self-test on all 64 SRAMs and
 reads its result, and it sets ``test_mode`` before a scan test. The scan
 chains themselves are described in STIL files that are written from the final
-databases. This document gives the TAP registers and the exact pin sequences
-for both procedures. The port list and the behaviour behind the registers are
-in the Interface specification (sections Test access port and MBIST), and the
-chip-level rules in the Integration notes (sections Scan and MBIST).
+databases. The behaviour behind the registers is in the Interface
+specification (sections Test access port and MBIST), and the chip-level rules
+are in the Integration notes (sections Scan and MBIST).
 
 The two sequences below are kept as files of TAP steps. The MBIST and scan
 simulations of the project read and run these same files against the
