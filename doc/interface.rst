@@ -814,7 +814,7 @@ edge. The chip's TDO pin re-times it onto the falling edge.
      - Data register
    * - ``0001``
      - IDCODE (after reset)
-     - 32 bits, ``32'h1075_1001``: version 1, part ``7510``, manufacturer
+     - 32 bits, ``32'h1075_1001``: version 1, part ``0751``, manufacturer
        code 0 to be assigned at chip integration, bit 0 set
    * - ``1000``
      - MBIST_CTRL
