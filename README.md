@@ -28,8 +28,11 @@ flows differ from run 4's, so the figures below belong to runs that the
 present scripts no longer rebuild exactly. The plan now defines one clock
 structure across both levels, a credit return buffer beside its pins and a
 synchronized `test_mode` in each slice (doc/plan.rst, reviewed as rows R30
-to R46 of doc/design_review.rst). Of these, only the reset constraints in
-the test modes are implemented so far.
+to R46 of doc/design_review.rst). The reset constraints in the test modes,
+the credit return buffer with its floorplan region and the `test_mode`
+synchronizer are implemented; the clock structure is not. Slice run 7 is
+the first run with them, with the crossbar strip cut from 80 to 60 rows to
+relieve the band above it (runs/slice_route.rst).
 
 ## Targets and results
 
@@ -140,13 +143,15 @@ Open, each with its figure in `signoff/pending`:
   The plan's Clock distribution section replaces the delay buffers with a
   copy of the slice insertion at each slice pin and repairs port hold in
   the data path, and puts the credit return buffer beside its pins (design
-  review R30, R31, R38 to R42). Neither is implemented yet.
+  review R30, R31, R38 to R42). The credit return buffer is now its own
+  unit in a region under the `prod_credit_` pins (slice run 7); the clock
+  structure is not implemented, and no top has been routed with either.
 - Resets and `test_mode` over the unit: flat timing read -244.4 ps in shift
   and capture from rst_n and -256.5 ps in jtag from test_mode. The resets
   are now timed as tester inputs of the 10 ns clock in shift and held high
   by case analysis in capture, at both levels, which no flat timing run has
-  read yet. The `test_mode` synchronizer at each slice pin is planned
-  (design review R32, R44 to R46) and not implemented.
+  read yet. Each slice now synchronizes `test_mode` into `clk` at its pin
+  (design review R32, R44 to R46); no flat timing run has read it yet.
 - Skew: 93.3 ps in the slice at SS against 80 ps, and 344.9 ps across the
   unit, from the slices' SRAM clocks to the credit crossbar, against 100 ps.
 - Top IR drop: 6.36% on VDD and 5.17% on VSS against 2.0% in run D. The
@@ -159,8 +164,8 @@ Open, each with its figure in `signoff/pending`:
   (power and ir only). No routed top has this grid yet.
 - `crd_out_ready` and `prod_credit_ready` enter the slice's logic without
   an input register, since they act as ready at the edge where they are
-  sampled. The ready of the credit return reaches only its two-entry buffer,
-  which still stands with the aggregator, away from its pins.
+  sampled. The ready of the credit return reaches only its two-entry buffer
+  (`u_credit_return`), which is placed beside its pins.
 - The slice's ring stage passes `ring_in_data` on without `ring_in_valid`,
   so the slice keeps "`ring_out_data` is 0 while `ring_out_valid` is 0"
   only because the stage before it sends zeros. The unit keeps it, since
@@ -172,7 +177,9 @@ The test command is `.ci/run`, which installs what it needs and runs
 `make ci`: lock, design and testbench checks at both levels, line and
 branch coverage, mutants, the slice flow through global placement with its
 placed checks, `signoff run --early` on both levels, and the floorplan
-check.
+check. `make signoff` runs the slice's signoff run beside the top's flow
+and the own checks beside the top's signoff run, and reports a verdict for
+every step.
 
 | Target | What it does |
 |---|---|
