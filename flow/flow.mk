@@ -21,7 +21,7 @@ ORFS_TOP   = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/tsu_top/co
 	WORK_HOME=$(TOP_WORK) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 OPENROAD   = openroad -no_init -no_splash -exit
 
-.PHONY: synth-slice gp-slice check-gp-slice place-slice synth-top early early-slice early-top check-floorplan slice-picture slice-report cts-slice route-slice eco-slice slice-views
+.PHONY: synth-slice gp-slice check-gp-slice place-slice synth-top early early-slice early-top check-floorplan slice-picture slice-report cts-slice cts-report route-slice eco-slice slice-views
 
 synth-slice:
 	$(ORFS_SLICE) synth
@@ -103,6 +103,15 @@ slice-report: $(SLICE_WORK)/placed.ok
 # Clock tree, on a placement that passed its checks
 cts-slice: $(SLICE_WORK)/placed.ok
 	$(ORFS_SLICE) cts
+
+# Clock tree figures: insertion by kind of sink, skew, levels and buffers,
+# one session a corner
+cts-report:
+	for corner in slow fast; do \
+	  TREE_ODB=$(SLICE_RESULTS)/4_1_cts.odb TREE_CORNER=$$corner TREE_SDC=sdc/tsu_slice.sdc \
+	  TREE_OUT=$(SLICE_WORK)/tree_$$corner.txt TREE_SINKS=$(SLICE_WORK)/tree_sinks_$$corner.txt \
+	    $(OPENROAD) -threads 3 flow/lib/report_tree.tcl || exit 1; \
+	done
 
 # Global route (which stops on overflow), detailed route, fill, the final
 # report and the GDS
