@@ -90,6 +90,9 @@ export SCAN_OUT_PORT         = scan_out
 export SCAN_CHAIN_FILE       = $(WORK_HOME)/views/tsu_slice.chains
 
 # Clock tree
+# cts_prepare.tcl builds every branch below the root and sets CTS_ARGS, so
+# the tree builder makes only the root's tree down to the gates and the
+# branch buffers. cts_balance.tcl then sizes each branch's buffers.
 # The stock repair after the tree times the ports against an ideal clock,
 # so it is skipped and cts_finish.tcl repairs once the SDC is read again on
 # the built tree.
