@@ -856,8 +856,9 @@ unit pin to the slice pin carries no skew between them.
 The budget per segment is the target for the flows and for ``make skew``.
 The trunk and the H-tree come from top run K, where the trunk took 393 ps
 and the slice clock pins saw the clock at 602 ps at SS. The slice segment
-comes from the tree of slice run 5, which reached its registers 282 to
-313 ps after the clock pin. The 359 ps register tree of run K, behind 20
+comes from the designed tree below on slice run 7's placement, which reached
+its registers and SRAMs 258 to 305 ps after the clock pin at SS (mean 267
+ps) and 146 to 195 ps at FF, before routing. The 359 ps register tree of run K, behind 20
 delay buffers, is what the copy replaces. FF is about half of SS for these
 buffers and wires.
 
@@ -877,24 +878,30 @@ buffers and wires.
      - 105 ps
      - 20 ps between slices
    * - slice clock pin to the slice registers and SRAMs
-     - 320 ps
+     - 270 ps
      - 160 ps
      - 60 ps inside the slice
    * - slice clock pin to the top's registers beside it (copy of the above)
-     - 320 ps
+     - 270 ps
      - 160 ps
      - within 20 ps of that slice's mean
    * - unit pin to any register
-     - 930 ps
+     - 880 ps
      - 465 ps
      - 100 ps across the unit
 
-Inside a slice the tree has four levels from the clock pin: a root buffer,
-a level that is the clock gate on a gated branch and a buffer of equal delay
-on an ungated one, and two levels of leaf buffers. Each clock gate stands at
-the middle of its sinks, so its branch starts where its registers are. The
-SRAM clock pins hang on the register tree, at the leaf level next to their
-bank registers. The 60 ps band before routing leaves 20 ps of the 80 ps
+Inside a slice the tree has six levels from the clock pin: a root tree of
+three buffer stages down to the branches, a branch level that is the clock
+gate on a gated branch and a buffer in its place on an ungated one, and two
+levels of leaf buffers. A single root buffer would drive the 76 branches
+across the whole slice on one net, which is too slow on these wires. Each
+clock gate stands at the middle of its sinks, so its branch starts where its
+registers are. The registers on the ungated clock are split by place into
+16 branches of about 128 sinks. Each branch's buffers are sized after the
+tree is built so that its sinks arrive nearest the tree's mean. An SRAM
+clock pin loads its leaf as much as about 40 register clock pins, so each
+SRAM has a leaf of its own beside it, at the leaf level of the branch around
+it. The 60 ps band before routing leaves 20 ps of the 80 ps
 target for the extraction after routing.
 
 Port registers
