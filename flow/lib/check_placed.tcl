@@ -36,7 +36,7 @@ proc bounded_from {port} {
     if {[llength [find_timing_paths -from $port -path_delay max]] > 0} {
         return 1
     }
-    return [expr {[llength [all_fanout -from $port -endpoints_only]] == 0}]
+    return [expr {[llength [get_fanout -from $port -endpoints_only -flat]] == 0}]
 }
 foreach error [sta::check_timing_cmd 1 1 1 1 1 1 1] {
     set title [lindex $error 0]
