@@ -270,3 +270,12 @@ with the clock tree and routing stages.
      -
      - not kept
      - top_flow.rst
+   * - top L, estimated views of slice run 7's tree
+     - global route
+     - -153.3 (engine inputs; prod_credit_ready -5.7)
+     - -13.2
+     - +9.3 at SS
+     - 0
+     -
+     - not kept
+     - top_flow.rst

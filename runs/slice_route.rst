@@ -375,4 +375,105 @@ database, the flow's own analysis reads 0.35% on VDD and 0.34% on VSS,
 against 0.32% for run 5's grid. That analysis is relative only, and the
 sign-off ir check has not read either grid on a routed database.
 
+Global route capacity on M2 and M3
+----------------------------------
+
+Before run 7 we tried taking more of M2 and M3 away from the global router,
+so that it would leave the cells' own layer to pin access. On run 5's clock
+tree database, adjustments of 0.55 on M2, 0.35 on M3 and 0.10 above left
+337,022 of M2's 845,468 resources, and the router needed more than 23 of its
+30 extra iterations to remove overflow (run 5 needed 4 with 0.25 and 0.10).
+We stopped it there. The cluster needs its M2, so the capacity stays as it
+was.
+
+Run 7: crossbar strip of 60 rows, credit return region
+------------------------------------------------------
+
+Counting cell area in 4 um bands across run 5's placement showed where the
+pins crowd. The crossbar strip, 80 rows directly above the SRAM row, was 10
+to 22% full, while the band above it, which holds every other unit, was 55
+to 65% full against a placement density of 0.45. The strip is exclusive, so
+the placer could not spread that logic into it, and the line index and token
+table logic in the middle of the band got the least room of all. Padding
+every cell (run 6) only made the band fuller.
+
+Run 7 cuts the strip to 60 rows, which gives the band 5.4 um more height.
+It also carries the RTL changes of the credit return buffer and the
+``test_mode`` synchronizer, with the buffer held in a region of 20 rows
+under the ``prod_credit_`` pins, and the grid with no M5 stripes at the SRAM
+edges. It was built from commit e0a773b (the first attempt failed detailed
+placement: the credit return region's edge was off the site grid, and three
+cells stood on the site that it cut).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, y (um)
+     - Run 5, placed
+     - Run 7, global placement
+   * - 88 to 100 (strip)
+     - 14%
+     - 17 to 25%
+   * - 100 to 108
+     - 20 to 22%
+     - 37 to 52%
+   * - 108 to 140 (control band and ports)
+     - 54 to 61%
+     - 48 to 52%
+
+After global placement the floorplan check counted the second stage of
+``u_mbist_sync`` as a plain flop, since timing-driven placement had put a
+buffer between the stages. The synchronizer search now follows short
+chains of inverters and buffers.
+
+Placed slack was +1.3 ps at SS with ideal clocks (45,571 cells, 6,236.9
+um2). After the clock tree and its repair, setup read +20.1 ps and hold +4.1
+ps, with 5,677 hold buffers.
+
+Clock tree for the next run
+---------------------------
+
+The slice tree is now built to the plan's structure: every branch is a clock
+gate at the middle of its sinks, or a buffer in its place on one of 16
+ungated branches, with two leaf levels below, each SRAM on a leaf of its
+own, and the builder making only the root's tree. Built on a copy of run 7's
+placed database (3 threads) and read by ``make cts-report`` one corner a
+session, against run 7's own tree on the same placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 7's tree (commit 550f4b1)
+     - Designed tree (commit 18a77de)
+   * - insertion to registers at SS, min / mean / max
+     - 291 / 339 / 396 ps
+     - 258 / 267 / 305 ps
+   * - insertion to SRAM clock pins at SS
+     - 285 / 303 / 327 ps
+     - 269 / 277 / 288 ps
+   * - skew of registers and SRAMs, SS / FF
+     - 111.0 / 82.7 ps
+     - 47.4 / 49.1 ps
+   * - levels to the sinks
+     - 7 to 9
+     - 6
+   * - clock buffers / dummy loads
+     - 860 / 325
+     - 463 / 2
+   * - setup / hold after repair
+     - +20.1 / +4.1 ps
+     - +20.3 / +7.7 ps
+   * - hold buffers
+     - 5,677
+     - 5,749
+
+Insertion is counted from the slice clock pin and leaves out the 85 ps at
+SS that the SDC's driving cell on ``clk`` adds ahead of the root buffer.
+The smaller skew did not reduce the hold buffers, so they are not driven by
+skew. Port hold is repaired with 20 ps of margin, and the worst input port
+reached 18.7 ps, since repair stopped short on a few endpoints. The tree has
+not been routed or extracted, so the 20 ps that the plan keeps for
+extraction is unchecked, and ``ring_clk`` still has the builder's tree.
+
 .. image:: tsu_slice_routed.png

@@ -426,3 +426,47 @@ limit of 100 ps. The IR drop of the stock analysis with its default sources
 was 14.3% in run A, in the middle channel at the height of the bands, and
 1.0% in run C after the rows there were cut. The sign-off ir check with the
 bumps has not run.
+
+Run L: views of slice run 7's tree
+----------------------------------
+
+Run L is the top on views written from slice run 7's clock tree database, so
+its slices carry the credit return buffer beside the ``prod_credit_`` pins
+and the ``test_mode`` synchronizer. The top's own scripts are those of run K,
+with the balance by delay buffers, so this run judges the slice changes and
+not the planned clock structure. It was built from commit e0a773b, 4
+threads, to global route. Timing below is from a session of our own on the
+global-route database at SS, with wires estimated from the global routes
+(estimate: slice views from the clock tree database).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run D (routed, estimated views)
+     - Run K (global route)
+     - Run L (global route)
+   * - ``prod_credit_ready`` into the slices, setup at SS
+     - -186.7 ps
+     - -188.5 ps
+     - -5.7 ps (slices 2 and 6), +1.7 ps (slice 7)
+   * - worst setup at SS
+     - -186.7 ps
+     - -188.5 ps
+     - -153.3 ps, engine inputs ``prod_rsv_ring`` and ``prod_valid``
+   * - worst hold at SS
+     - -26.5 ps
+     - +10.0 ps
+     - +9.3 ps
+   * - ``test_mode`` into the slices, bound of one clk period
+     - -256.5 ps (flat, jtag)
+     -
+     - +91.4 ps at the worst slice pin
+
+The credit ready now meets setup within 6 ps at the slice pins, where it
+missed by 187 ps. What binds is the engine input window (design review
+R26): the balance put the top's registers late to meet the slices' input
+hold at FF, and the engine inputs then miss setup at SS. The global route
+had no overflow, and hold repair added 4,508 buffers in 38 minutes. The
+planned clock structure, with the top's registers on copies of the slice
+insertion, is what removes the balance chains.
