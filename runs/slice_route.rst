@@ -472,8 +472,13 @@ Insertion is counted from the slice clock pin and leaves out the 85 ps at
 SS that the SDC's driving cell on ``clk`` adds ahead of the root buffer.
 The smaller skew did not reduce the hold buffers, so they are not driven by
 skew. Port hold is repaired with 20 ps of margin, and the worst input port
-reached 18.7 ps, since repair stopped short on a few endpoints. The tree has
-not been routed or extracted, so the 20 ps that the plan keeps for
+reached 18.7 ps, since repair stopped short on a few endpoints.
+
+Global routing of that tree (commit e049022, 3 threads) had no overflow and
+769,066 um of wire. Its repair found 53 setup endpoints under the 20 ps
+margin and left setup at +24.6 ps with both corners loaded, and it fixed 301
+hold endpoints with 304 buffers (run 7's tree: 886 endpoints). The tree has
+not been detail-routed or extracted, so the 20 ps that the plan keeps for
 extraction is unchecked, and ``ring_clk`` still has the builder's tree.
 
 .. image:: tsu_slice_routed.png
