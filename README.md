@@ -144,8 +144,11 @@ Open, each with its figure in `signoff/pending`:
   copy of the slice insertion at each slice pin and repairs port hold in
   the data path, and puts the credit return buffer beside its pins (design
   review R30, R31, R38 to R42). The credit return buffer is now its own
-  unit in a region under the `prod_credit_` pins (slice run 7); the clock
-  structure is not implemented, and no top has been routed with either.
+  unit in a region under the `prod_credit_` pins, and on views of slice run
+  7's tree the top's global route (run L) reads -5.7 ps at
+  prod_credit_ready instead of -188.5 ps. The engine inputs still miss by
+  153.3 ps there (estimate), since the top's copy of the slice insertion is
+  not implemented and the top still balances with delay buffers.
 - Resets and `test_mode` over the unit: flat timing read -244.4 ps in shift
   and capture from rst_n and -256.5 ps in jtag from test_mode. The resets
   are now timed as tester inputs of the 10 ns clock in shift and held high
@@ -153,7 +156,12 @@ Open, each with its figure in `signoff/pending`:
   read yet. Each slice now synchronizes `test_mode` into `clk` at its pin
   (design review R32, R44 to R46); no flat timing run has read it yet.
 - Skew: 93.3 ps in the slice at SS against 80 ps, and 344.9 ps across the
-  unit, from the slices' SRAM clocks to the credit crossbar, against 100 ps.
+  unit, from the slices' SRAM clocks to the credit crossbar, against 100 ps
+  (slice run 4 with top run D). The slice tree is now built to the plan's
+  structure and reads 47.4 ps at SS and 49.1 ps at FF before routing on
+  run 7's placement (111.0 and 82.7 ps for run 7's own tree), with no
+  overflow and setup and hold met at global route; it has not been detail
+  routed. The top's part of the clock plan is not implemented.
 - Top IR drop: 6.36% on VDD and 5.17% on VSS against 2.0% in run D. The
   check feeds each slice's current into its M6 pins at the slice's middle,
   and those currents ran along the pins to M7 straps 10.8 um apart and then
@@ -192,6 +200,7 @@ every step.
 | `make synth-top` | top synthesis with the slice as a black box |
 | `make early` | `signoff run --early` on the slice's global placement and the top's netlist |
 | `make check-floorplan` | the slice's global placement and flow settings against the floorplan and scan rules, chains traced |
+| `make cts-report` | slice clock tree figures (insertion by kind of sink, skew, levels, buffers) at SS and FF |
 | `make route-slice`, `make eco-slice`, `make slice-views` | slice clock tree, routing and GDS, the ECO stage on the routed database, then its LEF, Liberty (SS, TT, FF), netlist, SPEF and chains |
 | `make place-top`, `make grt-top`, `make route-top`, `make top-views` | the top on the slice's views, to global route, to GDS, and its views |
 | `make power-sources` | the bump array of the routed top written into `signoff/tsu_top.toml` |
