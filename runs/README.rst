@@ -279,3 +279,12 @@ with the clock tree and routing stages.
      -
      - not kept
      - top_flow.rst
+   * - slice 7, crossbar strip of 60 rows, credit return region
+     - detailed route, seventh pass, stopped
+     - +20.0 after global route
+     - 0
+     - +10.0 with margin at global route
+     - 0
+     - 48,711 after the first pass, 2,634 after six
+     - 6,236.9 placed
+     - slice_route.rst

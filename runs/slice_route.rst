@@ -428,7 +428,59 @@ chains of inverters and buffers.
 
 Placed slack was +1.3 ps at SS with ideal clocks (45,571 cells, 6,236.9
 um2). After the clock tree and its repair, setup read +20.1 ps and hold +4.1
-ps, with 5,677 hold buffers.
+ps, with 5,677 hold buffers. Global routing had no overflow and 772,052 um
+of wire (run 5: 705,393), and its repair left setup at +20.0 ps and hold at
++10.0 ps with both corners loaded.
+
+Detailed routing on 12 threads did not converge faster than run 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Run 5 violations
+     - Run 7 violations
+     - Run 7 time
+   * - 1
+     - 44,884
+     - 48,711
+     - 33:54
+   * - 2
+     - 17,979
+     - 22,059
+     - 37:10
+   * - 3
+     - 17,344
+     - 19,626
+     - 29:04
+   * - 4
+     - 4,726
+     - 6,083
+     - 32:20
+   * - 5
+     - 2,087
+     - 3,705
+     - 18:31
+   * - 6
+     - 1,250
+     - 2,634
+     - 19:31
+
+The router's report after the sixth pass shows that the cluster moved
+rather than went away. The line index logic is no longer among the worst
+nets, and the square at x 100 to 140 um, y 120 um that held 1,738 of run
+6's violations holds few. Instead 2,194 of the 2,634 sit at y 80 to 100 um,
+where the crossbar strip meets the tops of the SRAM channels: 1,201 in the
+square at x 80 um (channel 1), and 397, 272 and 264 at channels 2, 3 and
+0. By net they are the write crossbar (1,036), the collars of banks 3 and 7
+(561 and 383) and the read crossbar (282); by kind, end-of-line keep-outs
+on M2 to M5 and shorts on M2 to M4.
+
+So the 80-row strip crowded the band above it and the 60-row strip crowds
+the crossbars at the channel mouths. The strip's size between the two, and
+the channel mouths themselves, are where the next run starts. Run 7 was
+stopped in its seventh pass, since the work had to land, and no routed
+database, sign-off run or IR figure exists for it.
 
 Clock tree for the next run
 ---------------------------
