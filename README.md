@@ -30,9 +30,14 @@ structure across both levels, a credit return buffer beside its pins and a
 synchronized `test_mode` in each slice (doc/plan.rst, reviewed as rows R30
 to R46 of doc/design_review.rst). The reset constraints in the test modes,
 the credit return buffer with its floorplan region and the `test_mode`
-synchronizer are implemented; the clock structure is not. Slice run 7 is
-the first run with them, with the crossbar strip cut from 80 to 60 rows to
-relieve the band above it (runs/slice_route.rst).
+synchronizer are implemented, and so is the slice's part of the clock
+structure, which has been built and routed globally but not detail routed;
+the top's part is not. Slice run 7 (commit e0a773b) is the first run with
+the RTL changes, with the crossbar strip cut from 80 to 60 rows to relieve
+the band above it. Its detailed routing moved the violations from the line
+index logic to the crossbar strip at the SRAM channel mouths and converged
+no faster (2,634 after six passes); it was stopped without a routed
+database (runs/slice_route.rst).
 
 ## Targets and results
 
@@ -129,11 +134,16 @@ Open, each with its figure in `signoff/pending`:
   reads it as 0.35% on the placed slice of run 5 (0.77% for run 4's grid),
   a relative figure only. No routed slice has this grid yet, so no signoff
   figure exists for it.
-- Slice routing time: the first router pass leaves about 44,800 violations
-  and the router needs about 2.5 hours for six to nine passes. What is left
-  sits in the line index and token table logic in the middle of the outer
-  band. Padding every cell by one site (run 6) did not help, and the next
-  run pads only that logic.
+- Slice routing time: the first router pass leaves 44,800 to 48,700
+  violations and the router needs about 2.5 to 3 hours for six to nine
+  passes. In runs 5 and 6, with an 80-row crossbar strip, what was left sat
+  in the line index and token table logic in the band above the strip,
+  which was 55 to 65% full. Padding every cell by one site (run 6) did not
+  help. With a 60-row strip (run 7) the band was 48 to 52% full and the
+  line index logic routed, but 2,634 violations were left after six passes
+  at the channel mouths under the strip, in the write crossbar and the
+  collars. The strip's size between the two and the channel mouths are
+  next.
 - Top: engine inputs against the slices' input hold arcs (design review
   R26; the balance reaches hold at the cost of -128.6 ps of setup at SS in
   run J, -195.6 ps after global route). On estimated views (run K) the
