@@ -154,8 +154,8 @@ Scan
 ----
 
 The unit has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-about 2,800 flops each (estimate), balanced within 5%. Chain ``2s + h`` runs
-through half of the chains of slice ``s`` and a sixteenth of the top's flops,
+of 3,122 or 3,123 flops each in slice run 4 with top run D, balanced within
+5%. Chain ``2s + h`` runs through half of the chains of slice ``s`` and a sixteenth of the top's flops,
 so a chain fault points at one slice. A test is set up as follows:
 
 1. With ``jtag_trst_n`` high, load SCAN_CFG with ``test_mode`` = 1 through the
