@@ -4,19 +4,7 @@
 # M5, at about 20, so it is estimated as M5.
 set_wire_rc -clock -layer M5
 
-# Fences released
-# Placement is done, so the fences have kept other logic out of the channels
-# and the crossbar strip. The legalizer keeps every cell that is not in a
-# group out of every fence, whatever its type (DPL-0036 on 151 clock buffers
-# of the collars' gated clocks), and the tree, the hold buffers on the SRAM
-# inputs and repair need the channels. Cells now move only a few sites.
 set block [ord::get_db_block]
-foreach group [$block getGroups] {
-    odb::dbGroup_destroy $group
-}
-foreach region [$block getRegions] {
-    odb::dbRegion_destroy $region
-}
 
 # Branches
 # Below the root, every branch has the same three levels: a clock gate, or a

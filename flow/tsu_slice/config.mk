@@ -78,7 +78,7 @@ export SLEW_MARGIN            = 30
 export CAP_MARGIN             = 20
 export SETUP_SLACK_MARGIN     = 20
 export TNS_END_PERCENT        = 5
-export PRE_DETAIL_PLACE_TCL   = $(TSU_FLOW)/lib/fence_join.tcl
+export PRE_DETAIL_PLACE_TCL   = $(TSU_FLOW)/lib/fence_release.tcl
 export POST_DETAIL_PLACE_TCL  = $(TSU_FLOW)/lib/supply_connect.tcl
 
 # Scan chains, stitched by placement once global placement is done, so that
