@@ -64,10 +64,12 @@ proc split_by_location {pins size} {
 }
 
 # A buffer at the middle of pins, which it then drives on a net of its own
+# The net never takes the buffer's name: the SPEF reader takes NAME:N for a
+# pin of instance NAME and drops the net's parasitics (STA-1652).
 proc buffer_pins {master name pins} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     foreach iterm $pins {
         $iterm disconnect
