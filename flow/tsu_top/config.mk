@@ -83,14 +83,14 @@ export PRE_CTS_TCL            = $(TSU_FLOW)/tsu_top/cts_setup.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TSU_FLOW)/tsu_top/cts_repair.tcl
 export HOLD_SLACK_MARGIN      = 10
-# cts_setup.tcl builds the clk trunk and the slice branches itself, so the
-# tree builder gets the register root and the other two clocks by name.
+# cts_setup.tcl builds the clk trunk, the slice branches and the branches of
+# the register copies itself, and names the copies' roots and the other two
+# clocks to the tree builder.
 # Clusters are kept within 40 um. Without that limit the TAP's status
 # synchronizers, which stand beside the slices along the whole spine, hung
 # on leaves up to 250 um long, with a clock slew of 157 ps at TT.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 40 -repair_clock_nets \
-	-buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
-	-clk_nets {clk_registers ring_clk jtag_tck}
+	-buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # Routing and finish
 # Timing repair also picks SLVT cells, whose rows need SLVT fillers (DPL-0050

@@ -1,16 +1,15 @@
 # Slice and register balance, then timing repair on the built tree
 
-# Balance
-# A slice clocks its registers a model insertion delay after its clock pin.
-# The engine inputs reach the slices through a port buffer only, and with
-# OCV on both branches they bind hold at FF: delay buffers in front of the
-# register root or the slice root move all registers or all slices together
-# until those inputs hold with the flow's margin. Each buffer gains about
-# 9 ps of hold at FF and costs the same inputs about 18 ps of setup at SS,
-# and both are printed every round.
+# Copies sized to the slices
+# Each copy's branches are sized so that its registers arrive, at SS, where
+# the registers of the slices at the same column do: the slice pins' arrival
+# plus the middle of the slice's insertion range in its Liberty model. The
+# sizes then hold at FF too, since the copy has the slice's cells and wires.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source $::env(TSU_ROOT)/flow/lib/clock_branches.tcl
 
 proc insertion_delay {lib_file kind} {
     set handle [open $lib_file]
@@ -22,63 +21,68 @@ proc insertion_delay {lib_file kind} {
     }
     return $value
 }
-set fast_insertion [insertion_delay [lsearch -inline $::env(FAST_LIB_FILES) */tsu_slice_fast.lib] min]
+set insertion [dict create]
+foreach corner {slow fast} {
+    set lib [lsearch -inline $::env([string toupper $corner]_LIB_FILES) */tsu_slice_$corner.lib]
+    dict set insertion $corner [expr {([insertion_delay $lib min] + [insertion_delay $lib max]) / 2}]
+}
 
-proc worst_path_slack {paths} {
-    set worst 1e9
-    foreach path $paths {
-        set worst [expr {min($worst, [get_property $path slack])}]
-    }
-    return $worst
+proc mean_of {values} {
+    return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
 }
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set slice_pins [get_pins u_slice_*/clk]
-set engine_inputs [get_ports -filter "direction == input" {prod_* cons_*}]
-set margin $::env(HOLD_SLACK_MARGIN)
-set delay_buffers 0
-for {set round 0} {$round < 24} {incr round} {
-    estimate_parasitics -placement
-    set hold [worst_path_slack [find_timing_paths -path_delay min -corner fast -from $engine_inputs -group_path_count 1]]
-    set setup [worst_path_slack [find_timing_paths -path_delay max -corner slow -from $engine_inputs -group_path_count 1]]
-    set slices 0.0
-    foreach pin $slice_pins {
-        set slices [expr {max($slices, [get_property $pin arrival_min_rise] + $fast_insertion)}]
+foreach column {0 1 2 3} {
+    if {[$block findNet clk_copy_net_$column] eq "NULL"} {
+        continue
     }
-    puts [format "Balance round %d: engine inputs hold %.1f ps at FF, setup %.1f ps at SS, slices %.1f ps from the register mean at FF" \
-        $round $hold $setup [expr {$slices - [mean_clock_arrival clk fast]}]]
-    if {$round == 0} {
-        if {$hold < $margin} {
-            set root clk_register_root
-        } elseif {$hold > $margin + 12} {
-            set root clk_slice_root
-        } else {
-            break
+    set column_net [$block findNet clk_slice_column_net_$column]
+    set slice_pins {}
+    foreach iterm [sink_pins $column_net] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend slice_pins [get_pins [[$iterm getInst] getName]/clk]
         }
-    } elseif {($root eq "clk_register_root" && $hold >= $margin) || ($root eq "clk_slice_root" && $hold <= $margin + 12)} {
-        break
     }
-    set box [[$block findInst $root] getBBox]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $root/A] \
-        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-        -buffer_name clk_balance_$delay_buffers -net_name clk_balance_net_$delay_buffers
-    incr delay_buffers
+    set target [expr {[mean_of [lmap pin $slice_pins {get_property $pin arrival_max_rise}]] + [dict get $insertion slow]}]
+    set fast_target [expr {[mean_of [lmap pin $slice_pins {get_property $pin arrival_min_rise}]] + [dict get $insertion fast]}]
+    set worst_before 0.0
+    set worst_after 0.0
+    set sinks {}
+    foreach branch [$block getInsts] {
+        if {![string match clock_copy_${column}_free_*_branch [$branch getName]]} {
+            continue
+        }
+        lassign [size_branch $branch $target] before after
+        set worst_before [expr {max($worst_before, $before)}]
+        set worst_after [expr {max($worst_after, $after)}]
+        lappend sinks {*}[branch_sinks $branch]
+    }
+    puts [format "clk copy at column %d: %d registers to %.1f ps at SS, at most %.1f ps from it before sizing and %.1f after; mean %.1f ps at SS, %.1f ps at FF against %.1f" \
+        $column [llength $sinks] $target $worst_before $worst_after [mean_arrival $sinks] \
+        [mean_of [lmap pin $sinks {get_property $pin arrival_min_rise}]] $fast_target]
 }
-puts "Balance: $delay_buffers delay buffers"
-foreach pin $slice_pins {
-    puts [format "  %s %.1f ps at SS, %.1f ps at FF" [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+
+set engine_inputs [get_ports -filter "direction == input" {prod_* cons_*}]
+foreach corner {slow fast} path_delay {max min} {
+    set path [lindex [find_timing_paths -path_delay $path_delay -corner $corner -from $engine_inputs] 0]
+    puts [format "Engine inputs: worst %s slack %.1f ps at %s" [expr {$path_delay eq "max" ? "setup" : "hold"}] [get_property $path slack] $corner]
 }
-puts [format "  register mean %.1f ps at SS, %.1f ps at FF" [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 global_connect
 
 # Timing repair
 # The SDC is read again with the tree built, so the port budgets count from
 # the mean clock arrival of the registers. Hold is repaired at both corners.
+# The 3,000 engine input bits were 53 ps short of hold at FF before repair
+# on run L's placement, and buffers alone took 11,216 to mend them, more than
+# the stock limit of 20% of the instances (RSZ-0060 at 6,081). The smallest
+# delay cell is freed for this repair, as in the slice.
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+set delay_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing_helper -max_buffer_percent 40
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
 report_worst_slack -max -digits 1

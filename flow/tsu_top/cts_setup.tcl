@@ -73,14 +73,6 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
 }
 set tap $net
 
-# Register root
-# The tree builder only sees the top's registers and lockup latches, below
-# this buffer.
-set register_net [add_clock_buffer clk_register_root $tap clk_registers $middle_x $spine_y]
-foreach iterm $register_pins {
-    $iterm connect $register_net
-}
-
 # Slice branches
 # Middle, quarter and column buffers give every slice pin the same three
 # stages and the same wire lengths, so the eight slices match each other
@@ -98,5 +90,52 @@ foreach half {0 1} {
         }
     }
 }
-puts [format "clk trunk: %d buffers to x %.1f um, then 7 buffers to the slice pins and a root for %d registers" \
-    $stages [expr {double($middle_x) / $dbu}] [llength $register_pins]]
+
+# Register copies
+# The top's registers take their clock at the column buffer of the nearest
+# slices, through a copy of the slice's own tree: a root buffer and the tree
+# builder's tree down to branches of at most 128 registers, each a BUFx4f at
+# the middle of its registers, then a BUFx12f and BUFx4f leaves of 24. The
+# same cells and about the same wire lengths as inside the slice let the copy
+# follow the slice's insertion from SS to FF, where delay buffers would not.
+# cts_repair.tcl then sizes each branch to the slices' insertion.
+source $::env(TSU_ROOT)/flow/lib/clock_branches.tcl
+set column_pins [dict create]
+foreach iterm $register_pins {
+    lassign [$iterm getAvgXY] found x y
+    set nearest 0
+    foreach column {1 2 3} {
+        if {abs($x - [lindex $column_x $column]) < abs($x - [lindex $column_x $nearest])} {
+            set nearest $column
+        }
+    }
+    dict lappend column_pins $nearest $iterm
+}
+
+# A column with less than one branch of registers would get no root tree
+# from the builder and arrive two stages early (column 3 of run L's
+# placement: 49 registers, 89 ps before the slices at SS), so its registers
+# join the neighbouring column's copy.
+foreach column [dict keys $column_pins] {
+    set pins [dict get $column_pins $column]
+    if {[llength $pins] >= $::free_sinks} {
+        continue
+    }
+    set neighbour [expr {$column == 3 ? 2 : ($column == 0 ? 1 : $column)}]
+    dict unset column_pins $column
+    dict lappend column_pins $neighbour {*}$pins
+}
+
+set copy_nets {}
+foreach column [lsort -integer [dict keys $column_pins]] {
+    set root_net [add_clock_buffer clk_copy_root_$column [$block findNet clk_slice_column_net_$column] \
+        clk_copy_net_$column [lindex $column_x $column] $spine_y]
+    lappend copy_nets clk_copy_net_$column
+    set count [free_branches $root_net [dict get $column_pins $column] clock_copy_${column}_free]
+    puts [format "clk copy at column %d: %d registers in %d branches" $column \
+        [llength [dict get $column_pins $column]] $count]
+}
+lappend ::env(CTS_ARGS) -clk_nets [concat $copy_nets ring_clk jtag_tck]
+
+puts [format "clk trunk: %d buffers to x %.1f um, then 7 buffers to the slice pins" \
+    $stages [expr {double($middle_x) / $dbu}]]
