@@ -241,7 +241,9 @@ followed.
        registers, then replaced by R30 and R38: the top balances against the
        slice's mean through a copy of its insertion, and port hold is
        repaired in the data path.
-     - top setup and hold on engine inputs (runs/top_flow.rst, pending)
+     - top setup and hold on engine inputs (runs/top_flow.rst): met at both
+       corners after global route in top run N, on estimated slice views;
+       not yet detail-routed
    * - R27
      - The unit section still gave 12 um channels, a 24 um spine and a 3 um
        strip, which put slices 1 to 3 off the site and M5 grid (a pitch of

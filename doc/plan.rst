@@ -853,6 +853,27 @@ about the same length. That copy tracks the slice across corners, since both
 paths consist of the same cells and wires, and the common path from the
 unit pin to the slice pin carries no skew between them.
 
+The H-tree has four stages from the middle of the spine: a middle buffer,
+an arm buffer halfway to each half, a half buffer between its two columns
+and a column buffer under each pair of slice pins, so no segment is longer
+than about 130 um. Each column buffer also drives the root buffer of one
+copy, which serves the top's registers nearest that column. Below the copy
+root the tree builder makes the root tree down to branches of at most 128
+registers, and each branch is a BUFx4f, a BUFx12f and BUFx4f leaves of 24,
+as in the slice. The right end of the spine holds only 49 registers, less
+than one branch, so they join the copy of the column next to them. Each
+branch is then sized so that its registers arrive at SS at the slice pins'
+arrival plus the middle of the insertion range in the slice's Liberty model.
+
+The engine inputs set how close the copies must come. An input is launched
+at the top's register mean and captured at a slice port register, so 5% OCV
+applies to the whole clock path of the capture side, about 930 ps at SS and
+560 ps at FF, with nothing in common to take back. Setup at SS and hold at
+FF then share a window that moves 2 ps of setup for 1 ps of hold, whether
+the copies move or delay cells are added. On top run N's placement the copies
+left +103 ps of setup at SS and -39 ps of hold at FF before repair, a window
+of about 25 ps, which repair closes with delay cells on the input paths.
+
 The budget per segment is the target for the flows and for ``make skew``.
 The trunk and the H-tree come from top run K, where the trunk took 393 ps
 and the slice clock pins saw the clock at 602 ps at SS. The slice segment

@@ -288,3 +288,21 @@ with the clock tree and routing stages.
      - 48,711 after the first pass, 2,634 after six
      - 6,236.9 placed
      - slice_route.rst
+   * - top M, the top's registers on copies of the slice tree
+     - global route
+     - -6.0 (rst_n bound); engine inputs +0.3
+     - -0.01
+     - -9.1 at FF
+     - 0
+     -
+     - not kept
+     - top_flow.rst
+   * - top N, run M with a four-stage H-tree kept from repair
+     - global route
+     - -18.2 (ring_rst_n bound); engine inputs +0.05
+     - -0.04
+     - +10.0 at FF
+     - 0
+     -
+     - not kept
+     - top_flow.rst

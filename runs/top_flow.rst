@@ -470,3 +470,92 @@ hold at FF, and the engine inputs then miss setup at SS. The global route
 had no overflow, and hold repair added 4,508 buffers in 38 minutes. The
 planned clock structure, with the top's registers on copies of the slice
 insertion, is what removes the balance chains.
+
+Runs M and N: the top's registers on copies of the slice tree
+--------------------------------------------------------------
+
+Run L's balance moved every top register behind delay buffers, and each
+buffer gave 9 ps of hold at FF for 18 ps of setup at SS. Runs M and N put
+the top's registers on copies of the slice tree instead, as the plan's clock
+distribution section describes: each column buffer of the H-tree also
+drives a copy root, the builder makes the copy's root tree, and branches of
+at most 128 registers carry the slice's BUFx4f, BUFx12f and BUFx4f leaf
+levels. Each branch is sized to the slice pins' arrival plus the middle of
+the slice's insertion range in its Liberty model. Both runs restart from run
+L's placement (commit e0a773b) with the top's clock scripts of commit
+f84ca43 and later, on slice views written from the designed slice tree's
+clock-tree database (estimate), 3 threads.
+
+In run M the H-tree was the three stages of run L, and the builder's
+long-wire repair had put two buffers into one arm of the middle buffer's net
+and one into the other, so slices 2, 3, 6 and 7 saw the clock 29 ps before
+slices 0, 1, 4 and 5 at SS after the tree (54 ps after global route).
+Run N builds the H-tree with an arm buffer halfway to each half, keeps every
+H-tree net from repair, and its slice pins arrive within 6 ps of each other
+after the tree. The figures are from the flow's logs with both corners
+loaded, and after global route from a session of our own for each corner on
+the global-route database, with wires estimated from the global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run L (global route)
+     - Run M
+     - Run N
+   * - slice clock pins at SS after global route, earliest to latest
+     -
+     - 665.5 to 724.3 ps
+     - 730.1 to 740.1 ps
+   * - engine inputs before repair after the tree, setup at SS / hold at FF
+     -
+     - +84.3 / -44.6 ps
+     - +103.1 / -39.1 ps
+   * - after the tree and its repair, setup / hold, both corners
+     -
+     - +0.3 / +0.2 ps
+     - +0.3 / +4.9 ps
+   * - hold buffers at the tree / at global route
+     - 1,092 / 4,508
+     - 9,862 / 945
+     - 9,624 / 43
+   * - global route overflow
+     - 0
+     - 0
+     - 0
+   * - worst setup at SS after global route
+     - -153.3 ps (engine inputs)
+     - -6.0 ps (``rst_n`` to slices 3 and 7)
+     - -18.2 ps (``ring_rst_n`` to slices 3 and 7)
+   * - engine inputs after global route, setup at SS / hold at FF
+     - -153.3 ps / not read
+     - +0.3 / -9.1 ps
+     - +0.05 / +12.6 ps
+   * - ``prod_credit_ready`` into the slices, setup at SS
+     - -5.7 ps
+     - +137.7 ps
+     - +126.6 ps
+   * - TNS at SS after global route
+     - -13.2 ns
+     - -10.5 ps
+     - -35.7 ps
+   * - worst hold after global route, SS / FF
+     - +9.3 ps / not read
+     - +22.8 / -9.1 ps
+     - +22.5 / +10.0 ps
+   * - wall time of the tree / global route stage
+     - 55 / 44 min (4 threads)
+     - 17 / 19 min
+     - 13 / 10 min
+
+With the copies the engine inputs meet both corners, with 0.05 ps of setup
+at SS and 12.6 ps of hold at FF in run N, where the balance by delay
+buffers missed setup by 153 ps. The window is narrow, as the plan's clock
+distribution section explains, and hold repair takes about 9,600 delay
+cells on the 3,000 engine input bits. What remains at global route are the
+reset bounds of one clk period from the pins at the left end of the spine
+to the slices at the far right, 18 ps short for ``ring_rst_n`` in run N.
+Repair does not buffer these paths further; a buffered reset trunk along
+the spine, built like the clock trunk, is the fix we expect to try next.
+Neither run was detail-routed, and the slice views rest on the clock-tree
+database, so the unit skew has not been measured on them.

@@ -74,23 +74,30 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
 set tap $net
 
 # Slice branches
-# Middle, quarter and column buffers give every slice pin the same three
+# Middle, arm, half and column buffers give every slice pin the same four
 # stages and the same wire lengths, so the eight slices match each other
-# without balancing.
+# without balancing. No segment is longer than about 130 um, and the nets
+# are kept from repair: the builder's long-wire repair had split the middle
+# buffer's net unevenly, which put one half of the unit 29 ps behind the
+# other at SS (run M).
 set slice_net [add_clock_buffer clk_slice_root $tap clk_slices $middle_x $spine_y]
+set branch_nets [list $slice_net]
 foreach half {0 1} {
     set left [lindex $column_x [expr {2 * $half}]]
     set right [lindex $column_x [expr {2 * $half + 1}]]
-    set half_net [add_clock_buffer clk_slice_half_$half $slice_net clk_slice_half_net_$half [expr {($left + $right) / 2}] $spine_y]
+    set half_x [expr {($left + $right) / 2}]
+    set arm_net [add_clock_buffer clk_slice_arm_$half $slice_net clk_slice_arm_net_$half [expr {($middle_x + $half_x) / 2}] $spine_y]
+    set half_net [add_clock_buffer clk_slice_half_$half $arm_net clk_slice_half_net_$half $half_x $spine_y]
+    lappend branch_nets $arm_net $half_net
     foreach x [list $left $right] {
         set column [lsearch -exact $column_x $x]
         set column_net [add_clock_buffer clk_slice_column_$column $half_net clk_slice_column_net_$column $x $spine_y]
+        lappend branch_nets $column_net
         foreach iterm [dict get $columns $x] {
             $iterm connect $column_net
         }
     }
 }
-
 # Register copies
 # The top's registers take their clock at the column buffer of the nearest
 # slices, through a copy of the slice's own tree: a root buffer and the tree
@@ -137,5 +144,8 @@ foreach column [lsort -integer [dict keys $column_pins]] {
 }
 lappend ::env(CTS_ARGS) -clk_nets [concat $copy_nets ring_clk jtag_tck]
 
-puts [format "clk trunk: %d buffers to x %.1f um, then 7 buffers to the slice pins" \
+foreach net $branch_nets {
+    $net setDoNotTouch 1
+}
+puts [format "clk trunk: %d buffers to x %.1f um, then 4 stages to the slice pins" \
     $stages [expr {double($middle_x) / $dbu}]]
