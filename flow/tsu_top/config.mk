@@ -66,7 +66,6 @@ export IO_PLACER_V           = M5
 export PLACE_DENSITY         = 0.55
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_TCL  = $(TSU_FLOW)/tsu_top/reset_trunks.tcl
 export POST_GLOBAL_PLACE_TCL = $(TSU_FLOW)/tsu_top/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(TSU_FLOW)/lib/place_repair.tcl
 export TNS_END_PERCENT       = 5
