@@ -306,3 +306,12 @@ with the clock tree and routing stages.
      -
      - not kept
      - top_flow.rst
+   * - top O, run N with fixed reset trunks
+     - global route
+     - -91.3 (ring_rst_n bound)
+     - -0.32
+     - met
+     - 0
+     -
+     - not kept
+     - top_flow.rst

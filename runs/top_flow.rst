@@ -559,3 +559,34 @@ Repair does not buffer these paths further; a buffered reset trunk along
 the spine, built like the clock trunk, is the fix we expect to try next.
 Neither run was detail-routed, and the slice views rest on the clock-tree
 database, so the unit skew has not been measured on them.
+
+Run O: reset trunks
+-------------------
+
+Run O tried to close the reset bounds with a designed trunk for each of
+``rst_n`` and ``ring_rst_n``: fixed BUFx12 buffers down the middle of the
+spine, about 85 um apart, with one at each column of slices driving the
+reset pins there, kept from repair so that the trunk stayed as drawn
+(commit d1816ed, from run N's scripts, restarted at global placement). It
+made the bound worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ring_rst_n`` to slice 3 or 7, setup at SS
+     - Run N (repair's buffering)
+     - Run O (fixed trunk)
+   * - after the tree
+     - met (worst of the design +0.3 ps)
+     - -127.2 ps
+   * - after global route and its repair
+     - -18.2 ps
+     - -91.3 ps
+
+Each stage of the fixed chain took 67 ps at SS, and repair could not size
+buffers that were kept from it, where its own buffering of run N used
+larger SLVT buffers at shorter spacing. The slice's own arc takes 561 ps of
+the 1,111 ps bound, since the slice's single Liberty view also carries the
+test-mode path from the reset pin to every register's synchronous reset.
+The trunk was removed again (commit 0b50096). The bound's share inside the
+slice, not the top's wire, is where the next attempt should look.
