@@ -310,7 +310,7 @@ with the clock tree and routing stages.
      - global route
      - -91.3 (ring_rst_n bound)
      - -0.32
-     - met
+     - -9.2 (flow's repair log)
      - 0
      -
      - not kept

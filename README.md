@@ -30,14 +30,16 @@ structure across both levels, a credit return buffer beside its pins and a
 synchronized `test_mode` in each slice (doc/plan.rst, reviewed as rows R30
 to R46 of doc/design_review.rst). The reset constraints in the test modes,
 the credit return buffer with its floorplan region and the `test_mode`
-synchronizer are implemented, and so is the slice's part of the clock
-structure, which has been built and routed globally but not detail routed;
-the top's part is not. Slice run 7 (commit e0a773b) is the first run with
-the RTL changes, with the crossbar strip cut from 80 to 60 rows to relieve
-the band above it. Its detailed routing moved the violations from the line
-index logic to the crossbar strip at the SRAM channel mouths and converged
-no faster (2,634 after six passes); it was stopped without a routed
-database (runs/slice_route.rst).
+synchronizer are implemented, and so is the clock structure at both levels:
+the slice's designed tree, and at the top a four-stage H-tree to the slice
+pins with the top's registers on copies of the slice tree. Slice run 7
+(commit e0a773b) was the first run with the RTL changes. Slice run 8 (commits
+76c3bb1 and c8af702) releases the placement fences before legalization,
+which had packed the SRAM collars against the channel ends, and routes
+faster than any run before it (RUN8_ROUTE). On views of the designed slice tree,
+top run N's global route meets every clk path at SS and hold at FF, apart
+from the reset bounds to the far slices (estimate; runs/top_flow.rst).
+Neither has been signed off yet.
 
 ## Targets and results
 
@@ -145,20 +147,18 @@ Open, each with its figure in `signoff/pending`:
   collars. The strip's size between the two and the channel mouths are
   next.
 - Top: engine inputs against the slices' input hold arcs (design review
-  R26; the balance reaches hold at the cost of -128.6 ps of setup at SS in
-  run J, -195.6 ps after global route). On estimated views (run K) the
-  balance put 20 delay buffers, 429 ps at SS, ahead of the top's registers,
-  and the engine inputs then missed setup by 188.5 ps at prod_credit_ready,
-  whose credit return registers sat 425 ps of wire and logic from the pin.
-  The plan's Clock distribution section replaces the delay buffers with a
-  copy of the slice insertion at each slice pin and repairs port hold in
-  the data path, and puts the credit return buffer beside its pins (design
-  review R30, R31, R38 to R42). The credit return buffer is now its own
-  unit in a region under the `prod_credit_` pins, and on views of slice run
-  7's tree the top's global route (run L) reads -5.7 ps at
-  prod_credit_ready instead of -188.5 ps. The engine inputs still miss by
-  153.3 ps there (estimate), since the top's copy of the slice insertion is
-  not implemented and the top still balances with delay buffers.
+  R26). Run D, routed with the balance by delay buffers, missed setup by
+  186.7 ps at prod_credit_ready, and run L by 153.3 ps on the engine inputs
+  after the credit return buffer moved beside its pins. The top's registers
+  now hang on copies of the slice tree at each column of slices, and on
+  views of the designed slice tree (estimate) top run N's global route
+  meets every clk path at SS (engine inputs +0.05 ps, prod_credit_ready
+  +126.6 ps) and hold at FF (+10.0 ps), with about 9,600 delay cells on the
+  engine inputs. The reset bounds of one clk period to slices 3 and 7 are
+  18.2 ps short (ring_rst_n). The slice's single Liberty view carries the
+  test-mode path from its reset pins to every register, which takes 561 ps
+  of the bound; a trunk of fixed buffers made it worse (run O). Not detail
+  routed.
 - Resets and `test_mode` over the unit: flat timing read -244.4 ps in shift
   and capture from rst_n and -256.5 ps in jtag from test_mode. The resets
   are now timed as tester inputs of the 10 ns clock in shift and held high
@@ -167,11 +167,12 @@ Open, each with its figure in `signoff/pending`:
   (design review R32, R44 to R46); no flat timing run has read it yet.
 - Skew: 93.3 ps in the slice at SS against 80 ps, and 344.9 ps across the
   unit, from the slices' SRAM clocks to the credit crossbar, against 100 ps
-  (slice run 4 with top run D). The slice tree is now built to the plan's
-  structure and reads 47.4 ps at SS and 49.1 ps at FF before routing on
-  run 7's placement (111.0 and 82.7 ps for run 7's own tree), with no
-  overflow and setup and hold met at global route; it has not been detail
-  routed. The top's part of the clock plan is not implemented.
+  (slice run 4 with top run D, the last pair that was routed and
+  extracted). The slice's designed tree reads 41.0 ps at SS and 35.2 ps at
+  FF after the tree in run 8 (`make cts-report`), and top run N's slice
+  pins arrive within 10 ps of each other after global route, with the
+  copies sized to within 33 ps of the slices' insertion; the unit skew has
+  not been measured on a routed pair since.
 - Top IR drop: 6.36% on VDD and 5.17% on VSS against 2.0% in run D. The
   check feeds each slice's current into its M6 pins at the slice's middle,
   and those currents ran along the pins to M7 straps 10.8 um apart and then
