@@ -288,6 +288,15 @@ with the clock tree and routing stages.
      - 48,711 after the first pass, 2,634 after six
      - 6,236.9 placed
      - slice_route.rst
+   * - slice 8, fences released before legalization
+     - detailed route, fifteenth pass, stopped
+     - +12.1 after global route
+     - 0
+     - +9.1 after the tree
+     - 0
+     - 42,130 after the first pass, 978 after six, 93 after fourteen
+     - 6,236.9 placed
+     - slice_route.rst
    * - top M, the top's registers on copies of the slice tree
      - global route
      - -6.0 (rst_n bound); engine inputs +0.3

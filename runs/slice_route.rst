@@ -533,4 +533,128 @@ hold endpoints with 304 buffers (run 7's tree: 886 endpoints). The tree has
 not been detail-routed or extracted, so the 20 ps that the plan keeps for
 extraction is unchecked, and ``ring_clk`` still has the builder's tree.
 
+Run 8: fences released before legalization
+-------------------------------------------
+
+Run 7's remaining violations sat at the tops of the SRAM channels, where
+2,194 of the 2,634 left after six passes lay between y = 80 and 100 um. The
+cell area of channel 1 in 5 um bands, read from run 7's databases, showed
+when the crowding arose:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel 1, y (um)
+     - Global placement
+     - Detailed placement
+     - After the tree and global route
+     - Run 8, global route
+   * - 10 to 35
+     - 2%
+     - 0%
+     - 0 to 1%
+     - 1 to 3%
+   * - 35 to 75
+     - 11 to 17%
+     - 0 to 7%
+     - 1 to 8%
+     - 14 to 23%
+   * - 75 to 80
+     - 17%
+     - 41%
+     - 50%
+     - 21%
+   * - 80 to 85 (SRAM tops)
+     - 23%
+     - 77%
+     - 83%
+     - 26%
+
+Global placement spread the collars along their SRAM pins, and the
+legalizer then moved them to the two ends of the channel. Legalizing run 7's
+resized placement again showed it plainly. With the fences in place, cells
+moved 2.2 um on average and up to 56.5 um, and the wire length grew 7%
+(532,518 to 570,740 um). With the fences' groups and regions removed first,
+cells moved 0.2 um on average, the wire length grew 1% (to 538,507 um), and
+channel 1's cells stayed in their bands. The fences have done their job once
+global placement is over, so ``fence_release.tcl`` now removes them ahead of
+detailed placement, where the clock tree step used to.
+
+Run 8 restarted from run 7's resized placement (commit 76c3bb1, then
+c8af702 for the clock tree's net names, 12 threads). The figures against run
+7 are below. The designed tree came out one level deeper than on run 7's
+placement, since the builder made four stages above the branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 7
+     - Run 8
+   * - placed slack at SS, ideal clocks
+     - +1.3 ps
+     - +1.8 ps
+   * - clock tree skew, SS / FF (``make cts-report``)
+     - 111.0 / 82.7 ps (builder's tree)
+     - 41.0 / 35.2 ps
+   * - insertion to registers at SS, min / mean / max
+     - 291 / 339 / 396 ps
+     - 278 / 289 / 319 ps
+   * - after the tree and its repair, setup / hold
+     - +20.1 / +4.1 ps
+     - +17.5 / +9.1 ps
+   * - hold buffers at the tree / at global route
+     - 5,677 / not kept
+     - 6,752 / 410
+   * - global route overflow and wire length
+     - 0, 772,052 um
+     - 0, 736,311 um
+   * - setup after global route and its repair
+     - +20.0 ps
+     - +12.1 ps
+
+Detailed routing, 12 threads, pass by pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Run 7 violations (minutes)
+     - Run 8 violations (minutes)
+   * - 1
+     - 48,711 (34)
+     - 42,130 (22)
+   * - 2
+     - 22,059 (37)
+     - 17,702 (25)
+   * - 3
+     - 19,626 (29)
+     - 15,969 (21)
+   * - 4
+     - 6,083 (32)
+     - 3,528 (19)
+   * - 5
+     - 3,705 (19)
+     - 1,593 (13)
+   * - 6
+     - 2,634 (20)
+     - 978 (8)
+   * - 7 to 10
+     - stopped
+     - 519, 423, 347, 271 (21 in all)
+   * - 11 to 14
+     -
+     - 171, 132, 121, 93 (44 in all)
+
+After eleven passes the 171 left were 72 in the token table logic around
+(160, 120) um, 28 at the mouth of channel 2 in the write crossbar, 21 and
+11 at the bottoms of channels 2 and 3 on the SRAM read data, and the rest
+scattered. The channel tops, which held 2,194 of run 7's violations after
+six passes, are no longer a cluster. The router's passes then grow longer
+again (17 minutes for the fourteenth), and the run was stopped early in
+the fifteenth pass, about 3 h in, with 93 violations, so that the work
+could land. It has no routed database, sign-off run or IR figure. Run 8 is
+still the best convergence so far, and the next run takes the flow from
+here to the router's cap of 20 passes and the ECO stage.
+
 .. image:: tsu_slice_routed.png

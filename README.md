@@ -36,7 +36,9 @@ pins with the top's registers on copies of the slice tree. Slice run 7
 (commit e0a773b) was the first run with the RTL changes. Slice run 8 (commits
 76c3bb1 and c8af702) releases the placement fences before legalization,
 which had packed the SRAM collars against the channel ends, and routes
-faster than any run before it (RUN8_ROUTE). On views of the designed slice tree,
+faster than any run before it: 978 violations after six passes (run 7:
+2,634) and 93 after fourteen, when it was stopped without a routed database
+(runs/slice_route.rst). On views of the designed slice tree,
 top run N's global route meets every clk path at SS and hold at FF, apart
 from the reset bounds to the far slices (estimate; runs/top_flow.rst).
 Neither has been signed off yet.
@@ -136,16 +138,15 @@ Open, each with its figure in `signoff/pending`:
   reads it as 0.35% on the placed slice of run 5 (0.77% for run 4's grid),
   a relative figure only. No routed slice has this grid yet, so no signoff
   figure exists for it.
-- Slice routing time: the first router pass leaves 44,800 to 48,700
-  violations and the router needs about 2.5 to 3 hours for six to nine
-  passes. In runs 5 and 6, with an 80-row crossbar strip, what was left sat
-  in the line index and token table logic in the band above the strip,
-  which was 55 to 65% full. Padding every cell by one site (run 6) did not
-  help. With a 60-row strip (run 7) the band was 48 to 52% full and the
-  line index logic routed, but 2,634 violations were left after six passes
-  at the channel mouths under the strip, in the write crossbar and the
-  collars. The strip's size between the two and the channel mouths are
-  next.
+- Slice routing time: runs 5 to 7 left 1,250 to 2,634 violations after six
+  router passes of about 2.5 to 3 hours, in the line index logic (runs 5
+  and 6) and then at the tops of the SRAM channels (run 7), where the
+  legalizer had packed the collars against the channel ends. Run 8 releases
+  the fences before legalization, and its router left 978 violations after
+  six passes in 1 h 48 min and 93 after fourteen in about 2 h 55 min, mostly
+  in the token table logic and at the mouth of channel 2. It was stopped
+  there; the router's cap of 20 passes, the ECO stage and the sign-off run
+  on it are next.
 - Top: engine inputs against the slices' input hold arcs (design review
   R26). Run D, routed with the balance by delay buffers, missed setup by
   186.7 ps at prod_credit_ready, and run L by 153.3 ps on the engine inputs
