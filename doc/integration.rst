@@ -92,6 +92,38 @@ All crossings are synchronized inside the unit. In scan shift ``clk`` and
 ``ring_clk`` must be driven with the same edges, because the chains pass
 through flops of both domains.
 
+Inside the unit ``clk`` runs from its pin at the left end of the spine on a
+trunk of six buffers to the middle of the spine, and from there on a
+four-stage H-tree to the eight slice clock pins. Each slice's tree reaches
+its registers and SRAMs from its clock pin, and the top's own registers hang
+on copies of that tree at the slice pins. The figures so far are estimates
+before detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - SS
+     - FF
+     - Run
+   * - ``clk`` pin to the slice clock pins, from the BUFx2 driver model
+     - 730 to 740 ps
+     - 470 to 478 ps
+     - top run N, global route
+   * - slice clock pin to the slice's registers and SRAMs
+     - 278 to 319 ps
+     - 160 to 195 ps
+     - slice run 8, after the tree
+   * - slice clock pin to the ``prod_`` and ``cons_`` port registers
+     - 283 to 293 ps
+     - 163 to 177 ps
+     - slice run 8, after the tree
+
+The slice's Liberty models carry its insertion range as minimum and maximum
+clock tree paths at SS and FF. The skew across a routed unit with this
+structure has not been measured yet. The last routed pair, with the earlier
+tree, read 344.9 ps at SS.
+
 Reset at power-up
 -----------------
 
