@@ -6,9 +6,11 @@ and recomputing its budgets. Each row below is a case that broke the plan as
 first written, with the fix now in the specification and the test or run that
 covers it. Rows R16 to R20 came from a second reading of the plan, rows
 R24 to R29 from a reading of the changed slice and unit outline, rows R30 to
-R37 from a reading of the first full pass through both levels, and rows R38
+R37 from a reading of the first full pass through both levels, rows R38
 to R46 from a reading of the clock, credit return and test-mode changes that
-followed.
+followed, and rows R47 to R53 from a reading of the clock structure of both
+levels and the crossbar strip. That last reading came after both were built
+and run to global route, so its fixes are still to be made.
 
 .. list-table::
    :header-rows: 1
@@ -414,3 +416,73 @@ followed.
      - The synchronizer has no reset. At power-up it is unknown only until
        the second ``clk`` edge.
      - four-state reset simulation, scan shift simulation (open)
+   * - R47
+     - ``ring_rst_n`` must reach slices 3 and 7 within 1,111 ps of its pin at
+       the left end of the spine. The slice's single Liberty view carries the
+       test-mode path from the reset pin through the reset multiplexer to
+       every register, 561 ps, which leaves the top about 550 ps for 770 um
+       of spine. Top runs M, N and O missed by 6.0, 18.2 and 91.3 ps at SS.
+     - serious
+     - Time the functional bound on a slice view written with ``test_mode``
+       held at 0, where the pin reaches only the synchronizer's first
+       stages, keep the full view for shift and capture, and state how the
+       bound is split between the levels.
+     - top setup on the reset bounds in func and mbist (open)
+   * - R48
+     - The engine input budgets leave out the OCV on the top's 730 to 740 ps
+       from the ``clk`` pin to the slice pins, about 37 ps of setup at SS and
+       15 to 22 ps of hold at FF. The slice repaired its inputs to at least
+       18.7 ps of hold, yet the top read -39.1 ps at FF in run N and took
+       9,624 delay cells, about 3.2 a bit where one was expected, and the
+       window left was about 12 ps.
+     - serious
+     - Carry the top's derate into the slice port budgets, so that the
+       slice repairs the hold margin once in its own netlist, and shorten
+       the ``clk`` trunk where the floorplan allows.
+     - top setup and hold on the engine inputs, delay cells counted in the
+       run table (open)
+   * - R49
+     - The skew allowances add to more than 100 ps. The H-tree's 20 ps and
+       the slice's 80 ps already make 100 ps, the slice's band is not
+       centred on its mean (258, 267 and 305 ps in the first designed tree),
+       so a copy 20 ps from the mean lies outside it, and ``make skew``
+       reads with the derate.
+     - serious
+     - Allow 10 ps between the slice pins (run N: 10.0 ps) and keep every
+       copy inside the band of its slices at SS and FF.
+     - ``make skew`` on a routed unit (open)
+   * - R50
+     - The latency budget still holds run K's H-tree (210 ps) and a six-level
+       slice tree (270 ps), while run N's slice pins see the clock at 730 to
+       740 ps and slice run 8's tree has seven levels with a 289 ps mean, and
+       the FF column is half of SS where the slice's own ratio is 0.57 to
+       0.64.
+     - minor
+     - Restate each segment from top run N and slice run 8 at both corners.
+     - plan's clock distribution section (open)
+   * - R51
+     - The copies are sized to the middle of the slice's Liberty insertion
+       range, which lies 9.5 to 14.5 ps above the slice's mean, and at SS
+       only, while hold is judged at FF, where they came out about 55 ps
+       early against the same range.
+     - minor
+     - Size to the slice's mean at both corners, and report both.
+     - the copy lines of the top's clock tree log (open)
+   * - R52
+     - Each slice chain crosses about ten of the 76 tree branches without a
+       lockup latch, and a hop between branches at 146 and 195 ps at FF
+       needs 60 to 70 ps of hold in the data path. Hops between copies at
+       different columns are alike.
+     - minor
+     - Stitch each chain branch by branch, with a ``DLLx1`` at every change
+       of branch.
+     - floorplan check on chains, shift-mode hold (open)
+   * - R53
+     - ``cons_rd_data`` leaves ``port_data_q`` inside ``u_read_crossbar``,
+       which the strip fence takes whole, so 256 of the 352 output bits sit
+       at least 39 um from the outer edge where the plan places every port
+       register at its pin.
+     - minor
+     - Move the port data register out of ``u_read_crossbar`` or out of the
+       strip's group.
+     - placed check of port register distances (open)
