@@ -160,6 +160,12 @@ Open, each with its figure in `signoff/pending`:
   test-mode path from its reset pins to every register, which takes 561 ps
   of the bound; a trunk of fixed buffers made it worse (run O). Not detail
   routed.
+- A fresh reading of the clock structure and the crossbar strip, after
+  both were built, found three serious faults and four minor ones (design
+  review R47 to R53): the reset bounds beside the slice's test-mode arc,
+  the OCV on the top's part of the clock path missing from the engine input
+  budgets, and skew allowances that add to more than 100 ps. Their fixes
+  are not made yet.
 - Resets and `test_mode` over the unit: flat timing read -244.4 ps in shift
   and capture from rst_n and -256.5 ps in jtag from test_mode. The resets
   are now timed as tester inputs of the 10 ns clock in shift and held high
