@@ -10,7 +10,8 @@ R37 from a reading of the first full pass through both levels, rows R38
 to R46 from a reading of the clock, credit return and test-mode changes that
 followed, and rows R47 to R53 from a reading of the clock structure of both
 levels and the crossbar strip. That last reading came after both were built
-and run to global route, so its fixes are still to be made.
+and run to global route. R50's fix is made, the others are still to be
+made.
 
 .. list-table::
    :header-rows: 1
@@ -459,7 +460,7 @@ and run to global route, so its fixes are still to be made.
        0.64.
      - minor
      - Restate each segment from top run N and slice run 8 at both corners.
-     - plan's clock distribution section (open)
+     - plan's clock distribution section, restated from those runs
    * - R51
      - The copies are sized to the middle of the slice's Liberty insertion
        range, which lies 9.5 to 14.5 ps above the slice's mean, and at SS

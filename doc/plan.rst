@@ -867,21 +867,22 @@ arrival plus the middle of the insertion range in the slice's Liberty model.
 
 The engine inputs set how close the copies must come. An input is launched
 at the top's register mean and captured at a slice port register, so 5% OCV
-applies to the whole clock path of the capture side, about 930 ps at SS and
-560 ps at FF, with nothing in common to take back. Setup at SS and hold at
+applies to the whole clock path of the capture side, about 1,030 ps at SS
+and 650 ps at FF, with nothing in common to take back. Setup at SS and hold at
 FF then share a window that moves 2 ps of setup for 1 ps of hold, whether
 the copies move or delay cells are added. On top run N's placement the copies
 left +103 ps of setup at SS and -39 ps of hold at FF before repair, a window
 of about 25 ps, which repair closes with delay cells on the input paths.
 
 The budget per segment is the target for the flows and for ``make skew``.
-The trunk and the H-tree come from top run K, where the trunk took 393 ps
-and the slice clock pins saw the clock at 602 ps at SS. The slice segment
-comes from the designed tree below on slice run 7's placement, which reached
-its registers and SRAMs 258 to 305 ps after the clock pin at SS (mean 267
-ps) and 146 to 195 ps at FF, before routing. The 359 ps register tree of run K, behind 20
-delay buffers, is what the copy replaces. FF is about half of SS for these
-buffers and wires.
+The trunk and the H-tree come from top run N after global route, where the
+trunk took 394 ps at SS to the middle of the spine, the driver model of the
+``clk`` pin included, and the slice clock pins saw the clock at 730 to 740
+ps. The slice segment comes from slice run 8 after its tree, which reached
+its registers and SRAMs 278 to 319 ps after the clock pin at SS (mean 289
+ps) and 160 to 195 ps at FF (mean 170 ps). The figures are late arrivals
+with the 5% derate, before detailed routing, on views of the slice's
+clock-tree database. FF is 0.6 to 0.7 of SS for these buffers and wires.
 
 .. list-table::
    :header-rows: 1
@@ -892,29 +893,29 @@ buffers and wires.
      - Skew allowed
    * - unit pin to the middle of the spine (trunk)
      - 400 ps
-     - 200 ps
+     - 245 ps
      - shared, none
    * - spine middle to the eight slice clock pins (H-tree)
-     - 210 ps
-     - 105 ps
+     - 350 ps
+     - 235 ps
      - 20 ps between slices
    * - slice clock pin to the slice registers and SRAMs
-     - 270 ps
-     - 160 ps
+     - 290 ps
+     - 170 ps
      - 60 ps inside the slice
    * - slice clock pin to the top's registers beside it (copy of the above)
-     - 270 ps
-     - 160 ps
+     - 290 ps
+     - 170 ps
      - within 20 ps of that slice's mean
    * - unit pin to any register
-     - 880 ps
-     - 465 ps
+     - 1,040 ps
+     - 650 ps
      - 100 ps across the unit
 
-Inside a slice the tree has six levels from the clock pin: a root tree of
-three buffer stages down to the branches, a branch level that is the clock
-gate on a gated branch and a buffer in its place on an ungated one, and two
-levels of leaf buffers. A single root buffer would drive the 76 branches
+Inside a slice the tree has six or seven levels from the clock pin: a root
+tree of three or four buffer stages down to the branches, a branch level
+that is the clock gate on a gated branch and a buffer in its place on an
+ungated one, and two levels of leaf buffers. A single root buffer would drive the 76 branches
 across the whole slice on one net, which is too slow on these wires. Each
 clock gate stands at the middle of its sinks, so its branch starts where its
 registers are. The registers on the ungated clock are split by place into
