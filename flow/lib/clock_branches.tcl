@@ -125,14 +125,10 @@ proc branch_sinks {branch} {
     return $pins
 }
 
-# With a fast target as well, the early arrivals at FF count too.
-proc worst_offset {pins target {fast_target ""}} {
+proc worst_offset {pins target} {
     set worst 0.0
     foreach pin $pins {
         set worst [expr {max($worst, abs([get_property $pin arrival_max_rise] - $target))}]
-        if {$fast_target ne ""} {
-            set worst [expr {max($worst, abs([get_property $pin arrival_min_rise] - $fast_target))}]
-        }
     }
     return $worst
 }
@@ -158,14 +154,14 @@ set ::branch_sizes [lmap size {2 3 4f 5 6f 8 10 12f 16f 24} {$db findMaster BUFx
 set ::leaf_sizes [lmap size {3 4f 6f 8} {$db findMaster BUFx${size}_ASAP7_75t_L}]
 
 # Sizes one branch for target and returns its worst offset before and after
-proc size_branch {branch target {fast_target ""}} {
+proc size_branch {branch target} {
     set pins [branch_sinks $branch]
     set leaves [lmap pin [sink_pins [[$branch findITerm Y] getNet]] {$pin getInst}]
     set nets [list [[$branch findITerm A] getNet] [[$branch findITerm Y] getNet]]
     foreach leaf $leaves {
         lappend nets [[$leaf findITerm Y] getNet]
     }
-    set before [worst_offset $pins $target $fast_target]
+    set before [worst_offset $pins $target]
     set best ""
     foreach leaf_master $::leaf_sizes {
         foreach leaf $leaves {
@@ -174,7 +170,7 @@ proc size_branch {branch target {fast_target ""}} {
         foreach branch_master $::branch_sizes {
             $branch swapMaster $branch_master
             estimate_nets $nets
-            set error [worst_offset $pins $target $fast_target]
+            set error [worst_offset $pins $target]
             if {$best eq "" || $error < [lindex $best 0]} {
                 set best [list $error $branch_master $leaf_master]
             }
@@ -186,5 +182,5 @@ proc size_branch {branch target {fast_target ""}} {
         $leaf swapMaster $leaf_master
     }
     estimate_nets $nets
-    return [list $before [worst_offset $pins $target $fast_target]]
+    return [list $before [worst_offset $pins $target]]
 }

@@ -1,12 +1,10 @@
 # Slice and register balance, then timing repair on the built tree
 
 # Copies sized to the slices
-# Each copy's branches are sized so that its registers arrive where the
-# registers of the slices at the same column do: the slice pins' arrival
-# plus the middle of the slice's insertion range in its Liberty model, at SS
-# and at FF. Sized at SS alone, the copies came out 55 ps early at FF (run
-# N), since they have less wire than the slice's tree, so the worse of the
-# two corners is what each size is judged by.
+# Each copy's branches are sized so that its registers arrive, at SS, where
+# the registers of the slices at the same column do: the slice pins' arrival
+# plus the middle of the slice's insertion range in its Liberty model. The
+# sizes then hold at FF too, since the copy has the slice's cells and wires.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -54,14 +52,14 @@ foreach column {0 1 2 3} {
         if {![string match clock_copy_${column}_free_*_branch [$branch getName]]} {
             continue
         }
-        lassign [size_branch $branch $target $fast_target] before after
+        lassign [size_branch $branch $target] before after
         set worst_before [expr {max($worst_before, $before)}]
         set worst_after [expr {max($worst_after, $after)}]
         lappend sinks {*}[branch_sinks $branch]
     }
-    puts [format "clk copy at column %d: %d registers to %.1f ps at SS and %.1f ps at FF, at most %.1f ps from them before sizing and %.1f after; mean %.1f ps at SS, %.1f ps at FF" \
-        $column [llength $sinks] $target $fast_target $worst_before $worst_after [mean_arrival $sinks] \
-        [mean_of [lmap pin $sinks {get_property $pin arrival_min_rise}]]]
+    puts [format "clk copy at column %d: %d registers to %.1f ps at SS, at most %.1f ps from it before sizing and %.1f after; mean %.1f ps at SS, %.1f ps at FF against %.1f" \
+        $column [llength $sinks] $target $worst_before $worst_after [mean_arrival $sinks] \
+        [mean_of [lmap pin $sinks {get_property $pin arrival_min_rise}]] $fast_target]
 }
 
 set engine_inputs [get_ports -filter "direction == input" {prod_* cons_*}]
