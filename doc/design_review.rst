@@ -467,7 +467,9 @@ made.
        only, while hold is judged at FF, where they came out about 55 ps
        early against the same range.
      - minor
-     - Size to the slice's mean at both corners, and report both.
+     - Size to the slice's mean at both corners, and report both. Sizing
+       against both corners (top run P) did not move the means, so the
+       copy must carry the slice tree's share of wire.
      - the copy lines of the top's clock tree log (open)
    * - R52
      - Each slice chain crosses about ten of the 76 tree branches without a

@@ -324,3 +324,12 @@ with the clock tree and routing stages.
      -
      - not kept
      - top_flow.rst
+   * - top P, run N with copies sized at SS and FF
+     - clock tree; global route stopped
+     - +0.1 after the tree
+     -
+     - +4.9 after the tree
+     -
+     -
+     - not kept
+     - top_flow.rst

@@ -590,3 +590,36 @@ the 1,111 ps bound, since the slice's single Liberty view also carries the
 test-mode path from the reset pin to every register's synchronous reset.
 The trunk was removed again (commit 0b50096). The bound's share inside the
 slice, not the top's wire, is where the next attempt should look.
+
+Run P: copies sized at both corners
+-----------------------------------
+
+The copies of run N arrive about 17 ps early at SS and 55 ps early at FF
+against the middle of the slice's insertion range, because they carry less
+wire than the slice's tree (design review R51). Run P judged each branch
+size by the worse of its two offsets (commit cab34d5, run N's placement and
+views, 3 threads). The means did not move, since a larger or smaller buffer
+shifts both corners together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column 0 copy
+     - Run N (SS only)
+     - Run P (SS and FF)
+   * - mean at SS, against 937.0 ps
+     - 918.0 ps
+     - 916.5 ps
+   * - mean at FF, against 557.9 ps
+     - 505.3 ps
+     - 506.0 ps
+   * - engine inputs before repair, setup at SS / hold at FF
+     - +103.1 / -39.1 ps
+     - +103.1 / -39.1 ps
+   * - hold buffers after the tree
+     - 9,624
+     - 9,628
+
+The change was reverted (commit da3422e) and run P stopped in its global
+route. The FF offset needs the copy to carry the slice tree's share of
+wire, which sizing cannot give.
