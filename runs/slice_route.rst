@@ -657,4 +657,10 @@ could land. It has no routed database, sign-off run or IR figure. Run 8 is
 still the best convergence so far, and the next run takes the flow from
 here to the router's cap of 20 passes and the ECO stage.
 
+Run 8's detailed placement, cells coloured by unit (``make slice-picture``),
+shows the collars (blue) along the SRAM pin edges down each channel, and
+the crossbars (lilac and brown) in the strip above the SRAM row:
+
+.. image:: tsu_slice_placed.png
+
 .. image:: tsu_slice_routed.png
