@@ -659,7 +659,7 @@ here to the router's cap of 20 passes and the ECO stage.
 
 Run 8's detailed placement, cells coloured by unit (``make slice-picture``),
 shows the collars (blue) along the SRAM pin edges down each channel, and
-the crossbars (lilac and brown) in the strip above the SRAM row:
+the crossbars (lilac and dark red) in the strip above the SRAM row:
 
 .. image:: tsu_slice_placed.png
 
