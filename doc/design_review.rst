@@ -10,8 +10,8 @@ R37 from a reading of the first full pass through both levels, rows R38
 to R46 from a reading of the clock, credit return and test-mode changes that
 followed, and rows R47 to R53 from a reading of the clock structure of both
 levels and the crossbar strip. That last reading came after both were built
-and run to global route. R50's fix is made, the others are still to be
-made.
+and run to global route. R50's fix is made and R49's is in the plan, the
+others are still to be made.
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +450,8 @@ made.
        reads with the derate.
      - serious
      - Allow 10 ps between the slice pins (run N: 10.0 ps) and keep every
-       copy inside the band of its slices at SS and FF.
+       copy inside the band of its slices at SS and FF. The plan's budget
+       states both; the copies are not yet inside the band at FF (R51).
      - ``make skew`` on a routed unit (open)
    * - R50
      - The latency budget still holds run K's H-tree (210 ps) and a six-level

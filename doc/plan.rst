@@ -898,7 +898,7 @@ clock-tree database. FF is 0.6 to 0.7 of SS for these buffers and wires.
    * - spine middle to the eight slice clock pins (H-tree)
      - 350 ps
      - 235 ps
-     - 20 ps between slices
+     - 10 ps between slices
    * - slice clock pin to the slice registers and SRAMs
      - 290 ps
      - 170 ps
@@ -906,7 +906,7 @@ clock-tree database. FF is 0.6 to 0.7 of SS for these buffers and wires.
    * - slice clock pin to the top's registers beside it (copy of the above)
      - 290 ps
      - 170 ps
-     - within 20 ps of that slice's mean
+     - inside that slice's band at SS and FF
    * - unit pin to any register
      - 1,040 ps
      - 650 ps
