@@ -935,10 +935,12 @@ stand on the register tree inside the same 60 ps band as every other
 register, placed at their pins on the outer edge. Their hold is repaired in
 the data path. Delay cells go between a pin and its input register, where
 528 ps of setup room is left, and between an output register and its pin,
-where 583 ps is left. The slice repairs hold with a 20 ps margin, which is
-the tolerance of the top's copy against the slice's mean. We expect up to
-one delay cell on each of the 379 input bits and fewer on the 352 output
-bits, about 730 cells a slice at most, which the slice's cell count carries.
+where 583 ps is left. The slice repairs hold with a 20 ps margin against
+the slice's mean. We expected up to one delay cell on each of the 379 input
+bits and fewer on the 352 output bits, about 730 cells a slice at most.
+The top's OCV on its own part of the clock path is not in that margin, and
+top run N needed about three more delay cells a bit on the engine inputs
+(design review R48).
 
 The credit return head is both kinds of register, since
 ``prod_credit_ready`` selects what it loads and it drives the credit
