@@ -621,5 +621,10 @@ shifts both corners together:
      - 9,628
 
 The change was reverted (commit da3422e) and run P stopped in its global
-route. The FF offset needs the copy to carry the slice tree's share of
-wire, which sizing cannot give.
+route. A probe with SLVT buffers in the copies' branches and leaves (a
+throwaway variant of the scripts, stopped after the sizing) did no better:
+the copy of column 0 took 219 ps at SS and 113 ps at FF from the slice pin,
+a ratio of 0.52 against 0.50 with LVT and about 0.66 for the slice's
+Liberty range, and could not be slowed to the SS target. The FF offset
+needs the copy to carry the slice tree's share of wire, which neither size
+nor threshold voltage gives.
