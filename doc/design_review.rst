@@ -10,8 +10,8 @@ R37 from a reading of the first full pass through both levels, rows R38
 to R46 from a reading of the clock, credit return and test-mode changes that
 followed, and rows R47 to R53 from a reading of the clock structure of both
 levels and the crossbar strip. That last reading came after both were built
-and run to global route. R50's fix is made and R49's is in the plan, the
-others are still to be made.
+and run to global route. The fixes of R47 and R50 are made and R49's is in
+the plan, the others are still to be made.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +427,11 @@ others are still to be made.
      - Time the functional bound on a slice view written with ``test_mode``
        held at 0, where the pin reaches only the synchronizer's first
        stages, keep the full view for shift and capture, and state how the
-       bound is split between the levels.
-     - top setup on the reset bounds in func and mbist (open)
+       bound is split between the levels. Made in the view script and
+       stated in the plan (Resets).
+     - top setup on the reset bounds in func and mbist: top run N timed
+       again on functional views of slice run 8's tree, +657.7 ps at SS
+       (estimate, was -18.2)
    * - R48
      - The engine input budgets leave out the OCV on the top's 730 to 740 ps
        from the ``clk`` pin to the slice pins, about 37 ps of setup at SS and

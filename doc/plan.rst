@@ -457,6 +457,17 @@ high, which the capture mode states by case analysis. A reset during a scan
 test is applied only in shift cycles. Outside test mode ``rst_n`` passes the
 synchronizers and stays bounded to one period like the other crossings.
 
+Across the hierarchy the one-period bound on ``rst_n`` and ``ring_rst_n``
+runs from the unit's pin to the first synchronizer stages in each slice. The
+slice's Liberty models are written with ``test_mode`` and its synchronized
+copy held at 0, as in ``func`` and ``mbist``, so the top sees only the pin's
+short path to those stages. A model written with ``test_mode`` free also
+carried the test-mode path from the pin through the synchronizer's
+multiplexer to every register, about 560 ps at SS, which left the top about
+550 ps for the 770 um of spine to the far slices. In shift the same path has
+the 10 ns clock and is timed by the flat timing, and capture holds the pins
+inactive.
+
 What each reset clears and which ports refuse transfers is listed in the
 Interface specification (section Resets). Here is how each domain's reset
 works alone.

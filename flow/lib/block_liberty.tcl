@@ -30,6 +30,19 @@ set ::tsu_views 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# Functional view
+# test_mode is held at 0, as in func and mbist. Left free, the model carried
+# the scan-test path from each reset pin through its synchronizer's bypass to
+# every register (561 ps at SS), which the top's 1,111 ps reset bound cannot
+# take at the far slices, although in those modes the pins reach only the
+# synchronizers. In shift the reset pins have 10 ns and are timed through
+# the bypass by the flat timing, and capture holds them inactive.
+# Case analysis stops at flops, so the synchronized copy is held as well.
+if {[llength [get_ports -quiet test_mode]] > 0} {
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_pins -of_objects [get_nets test_mode_synced] -filter {direction == output}]
+}
+
 # The model holds the insertion delay from the clock pin, without a source
 # latency.
 set_clock_latency -source 0 [all_clocks]
