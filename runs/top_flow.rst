@@ -628,3 +628,39 @@ a ratio of 0.52 against 0.50 with LVT and about 0.66 for the slice's
 Liberty range, and could not be slowed to the SS target. The FF offset
 needs the copy to carry the slice tree's share of wire, which neither size
 nor threshold voltage gives.
+
+Functional slice views
+----------------------
+
+The slice's Liberty models are now written with ``test_mode`` and its
+synchronized copy held at 0 (commit 147f192, design review R47).
+Written that way from slice run 8's clock tree database, the slow model's
+``rst_n`` check against ``clk`` went from 567 ps to -209 ps, ``ring_rst_n``
+from 561 ps to -72 ps, and ``test_mode`` has no arc left. Run N's global
+route timed again on these views, in our own STA session with the flow's
+SDC (3 threads, estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run N, views with ``test_mode`` free
+     - Run N, functional views
+   * - ``rst_n`` / ``ring_rst_n`` to slices 3 and 7, setup at SS
+     - -18.2 ps (``ring_rst_n``)
+     - +657.7 / +669.4 ps
+   * - engine inputs, setup at SS
+     - +0.05 ps
+     - -3.1 ps (``prod_rsv_ring[2]`` of slices 3 and 7)
+   * - engine inputs, hold at FF
+     - at least +10.0 ps (the design's worst hold)
+     - -4.5 ps (``prod_data[188]`` of slice 5)
+   * - setup TNS at SS
+     - -35.7 ps
+     - -13.9 ps
+
+The new views also come from another clock tree database (slice run 8's,
+where the old ones came from an earlier database of the designed tree), so
+the engine inputs moved by a few picoseconds either way. The window there is about
+12 ps (design review R48), and the top's repair must run again on the
+routed slice's views.
