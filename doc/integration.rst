@@ -120,7 +120,12 @@ before detailed routing:
      - slice run 8, after the tree
 
 The slice's Liberty models carry its insertion range as minimum and maximum
-clock tree paths at SS and FF. The skew across a routed unit with this
+clock tree paths at SS and FF. They are written with ``test_mode`` held at 0,
+as in functional operation and MBIST, so each reset pin is checked only
+against the synchronizer stages it reaches there. In scan shift the reset
+pins reach every register through the synchronizers' test-mode path, which
+the models leave out and ``make flat-timing`` times on the netlists at the
+10 ns shift clock. The skew across a routed unit with this
 structure has not been measured yet. The last routed pair, with the earlier
 tree, read 344.9 ps at SS.
 
@@ -257,7 +262,7 @@ from, so they need that file at integration too.
        from the edge pins so that they can be reached (about 85 MB)
    * - Liberty
      - slice
-     - one file per corner, SS, TT and FF
+     - one file per corner, SS, TT and FF, with ``test_mode`` held at 0
    * - netlist, SPEF and SDC
      - slice and unit
      - SDC for each mode, ``func``, ``shift``, ``capture``, ``mbist``, and
