@@ -482,8 +482,12 @@ the plan, the others are still to be made.
        different columns are alike.
      - minor
      - Stitch each chain branch by branch, with a ``DLLx1`` at every change
-       of branch.
-     - floorplan check on chains, shift-mode hold (open)
+       of branch. Made at the slice, once its branches stand: on slice run
+       8's placement its chains changed branch 2,286 times and now carry 167
+       latches, one at each change and one at each chain's end (plan, Scan).
+       The top's own share is not yet stitched this way.
+     - floorplan check on chains, shift-mode hold (open; no routed slice
+       with the new chains yet)
    * - R53
      - ``cons_rd_data`` leaves ``port_data_q`` inside ``u_read_crossbar``,
        which the strip fence takes whole, so 256 of the 352 output bits sit

@@ -40,5 +40,8 @@ foreach iterm [sink_pins $clock_net] {
 set branch_count [free_branches $clock_net $free_pins clock_free]
 puts "Clock tree: $gate_count gated and $branch_count ungated branches"
 
+# Scan chains in branch order, with a lockup latch at each change of branch
+source $::env(TSU_ROOT)/flow/lib/scan_branches.tcl
+
 # Tree for the root net only
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets "clk ring_clk"]
