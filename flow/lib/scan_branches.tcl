@@ -83,7 +83,7 @@ set by_name [dict create]
 foreach inst [$block getInsts] {
     dict set by_name [string map {\\ {}} [$inst getName]] $inst
 }
-set chain_file $::env(SCAN_CHAIN_FILE)
+set chain_file $::env(SCAN_PLACED_CHAIN_FILE)
 set file [open $chain_file]
 set text [read $file]
 close $file
@@ -214,7 +214,7 @@ while {$changed} {
 }
 puts "Scan branches: $removed buffers left without loads removed"
 
-set file [open $chain_file w]
+set file [open $::env(SCAN_CHAIN_FILE) w]
 puts $file "# [$block getName] scan chains, written by flow/lib/scan_stitch.tcl after global placement"
 puts $file "# and put in branch order by flow/lib/scan_branches.tcl once the clock branches stand"
 puts $file "# Names are the flat instance names of the netlist, without Verilog escapes."

@@ -358,8 +358,8 @@ foreach line $lines {
     }
     dict lappend chains $current $line
 }
-file mkdir [file dirname $::env(SCAN_CHAIN_FILE)]
-set out [open $::env(SCAN_CHAIN_FILE) w]
+file mkdir [file dirname $::env(SCAN_PLACED_CHAIN_FILE)]
+set out [open $::env(SCAN_PLACED_CHAIN_FILE) w]
 puts $out "# [$block getName] scan chains, written by flow/lib/scan_stitch.tcl after global placement"
 puts $out "# Names are the flat instance names of the netlist, without Verilog escapes."
 foreach index [lsort -integer [dict keys $chains]] {

@@ -87,7 +87,10 @@ export POST_GLOBAL_PLACE_TCL = $(TSU_FLOW)/lib/scan_stitch.tcl
 export SCAN_CHAIN_COUNT      = 8
 export SCAN_IN_PORT          = scan_in
 export SCAN_OUT_PORT         = scan_out
-export SCAN_CHAIN_FILE       = $(WORK_HOME)/views/tsu_slice.chains
+# The placement's order is kept apart from the final one, which the clock
+# tree stage writes in branch order, so that the stage can run again.
+export SCAN_PLACED_CHAIN_FILE = $(WORK_HOME)/views/tsu_slice.placed.chains
+export SCAN_CHAIN_FILE        = $(WORK_HOME)/views/tsu_slice.chains
 
 # Clock tree
 # cts_prepare.tcl builds every branch below the root and sets CTS_ARGS, so
