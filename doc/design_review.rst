@@ -482,10 +482,11 @@ the plan, the others are still to be made.
        different columns are alike.
      - minor
      - Stitch each chain branch by branch, with a ``DLLx1`` at every change
-       of branch. Made at the slice, once its branches stand: on slice run
-       8's placement its chains changed branch 2,286 times and now carry 167
-       latches, one at each change and one at each chain's end (plan, Scan).
-       The top's own share is not yet stitched this way.
+       of branch. Made at both levels once the branches stand (plan, Scan):
+       on slice run 8's placement the slice chains changed branch 2,284
+       times and take 165 latches, and on top run N's tree the top's shares
+       changed 294 times and take 129. The top also puts a latch at each of
+       the 48 hops between two chains of one slice.
      - floorplan check on chains, shift-mode hold (open; no routed slice
        with the new chains yet)
    * - R53

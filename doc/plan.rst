@@ -549,16 +549,19 @@ differ by a few flops against the allowed 5% (139 flops). A load takes about
 A lockup latch (``DLLx1``) is placed at every hop between clock tree branches:
 between a slice and the top, between ``clk`` and ``ring_clk`` flops, and
 between the branches of one tree. A chain ordered by location alone crosses
-the slice's branches at almost every bin of its serpentine (2,286 changes in
+the slice's branches at almost every bin of its serpentine (2,284 changes in
 the eight chains on slice run 8's placement), so once the branches stand, ahead of the
 clock tree builder, each slice chain is stitched again one branch at a time.
-It keeps its flops and its placement order within a branch, takes the
-branches in the order in which they first appear along it, and gets a latch
-on the launching flop's clock at each change, about 20 per chain. Each slice
-chain also ends in a latch on its last flop's clock, so the hops between the
-four chains of one slice and into the top's share are covered inside the
-slice. Synchronizer flops are left out of the chains, and no chain ends on
-the first stage of a synchronizer. The ``tck`` domain is not scanned.
+Each run of flops between the latches that stitching put in keeps its flops
+and its placement order within a branch, takes the branches in the order in
+which they first appear along it, and gets a latch on the launching flop's
+clock at each change, about 20 per slice chain. The top's share of each
+chain is stitched again the same way on the copies' branches. A slice chain
+can then start and end on any branch, so the top puts a latch in front of
+each slice chain that follows another. A latch at the end of the slice chain
+itself would launch ``scan_out`` on the falling edge, past the slice's 3.5 ns
+shift budget. Synchronizer flops are left out of the chains, and no chain
+ends on the first stage of a synchronizer. The ``tck`` domain is not scanned.
 
 In capture mode ``scan_en`` is held at 0, because capture is launched off
 capture and ``scan_en`` only changes in the slow shift cycles around it.

@@ -38,11 +38,12 @@ top-slice-views:
 # Through detailed placement, with the top's scan chains stitched
 place-top: synth-top top-slice-views
 	$(ORFS_TOP_VIEWS) place
-	test -s $(TOP_RESULTS)/tsu_top.chains
+	test -s $(TOP_RESULTS)/tsu_top.placed.chains
 
 # Clock tree and global route, which stops on overflow
 grt-top: place-top
 	$(ORFS_TOP_VIEWS) grt
+	test -s $(TOP_RESULTS)/tsu_top.chains
 
 # Detailed route, fill, the final report and the GDS with the slices, then
 # the bumps of the routed grid as sign-off's power sources. The sources are

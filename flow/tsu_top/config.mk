@@ -67,6 +67,10 @@ export PLACE_DENSITY         = 0.55
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TSU_FLOW)/tsu_top/scan_stitch.tcl
+# Stitching writes the placement order, and the clock tree stage the final
+# order by branch, so that the stage can run again.
+export SCAN_PLACED_CHAIN_FILE = $(RESULTS_DIR)/tsu_top.placed.chains
+export SCAN_CHAIN_FILE        = $(RESULTS_DIR)/tsu_top.chains
 export POST_RESIZE_TCL       = $(TSU_FLOW)/lib/place_repair.tcl
 export TNS_END_PERCENT       = 5
 # Slew and capacitance are repaired with a margin, since the credit queues'

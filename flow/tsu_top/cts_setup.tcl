@@ -144,6 +144,9 @@ foreach column [lsort -integer [dict keys $column_pins]] {
 }
 lappend ::env(CTS_ARGS) -clk_nets [concat $copy_nets ring_clk jtag_tck]
 
+# Scan chains in branch order, with a lockup latch at each change of branch
+source $::env(TSU_ROOT)/flow/lib/scan_branches.tcl
+
 foreach net $branch_nets {
     $net setDoNotTouch 1
 }

@@ -2,10 +2,10 @@
 #
 # Unit chain c runs from scan_in[c] through four chains of slice c / 2 (the
 # RTL joins those), then a lockup latch, then its share of the top's scan
-# flops, and ends at scan_out[c]. Hops between the slice chains that change
-# clock get a lockup latch as well. The shares are cut from the spine by
-# column, so each chain picks up the flops next to its slice, and ordered
-# along x towards the end of the spine that holds the chain's pins.
+# flops, and ends at scan_out[c]. Every hop between two slice chains gets a
+# lockup latch as well. The shares are cut from the spine by column, so each
+# chain picks up the flops next to its slice, and ordered along x towards the
+# end of the spine that holds the chain's pins.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -155,23 +155,20 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set block_chains [list [expr {4 * $half}] [expr {4 * $half + 1}] [expr {4 * $half + 2}] [expr {4 * $half + 3}]]
     lappend lines "block u_slice_$slice [lindex $block_chains 0]"
 
-    # Hops between the slice's own chains run through the top. Where the next
-    # chain starts on another clock than the one before ends on (chain 7
-    # starts on ring_clk behind chain 6 on clk), a lockup latch on the
-    # launching clock goes in front of the slice's scan input.
+    # Hops between the slice's own chains run through the top. A slice chain
+    # starts and ends on any branch of the slice's tree, or on another clock,
+    # so every hop gets a lockup latch on the launching clock in front of the
+    # slice's scan input.
     foreach from [lrange $block_chains 0 2] to [lrange $block_chains 1 3] {
         set launch [slice_clock_pin $slice_inst "scan_out\[$from\]"]
-        set capture [slice_clock_pin $slice_inst "scan_in\[$to\]"]
-        if {$launch ne $capture} {
-            set input [$slice_inst findITerm "scan_in\[$to\]"]
-            set hop_net [$input getNet]
-            set box [$input getBBox]
-            $input disconnect
-            set latch [add_lockup scan_lockup_${slice}_$to [$launch getNet] $hop_net [$box xMin] [$box yMin]]
-            $input connect [[$latch findITerm Q] getNet]
-            lappend lines "lockup [$latch getName]"
-            incr lockups
-        }
+        set input [$slice_inst findITerm "scan_in\[$to\]"]
+        set hop_net [$input getNet]
+        set box [$input getBBox]
+        $input disconnect
+        set latch [add_lockup scan_lockup_${slice}_$to [$launch getNet] $hop_net [$box xMin] [$box yMin]]
+        $input connect [[$latch findITerm Q] getNet]
+        lappend lines "lockup [$latch getName]"
+        incr lockups
         lappend lines "block u_slice_$slice $to"
     }
 
@@ -266,8 +263,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend lines "end"
 }
 
-# Chain file, copied into the views by make top-views
-set handle [open $::env(RESULTS_DIR)/tsu_top.chains w]
+# Chain file of the placement order, which the clock tree stage puts in
+# branch order
+set handle [open $::env(SCAN_PLACED_CHAIN_FILE) w]
 puts $handle [join $lines "\n"]
 close $handle
 set lengths {}
