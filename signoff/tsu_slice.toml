@@ -117,7 +117,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "lockup latches of the scan chains, at each hop from ring_clk to clk flops, open while the launching clock is low"
+reason = "lockup latches of the scan chains, at each hop between clocks or clock tree branches, open while the launching clock is low"
 
 # Peak power is MBIST with every SRAM cycling, each taken at 4 mW, as the
 # specification's IR-drop target asks.
