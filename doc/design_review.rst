@@ -496,5 +496,13 @@ the plan, the others are still to be made.
        register at its pin.
      - minor
      - Move the port data register out of ``u_read_crossbar`` or out of the
-       strip's group.
+       strip's group. Tried at global placement of slice run 8's netlist:
+       out of the group, the registers came only 3.5 um nearer their pins
+       (median 47.3 to 43.8 um, 244 of 256 still over 39 um), since the
+       placer holds them between their sources in the strip and the pins. A
+       fence at the pins would put 256 registers into the outer band's
+       right half, where run 8's last router violations are (the token table
+       around (160, 120) um), so the registers stay in the strip until the
+       router converges there. Slice run 8 met setup at every endpoint
+       after the tree (+17.5 ps), these outputs among them.
      - placed check of port register distances (open)
