@@ -664,3 +664,45 @@ the crossbars (lilac and dark red) in the strip above the SRAM row:
 .. image:: tsu_slice_placed.png
 
 .. image:: tsu_slice_routed.png
+
+Scan chains by clock branch
+---------------------------
+
+The chains were stitched by location after global placement, and the
+designed tree's 76 branches, built later, cut across them: on run 8's
+placement the eight chains changed branch 2,284 times with no lockup latch
+(design review R52), and the shift paths across those hops took hold
+buffers instead. ``scan_branches.tcl`` now restitches every run of flops
+once ``cts_prepare.tcl`` has built the branches, one branch after another,
+with a ``DLLx1`` on the launching flop's clock at each change. A clock tree
+stage on run 8's placement (commit 0e2ef46 and later, 1 thread, our own
+test folder, not routed) read:
+
+.. code-block:: text
+
+   Scan branches: 2284 changes of branch, 165 lockup latches added
+   Scan branches: 33 buffers left without loads removed
+   Clock tree: 76 branches balanced to 371.7 ps, sinks at most 49.6 ps from it before and 33.2 after
+   [INFO RSZ-0032] Inserted 4837 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage on run 8's placement
+     - Run 8 (12 threads)
+     - Chains by branch (1 thread)
+   * - lockup latches in the slice
+     - 2
+     - 167
+   * - hold buffers
+     - 6,752
+     - 4,837
+   * - setup / hold after the tree (ps)
+     - +17.5 / +9.1
+     - +19.9 / +9.6
+
+The chains keep their flops, so their lengths are unchanged (730 and 731).
+The scan wire estimated from cell to cell grows from about 11,200 um to
+19,250 um over the eight chains, about 1% of the routed wire. The thread
+counts differ, so the timing columns compare only roughly. No slice has
+been routed with these chains yet.
