@@ -703,6 +703,6 @@ test folder, not routed) read:
 
 The chains keep their flops, so their lengths are unchanged (730 and 731).
 The scan wire estimated from cell to cell grows from about 11,200 um to
-19,250 um over the eight chains, about 1% of the routed wire. The thread
+19,200 um over the eight chains, about 1% of the routed wire. The thread
 counts differ, so the timing columns compare only roughly. No slice has
 been routed with these chains yet.
