@@ -664,3 +664,70 @@ where the old ones came from an earlier database of the designed tree), so
 the engine inputs moved by a few picoseconds either way. The window there is about
 12 ps (design review R48), and the top's repair must run again on the
 routed slice's views.
+
+Run Q: run N's global route detail-routed (stopped)
+---------------------------------------------------
+
+Run N's global route went into the detailed router on the abstract of the
+designed slice tree's clock-tree database (3 threads, commit 147f192). The
+first pass left 7,662 violations after 75 minutes, and the second was at
+20% with 5,863 after another 30 minutes when we stopped it, to give its
+cores to run R. The abstract of a routed slice keeps the slice's wires
+within 2 um of its edges, so routing at the slice edges on this one would
+have had to be redone anyway.
+
+Run R: chains by branch and functional views
+--------------------------------------------
+
+Run R placed run L's floorplan again with the stitching of commit 53f4652
+(a lockup latch at every hop between two chains of one slice) and took it
+through the tree and global route, where ``scan_branches.tcl`` restitched
+the top's shares on the copies' branches (design review R52). The slice
+views are the functional ones written from slice run 8's tree (estimate),
+3 threads. Timing is from our own STA session on the global route with the
+flow's SDC.
+
+.. code-block:: text
+
+   Scan stitch: 16 chains of 3122 to 3123 flops, 66 lockup latches, 20 buffers removed
+   Scan branches: 273 changes of branch, 128 lockup latches added
+   Engine inputs: worst setup slack 116.2 ps at slow
+   Engine inputs: worst hold slack -43.6 ps at fast
+   [INFO RSZ-0032] Inserted 10666 hold buffers.
+   Total          7068999        481356            6.81%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after global route
+     - Run N (old views)
+     - Run R
+   * - lockup latches in the top's chains
+     - 18
+     - 194
+   * - hold buffers at the tree
+     - 9,624
+     - 10,666
+   * - setup WNS at SS (ps)
+     - -18.2 (reset bound)
+     - -7.1 (``prod_rsv_ring[1]`` of slice 4, the only endpoint)
+   * - engine inputs, hold at FF (ps)
+     - at least +10.0
+     - +11.9
+   * - reset bounds to slices 3 and 7 (ps)
+     - -18.2
+     - +414.6
+   * - ``prod_credit_ready`` setup at SS (ps)
+     - +126.6
+     - +108.0
+   * - slice clock pins at SS / FF (ps)
+     - 730 to 740 / 470 to 478
+     - 694.5 to 714.9 / 440.0 to 458.0
+
+The chains and the reset bounds came out as intended. Two things got worse
+against run N. The slice pins now spread over 20.4 ps instead of 10, with
+slices 2 and 6 latest, against the 10 ps of the plan's budget (design
+review R49); the H-tree is the same, so the new placement around its
+segments is the cause to look at. And the engine inputs miss setup by
+7.1 ps at one pin while they keep 11.9 ps of hold at FF, the window of
+design review R48 again. Run R was not detail-routed.
