@@ -333,3 +333,30 @@ with the clock tree and routing stages.
      -
      - not kept
      - top_flow.rst
+   * - top Q, run N detail-routed on the clock-tree abstract
+     - detailed route, stopped in the second pass
+     - as run N
+     -
+     -
+     - 0
+     - 7,662 after the first pass
+     - not kept
+     - top_flow.rst
+   * - slice, clock tree stage with chains by branch (run 8's placement)
+     - clock tree
+     - +19.9
+     -
+     - +9.6, 4,837 hold buffers
+     -
+     -
+     - not kept
+     - slice_route.rst
+   * - top R, chains by branch, functional slice views
+     - global route
+     - -7.1 (engine input)
+     - -0.01
+     - +10.1 at FF
+     - 0
+     -
+     - not kept
+     - top_flow.rst
