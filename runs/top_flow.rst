@@ -727,7 +727,11 @@ flow's SDC.
 The chains and the reset bounds came out as intended. Two things got worse
 against run N. The slice pins now spread over 20.4 ps instead of 10, with
 slices 2 and 6 latest, against the 10 ps of the plan's budget (design
-review R49); the H-tree is the same, so the new placement around its
-segments is the cause to look at. And the engine inputs miss setup by
+review R49). The buffers stand exactly where run N had them, and the
+difference lies in one wire: the right half buffer's net takes 38.2 ps at
+SS from its output to column 2's input, where the left one takes 22.0 ps to
+column 0's, so the global route gave the right half's net a slower path
+through the new placement. The H-tree's nets need their layers fixed for
+routing, as their buffers are. And the engine inputs miss setup by
 7.1 ps at one pin while they keep 11.9 ps of hold at FF, the window of
 design review R48 again. Run R was not detail-routed.
