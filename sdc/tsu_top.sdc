@@ -122,10 +122,13 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # Mode signals into the slices
 # mbist_en and test_mode leave TAP registers for every slice, where both pass
 # tsu_sync into clk at the pin. test_mode also reaches the slice's ring_clk
-# reset synchronizers as a static level.
-set slice_modes [get_pins {u_slice_*/mbist_en u_slice_*/test_mode}]
+# reset synchronizers as a static level. The slice's models are written with
+# test_mode at 0 and have no arc from it, so at this level only mbist_en
+# ends at a check. On the netlists, test_mode's path into each slice's
+# synchronizer is bounded by the tck-to-clk crossing above.
+set slice_modes [get_pins {u_slice_*/mbist_en}]
 set_max_delay 1111 -ignore_clock_latency -to $slice_modes
-# The slices resynchronize or hold these, so no hold relation exists.
+# The slices resynchronize these, so no hold relation exists.
 set_false_path -hold -to $slice_modes
 
 # Scan inputs outside shift
