@@ -21,7 +21,7 @@ ORFS_TOP   = $(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/tsu_top/co
 	WORK_HOME=$(TOP_WORK) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 OPENROAD   = openroad -no_init -no_splash -exit
 
-.PHONY: synth-slice gp-slice check-gp-slice place-slice synth-top early early-slice early-top check-floorplan slice-picture slice-report cts-slice cts-report route-slice eco-slice slice-views
+.PHONY: synth-slice gp-slice check-gp-slice place-slice synth-top early early-slice early-top check-floorplan slice-picture slice-routed-picture slice-report cts-slice cts-report route-slice eco-slice slice-views
 
 synth-slice:
 	$(ORFS_SLICE) synth
@@ -94,6 +94,14 @@ slice-picture: $(SLICE_WORK)/placed.ok
 	BOXES_ODB=$(SLICE_RESULTS)/3_place.odb BOXES_OUT=$(SLICE_WORK)/placed_boxes.txt \
 		$(OPENROAD) -threads 1 flow/lib/layout_boxes.tcl
 	python3 flow/lib/layout_picture.py $(SLICE_WORK)/placed_boxes.txt runs/tsu_slice_placed.png
+
+# Picture of the routed slice for runs/ and the README, drawn by KLayout from
+# its GDS, signal metal from M2 to M4 (M5 and M6 also carry the grid)
+SLICE_PICTURE_GDS ?= $(SLICE_RESULTS)/6_final.gds
+slice-routed-picture:
+	test -s $(SLICE_PICTURE_GDS)
+	$(PYTHON_EXE) flow/lib/layout_image.py $(SLICE_PICTURE_GDS) \
+		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/tsu_slice_routed.png 900 M2,M3,M4
 
 # Placed timing by unit and a global-route congestion estimate, outside CI
 slice-report: $(SLICE_WORK)/placed.ok
