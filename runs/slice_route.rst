@@ -663,6 +663,56 @@ the crossbars (lilac and dark red) in the strip above the SRAM row:
 
 .. image:: tsu_slice_placed.png
 
+Run 9: run 8 routed to the router's cap
+---------------------------------------
+
+Run 9 took run 8's global route (same databases, so the same netlist,
+placement and tree) through detailed routing, fill, the final report and
+GDS, with the scripts of commit 308f37e for those stages, 12 threads. The
+router repeated run 8's passes exactly and went on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Passes
+     - Violations after each
+     - Minutes each
+   * - 1 to 6
+     - 42,130, 17,702, 15,969, 3,528, 1,593, 978
+     - 21, 22, 15, 16, 11, 8
+   * - 7 to 14
+     - 519, 423, 347, 271, 171, 132, 121, 93
+     - 5, 6, 5, 9, 9, 10, 11, 19
+   * - 15 to 21
+     - 30, 30, 4, 4, 4, 4, 4
+     - 12, 6, 15, 0.2, 0.3, 0.7, 0.3
+
+Detailed routing took 3 h 22 min at a peak of 27.4 GB, and the flow's stages
+after it 14 minutes. The four violations left are M4 spacing and
+end-of-line faults between the read data wires of bank 4 (bits 16, 17 and
+121) and the SRAM's own pin-edge shapes, at x = 138.7 um:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+   	srcs: net:g_bank\[4\].sram_read_data\[16\] inst:g_bank\[4\].u_sram/u_macro
+   	bbox = (138.7340, 26.4480) - (138.8050, 26.4720) on Layer M4
+
+The router stopped working on them after pass 17, so it has no way around
+them from this placement; the ECO stage routes such nets again from
+scratch. The wire is 645,836 um with 745,964 vias. The flow's final report
+with extracted parasitics reads:
+
+.. code-block:: text
+
+   slow   max  worst slack -6.5
+   slow   min  worst slack 11.8
+   fast   max  worst slack 158.7
+   fast   min  worst slack 2.3
+   tns max -8.2
+
+The routed slice, signal metal M2 to M4 (``make slice-routed-picture``):
+
 .. image:: tsu_slice_routed.png
 
 Scan chains by clock branch
