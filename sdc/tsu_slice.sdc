@@ -84,8 +84,17 @@ if {$tsu_mode eq "shift"} {
     # Otherwise the pins assert asynchronously and are released through
     # tsu_reset_sync, so each is bounded like a crossing.
     set_max_delay 1111 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-    # The release is resynchronized, so the pin has no hold relation to a clock.
-    set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+    if {$tsu_mode eq "flow"} {
+        # The flow repairs hold and removal from the pins as shift times
+        # them. Slice run 9 missed removal in shift by 8.1 ps at FF from
+        # ring_rst_n to its synchronizer, which the flow had not seen.
+        set_input_delay {*}$clk_edge 0 [get_ports rst_n]
+        set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
+    } else {
+        # The release is resynchronized, so the pin has no hold relation to
+        # a clock.
+        set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+    }
 }
 
 # Static inputs
