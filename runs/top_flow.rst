@@ -738,3 +738,10 @@ ps as well, with slices 1 and 5 latest, so the layer range alone does not
 balance them. The H-tree's four nets of a stage need to be routed alike. And the engine inputs miss setup by
 7.1 ps at one pin while they keep 11.9 ps of hold at FF, the window of
 design review R48 again. Run R was not detail-routed.
+
+Timed again on the views of routed slice run 9 (functional, from its
+extracted parasitics), run R's global route reads setup -2.7 ps at SS at
+the same pin (the only miss) and hold -1.0 ps at FF on ``cons_rd_valid[1]``
+of slice 2, with the reset bounds and ``prod_credit_ready`` (+115.6 ps)
+met. The routed slice's models put its clock tree paths at 245.9 to
+339.9 ps at SS.
