@@ -96,8 +96,9 @@ Inside the unit ``clk`` runs from its pin at the left end of the spine on a
 trunk of six buffers to the middle of the spine, and from there on a
 four-stage H-tree to the eight slice clock pins. Each slice's tree reaches
 its registers and SRAMs from its clock pin, and the top's own registers hang
-on copies of that tree at the slice pins. The figures so far are estimates
-before detailed routing:
+on copies of that tree at the slice pins. The top's figures are estimates
+before detailed routing, the slice's come from a routed and extracted
+slice:
 
 .. list-table::
    :header-rows: 1
@@ -107,13 +108,13 @@ before detailed routing:
      - FF
      - Run
    * - ``clk`` pin to the slice clock pins, from the BUFx2 driver model
-     - 730 to 740 ps
-     - 470 to 478 ps
-     - top run N, global route
+     - 694.5 to 714.9 ps
+     - 440.0 to 458.0 ps
+     - top run R, global route
    * - slice clock pin to the slice's registers and SRAMs
-     - 278 to 319 ps
-     - 160 to 195 ps
-     - slice run 8, after the tree
+     - 245.9 to 322.1 ps
+     - 157.3 to 219.3 ps
+     - slice run 9, routed, from its Liberty models
    * - slice clock pin to the ``prod_`` and ``cons_`` port registers
      - 283 to 293 ps
      - 163 to 177 ps
