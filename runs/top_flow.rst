@@ -735,7 +735,7 @@ through the new placement (the right half's net on M4, the other three of
 its stage on M6). A probe on run R's tree with every clock net held to M6
 and M7 (our own global route session, no repair) spread the pins over 19.6
 ps as well, with slices 1 and 5 latest, so the layer range alone does not
-balance them. The H-tree's four nets of a stage need to be routed alike. And the engine inputs miss setup by
+balance them. The two nets of each H-tree stage need to be routed alike. And the engine inputs miss setup by
 7.1 ps at one pin while they keep 11.9 ps of hold at FF, the window of
 design review R48 again. Run R was not detail-routed.
 

@@ -12,45 +12,39 @@ in ASAP7 for 900 MHz at the slow corner.
 
 ![routed slice](runs/tsu_slice_routed.png)
 
-The design is **not signed off**. Both levels reach GDS. The slice of record
-is the slice after its ECO stage (attempt 10 on routed run 4), whose full
-`signoff run` passes 23 checks and leaves routing (one violation), IR drop,
-slack, clocks and slew open (runs/slice_eco.rst). The only routed top is
-run D, which was routed on views estimated from the slice's clock-tree
-database (runs/top_flow.rst). Slice runs 5 and 6, with the present grid and
-repair margins, routed globally without overflow and with setup met, but
-their detailed routing converges slowly, about 2.5 hours for six to nine
-passes with about 1,100 to 1,250 violations left, all in one dense cluster
-of the line index logic at the outer edge (runs/slice_route.rst; run 5 built
-at commit 7ba3f6f, run 6 at commit 71e48ea with one site of cell padding
-added). Their
-flows differ from run 4's, so the figures below belong to runs that the
-present scripts no longer rebuild exactly. The plan now defines one clock
-structure across both levels, a credit return buffer beside its pins and a
-synchronized `test_mode` in each slice (doc/plan.rst, reviewed as rows R30
-to R46 of doc/design_review.rst). The reset constraints in the test modes,
-the credit return buffer with its floorplan region and the `test_mode`
-synchronizer are implemented, and so is the clock structure at both levels:
-the slice's designed tree, and at the top a four-stage H-tree to the slice
-pins with the top's registers on copies of the slice tree. Slice run 7
-(commit e0a773b) was the first run with the RTL changes. Slice run 8 (commits
-76c3bb1 and c8af702) releases the placement fences before legalization,
-which had packed the SRAM collars against the channel ends, and routes
-faster than any run before it: 978 violations after six passes (run 7:
-2,634) and 93 after fourteen, when it was stopped without a routed database
-(runs/slice_route.rst). On views of the designed slice tree,
-top run N's global route meets every clk path at SS and hold at FF, apart
-from the reset bounds to the far slices (estimate; runs/top_flow.rst).
-Neither has been signed off yet.
+The design is **not signed off**. Both levels reach GDS. The newest routed
+slice is run 9 (run 8's placement and designed clock tree, routed to the
+router's cap of passes at commit 308f37e, no ECO yet): its detailed routing
+took 3 h 22 min and left 4 violations at one SRAM's pin edge, and the
+sign-off checks run on it pass placement, grid, power, LVS, DRC (75 of 375
+windows), corners and parasitics, with setup 6.5 ps short at two clock gate
+enables, removal in shift 8.1 ps short at FF on `ring_rst_n`, 32 pins up to
+345 ps against the 320 ps slew limit and one clock leaf at 103 ps of slew
+at TT (runs/slice_route.rst; the slice's pending rows still quote ECO
+attempt 10, the last slice through the whole sign-off run). The only routed
+top is run D, which was routed on views estimated from an old slice tree
+(runs/top_flow.rst). The clock structure of the plan is implemented at both
+levels: the slice's designed tree, and at the top a four-stage H-tree to the
+slice pins with the top's registers on copies of the slice tree. The slice's
+Liberty models are now written with `test_mode` held at 0, which closed the
+reset bounds across the unit (design review R47), and the scan chains are
+stitched again branch by branch once the clock branches stand, with a
+lockup latch at every change of branch at both levels (R52). Top run R, with
+both, meets every clk path at its global route apart from one engine input
+(-2.7 ps of setup at SS and -1.0 ps of hold at FF on the views of routed
+slice run 9; estimate, not detail-routed; runs/top_flow.rst).
 
 ## Targets and results
 
 Testbench figures come from `make bench` (Verilator, RTL with the project's
 SRAM model) in the CI run at commit 86cd2d0. Layout figures come from the
 runs in `runs/`, at SS with 5% derates and 33 ps setup uncertainty: slice
-ECO attempt 10 (routed run 4 built at commit 27a4be1, the ECO script of
-commit 51bb5e4, signed at commit 07f6964), and top run D (built at commit
-c5afcf6, signed at commit 86cd2d0 with the views of routed slice run 4).
+run 9 (built to its global route at commits 76c3bb1 and c8af702, routed at
+commit 308f37e, its sign-off checks run in groups at commit 4547f43) where
+the row says so, else slice ECO attempt 10 (routed run 4 built at commit
+27a4be1, the ECO script of commit 51bb5e4, signed at commit 07f6964), and
+top run D (built at commit c5afcf6, signed at commit 86cd2d0 with the views
+of routed slice run 4).
 The own checks ran at commit 8d047fa, and the scan, MBIST and reset
 simulations at commit 4f8f5cc, on slice run 4 with top run D. Figures that
 rest on the typical-only SRAM Liberty or on estimated slice views are
@@ -66,17 +60,17 @@ estimates.
 | MBIST March C- on 64 macros, through the TAP | at most 3,000 clk cycles | 2,719 on RTL (upper bound: the TAP is polled every 6 TCK); done between 2,500 and 2,626 on the routed netlists | bench run `mbist`; `make mbist-sim` on slice run 4 with top run D |
 | slice cells | planned 52,000, at most 78,000 buffers and ties aside | 44,211 at synthesis, 39,732 routed buffers and ties aside | slice ECO attempt 10 signoff |
 | top's own cells | planned 28,000, at most 42,000 buffers and ties aside | 18,488 at synthesis, 30,071 routed (16,884 buffers and ties aside); 27,999 after global route in run J | top run D signoff; top run J |
-| slice setup and hold, four modes, SS and FF, extracted | clean | setup -19.3 ps at SS (8 clock gate enables), hold -19.0 ps at SS and -27.5 ps at FF in every mode, behind a clock leaf that the ECO delayed (estimate: SRAM arcs) | slice ECO attempt 10 signoff |
+| slice setup and hold, four modes, SS and FF, extracted | clean | setup -6.5 ps at SS (2 clock gate enables, TNS -8.2 ps) in func, capture and mbist; removal -8.1 ps at FF in shift (ring_rst_n to its synchronizer); hold met in every mode (estimate: SRAM arcs) | slice run 9 before its ECO, `signoff run --only slack` |
 | top setup and hold, five modes, slice views | clean | setup -186.7 ps at SS (prod_credit_ready into the slices, 159 endpoints), hold -26.5 ps at SS (slice credit outputs into the crossbar), output hold -10.2 ps at SS (estimate: run D was routed on estimated slice views) | top run D signoff |
 | flat setup and hold across both levels | clean | setup at SS -42.4 ps in func and mbist (prod_credit_ready into the slices), -244.4 ps in shift and capture (rst_n to the far slices) and -256.5 ps in jtag (test_mode to the far slices); hold -43.6 ps at SS (slice credit outputs into the crossbar) and -35.6 ps at FF (engine data inputs into the slices) in every mode; no driver of a wire without parasitics (func at SS, run again at commit fa819b5) | `make flat-timing` on slice run 4 with top run D |
-| slew and capacitance | Liberty's | slice: 130 pins over 320 ps at SS, up to 362 ps; capacitance clean | slice ECO attempt 10 signoff |
+| slew and capacitance | Liberty's | slice: 32 pins over 320 ps at SS, up to 345 ps; capacitance clean | slice run 9 before its ECO, `signoff run --only electrical` |
 | SLVT share | under 28% of cells | 0.75% slice, 0.95% top's own, 0.76% unit | `make slvt` on slice run 4 and top run D |
-| slice utilization | 53% | 51.8% placed, 54.4% routed | `make check-floorplan`; slice run 4 signoff |
-| skew | 80 ps in a slice, 100 ps across the unit | slice 93.3 ps at SS, 78.4 ps at FF; unit 344.9 ps at SS, 181.0 ps at FF, from the slices' SRAM clocks to the credit crossbar | `make skew` on slice run 4 with top run D |
-| static IR drop at 1.25 times peak | 0.4% slice, 2.0% top at peak | slice 0.68% VDD, 0.63% VSS on the MBIST workload with 4 mW a macro (estimate: SRAM power); top 6.36% VDD, 5.17% VSS at 484.6 mW as routed in run D, each slice at its own run's 59.65 mW, and 2.54% VDD, 2.51% VSS with the present grid rebuilt on run D's database | slice ECO attempt 10 signoff; power and ir runs on top run D at commits 8d047fa and 2e000cb |
+| slice utilization | 53% | 51.8% placed (run 4), 54.0% routed (run 9) | `make check-floorplan`; slice run 9, `signoff run --only placement` |
+| skew | 80 ps in a slice, 100 ps across the unit | slice port registers 41.5 ps at SS (sign-off's port skew, slice run 9); slice 93.3 ps at SS, 78.4 ps at FF and unit 344.9 ps at SS, 181.0 ps at FF, from the slices' SRAM clocks to the credit crossbar (slice run 4 with top run D) | `signoff run --only clocks` on slice run 9; `make skew` on slice run 4 with top run D |
+| static IR drop at 1.25 times peak | 0.4% slice, 2.0% top at peak | slice 0.24% VDD, 0.23% VSS on the MBIST workload with 4 mW a macro, 57.45 mW (slice run 9, estimate: SRAM power); top 6.36% VDD, 5.17% VSS at 484.6 mW as routed in run D, each slice at its own run's 59.65 mW, and 2.54% VDD, 2.51% VSS with the present grid rebuilt on run D's database | slice run 9, `signoff run --only power,ir`; power and ir runs on top run D at commits 8d047fa and 2e000cb |
 | scan chains | 8 per slice, 16 top chains within 5% | slice 8 chains of 730 and 731 flops; top 16 chains of 3,122 and 3,123 flops, 0.03% apart, 18 lockup latches; `make chain-balance` passes | `make chain-balance` on slice run 4 with top run D |
 | scan shift through every chain | passes | 16 chains, 3,379 shifts | `make scan-sim` on slice run 4 with top run D |
-| routing and DRC | clean | slice: 1 router violation (M3 spacing), DRC deck with no marker outside the 16 rules that stock blocks break (75 of 375 windows), LVS clean; top: run D 0 router violations on its estimated abstract, and against the routed slices in the GDS 15 shorts and 1,790 DRC markers at the slice edges | slice ECO attempt 10 and top run D signoff |
+| routing and DRC | clean | slice run 9: 4 router violations (M4 spacing at bank 4's SRAM pin edge), DRC deck with no marker outside the 17 rules that stock blocks break (75 of 375 windows), LVS clean; top: run D 0 router violations on its estimated abstract, and against the routed slices in the GDS 15 shorts and 1,790 DRC markers at the slice edges | slice run 9, `signoff run --only routing,drc,lvs`; top run D signoff |
 | coverage of lines and branches | 90% | 100% and 100% at the slice | slice run 4 signoff, and in CI |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at the top, 28 of 30 and 18 of 20 at the slice | `signoff run --only mutants` at commit 9713264 |
 | protocol models | no error, under 5 minutes | both pass, 15 s and 115 s | `make model` |
@@ -116,78 +110,59 @@ Closed:
   check-cases`, `make sim-failing-cases`). On slice run 4 with top run D,
   scan-sim, mbist-sim, reset-sim-gate, slvt and utilization pass
   (with chain-balance and check-top-floorplan, which ran on them for the first time; flat-timing and skew fail with their figures).
+- Slice static IR drop: 0.24% on VDD and 0.23% on VSS against 0.4% on
+  routed slice run 9 with the present grid (M5 stripe pairs at 2.7 um, none
+  in the SRAM halos), at 57.45 mW on the MBIST workload (estimate: SRAM
+  power).
+- The reset bounds across the unit: the slice's Liberty models are written
+  with `test_mode` held at 0, and top run R reads +414.6 ps on them at its
+  global route (design review R47; estimate).
+- Scan chains restitched branch by branch with a lockup latch at every
+  change of clock branch, at both levels (design review R52): 165 latches
+  in the slice on run 8's placement and 128 plus 48 at the top in run R.
 
 Open, each with its figure in `signoff/pending`:
 
-- Slice timing and clocks after the ECO (attempt 10): setup -19.3 ps at
-  SS on clock gate enables, hold -27.5 ps at FF and port register skew
-  83.5 ps at SS. The hold and skew misses sit behind one clock leaf that
-  the ECO's far-sink step delayed by 62 ps, because it took two leaf
-  buffers for registers. flow/tsu_slice/eco.tcl now takes register, gate
-  and macro clock pins only, which has not been routed yet; the stage takes
-  about three hours and 26 GB.
-- Slice slew: 130 pins over 320 ps at SS, up to 362 ps, on the write
-  crossbar's select nets (545 up to 470 ps before the ECO). Clock slew is
-  60.8 ps at TT against 60.
-- Slice routing: one M3 spacing violation after the ECO's 30 router passes.
-- Slice IR drop: 0.68% against 0.4%, at the ends of the channel rows
-  beside the SRAMs, where a 0.018 um M2 rail is fed from one side through a
-  single-cut via stack. The slice grid now has M5 stripes at 2.7 um per
-  pair, none in the SRAM halos or within 0.5 um of an SRAM edge, and a pair
-  at both ends of every stretch between them. The flow's own IR analysis
-  reads it as 0.35% on the placed slice of run 5 (0.77% for run 4's grid),
-  a relative figure only. No routed slice has this grid yet, so no signoff
-  figure exists for it.
-- Slice routing time: runs 5 to 7 left 1,250 to 2,634 violations after six
-  router passes of about 2.5 to 3 hours, in the line index logic (runs 5
-  and 6) and then at the tops of the SRAM channels (run 7), where the
-  legalizer had packed the collars against the channel ends. Run 8 releases
-  the fences before legalization, and its router left 978 violations after
-  six passes in 1 h 48 min and 93 after fourteen in about 2 h 55 min, mostly
-  in the token table logic and at the mouth of channel 2. It was stopped
-  there; the router's cap of 20 passes, the ECO stage and the sign-off run
-  on it are next.
+- Slice run 9 before its ECO (routed at commit 308f37e): setup -6.5 ps at
+  SS at two clock gate enables, removal in shift -8.1 ps at FF from
+  `ring_rst_n` to its synchronizer (the flow's SDC now times the reset pins
+  for repair, not yet run), 32 pins up to 345 ps against the 320 ps slew
+  limit on read crossbar gates, one clock leaf at 103 ps of slew at TT
+  (mbist_clear_q, 30 pins), and 4 router violations at bank 4's SRAM pin
+  edge. The ECO stage, which reroutes such nets and repairs the rest, has
+  not run on it; on run 4 it took about three hours and 26 GB.
+- Slice routing time: run 9's detailed routing took 3 h 22 min to reach 4
+  violations (21 passes, the last four without progress), about 3 h 20 min
+  of it to get there. With synthesis, placement, the tree and the ECO, the
+  slice alone is still over 6 hours, so `make signoff` has not been timed
+  end to end.
 - Top: engine inputs against the slices' input hold arcs (design review
-  R26). Run D, routed with the balance by delay buffers, missed setup by
-  186.7 ps at prod_credit_ready, and run L by 153.3 ps on the engine inputs
-  after the credit return buffer moved beside its pins. The top's registers
-  now hang on copies of the slice tree at each column of slices, and on
-  views of the designed slice tree (estimate) top run N's global route
-  meets every clk path at SS (engine inputs +0.05 ps, prod_credit_ready
-  +126.6 ps) and hold at FF (+10.0 ps), with about 9,600 delay cells on the
-  engine inputs. The reset bounds of one clk period to slices 3 and 7 are
-  18.2 ps short (ring_rst_n). The slice's single Liberty view carries the
-  test-mode path from its reset pins to every register, which takes 561 ps
-  of the bound; a trunk of fixed buffers made it worse (run O). Not detail
-  routed.
-- A fresh reading of the clock structure and the crossbar strip, after
-  both were built, found three serious faults and four minor ones (design
-  review R47 to R53): the reset bounds beside the slice's test-mode arc,
-  the OCV on the top's part of the clock path missing from the engine input
-  budgets, and skew allowances that add to more than 100 ps. Their fixes
-  are not made yet.
-- Resets and `test_mode` over the unit: flat timing read -244.4 ps in shift
-  and capture from rst_n and -256.5 ps in jtag from test_mode. The resets
-  are now timed as tester inputs of the 10 ns clock in shift and held high
-  by case analysis in capture, at both levels, which no flat timing run has
-  read yet. Each slice now synchronizes `test_mode` into `clk` at its pin
-  (design review R32, R44 to R46); no flat timing run has read it yet.
-- Skew: 93.3 ps in the slice at SS against 80 ps, and 344.9 ps across the
-  unit, from the slices' SRAM clocks to the credit crossbar, against 100 ps
-  (slice run 4 with top run D, the last pair that was routed and
-  extracted). The slice's designed tree reads 41.0 ps at SS and 35.2 ps at
-  FF after the tree in run 8 (`make cts-report`), and top run N's slice
-  pins arrive within 10 ps of each other after global route, with the
-  copies sized to within 33 ps of the slices' insertion; the unit skew has
-  not been measured on a routed pair since.
-- Top IR drop: 6.36% on VDD and 5.17% on VSS against 2.0% in run D. The
-  check feeds each slice's current into its M6 pins at the slice's middle,
-  and those currents ran along the pins to M7 straps 10.8 um apart and then
-  along M8 to the next VDD strap on M9. The grid now has M7 at 5.4 um with a
-  strap of each net near every slice's middle and M8 and M9 at 6 um per
-  pair, and its M6-to-M7 vias at the closest cut pitch that the deck
-  allows, which reads 2.54% on VDD and 2.51% on VSS on run D's database
-  (power and ir only). No routed top has this grid yet.
+  R26, R48). On the views of routed slice run 9, top run R's global route
+  misses setup by 2.7 ps at one engine input and hold by 1.0 ps at FF at
+  another (estimate), with about 10,700 delay cells at the tree. The top's
+  part of the clock path carries 5% OCV that the slice's port budgets do not
+  count. Not detail-routed: run Q, run N detail-routed on the clock-tree
+  abstract, left 7,662 violations after its first pass in 75 minutes and
+  was stopped.
+- Skew: the slice pins spread over 20.4 ps in top run R against the plan's
+  10 ps, because global route put one of the H-tree's two half nets on M4
+  and the other on M6 (design review R49); the copies arrive about
+  55 ps early at FF against the slice's middle (R51). The last measured
+  unit skew is 344.9 ps at SS (slice run 4 with top run D).
+- Design review rows still without a fix: R48 (the top's OCV in the engine
+  input budgets), R49 and R51 (skew allowances and copies at FF), R53 (the
+  read port registers stay in the crossbar strip; freeing them moved them
+  3.5 um).
+- Flat timing across both levels: last read on slice run 4 with top run D
+  (-244.4 ps in shift and capture from rst_n, -256.5 ps in jtag from
+  test_mode). The resets are now tester inputs at 10 ns in shift and held
+  in capture, `test_mode` is synchronized at each slice pin, and the
+  slice's models hold `test_mode` at 0; no flat run has read these yet.
+- Top IR drop: 6.36% on VDD and 5.17% on VSS against 2.0% in run D, and
+  2.54% and 2.51% with the present grid rebuilt on run D's database (power
+  and ir only). No routed top has this grid yet.
+- Production test on the final netlists, the hand-off folder and release
+  1.0 wait for both levels to be routed together.
 - `crd_out_ready` and `prod_credit_ready` enter the slice's logic without
   an input register, since they act as ready at the edge where they are
   sampled. The ready of the credit return reaches only its two-entry buffer
