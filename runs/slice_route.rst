@@ -711,6 +711,46 @@ with extracted parasitics reads:
    fast   min  worst slack 2.3
    tns max -8.2
 
+The sign-off checks ran on run 9's database in three groups beside each
+other (``signoff run --only`` with ``-D results`` on run 9's folder, commit
+4547f43), before any ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slice run 9
+     - ECO attempt 10 on run 4
+   * - slack
+     - setup -6.5 ps at SS at two clock gate enables in func, capture and
+       mbist (TNS -8.2 ps); removal -8.1 ps at FF and -3.7 ps at TT in
+       shift from ``ring_rst_n`` to its synchronizer; hold met otherwise
+     - setup -19.3 ps, hold -27.5 ps at FF
+   * - electrical
+     - 32 pins over 320 ps at SS, up to 345 ps (read crossbar gates)
+     - 130 pins, up to 362 ps
+   * - clocks
+     - port register skew 41.5 ps at SS (limit 55.6); clock slew 103.0 ps
+       at TT on the leaf of ``mbist_clear_q`` (30 pins over 60 ps)
+     - port register skew 83.5 ps; clock slew 60.8 ps
+   * - routing
+     - 4 violations (above)
+     - 1
+   * - power, ir
+     - 57.45 mW on the MBIST workload; 0.24% on VDD and 0.23% on VSS
+       against 0.4%, worst beside bank 5's SRAM (estimate: SRAM power)
+     - 0.68% and 0.63%
+   * - placement, grid, corners, parasitics, LVS, DRC (75 of 375 windows)
+     - pass; DRC markers only in the 17 rules that stock blocks break
+     - pass
+
+The new grid closes the slice's IR drop. The removal miss is a case the
+flow never repaired: its SDC left the reset pins unclocked with a hold
+false path outside shift, so they now enter the flow's SDC as inputs of
+their clocks at zero delay, which a session on run 9's database confirms
+(the same -8.14 ps shows up for repair). The clock leaf and the slew pins
+are the ECO stage's work, which has not run on run 9.
+
 The routed slice, signal metal M2 to M4 (``make slice-routed-picture``):
 
 .. image:: tsu_slice_routed.png
