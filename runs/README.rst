@@ -360,3 +360,12 @@ with the clock tree and routing stages.
      -
      - not kept
      - top_flow.rst
+   * - slice 9, run 8 routed to the router's cap
+     - GDS, sign-off checks in groups
+     - -6.5 (two clock gate enables)
+     - -0.01
+     - -8.1 at FF (removal in shift), other hold met
+     - 0
+     - 4 router violations
+     - 6,799.4
+     - slice_route.rst
