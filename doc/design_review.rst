@@ -444,7 +444,8 @@ the plan, the others are still to be made.
        slice repairs the hold margin once in its own netlist, and shorten
        the ``clk`` trunk where the floorplan allows.
      - top setup and hold on the engine inputs, delay cells counted in the
-       run table (open)
+       run table (open; top run R on routed slice run 9's views: -2.7 ps
+       setup at SS, -1.0 ps hold at FF, 10,666 delay cells)
    * - R49
      - The skew allowances add to more than 100 ps. The H-tree's 20 ps and
        the slice's 80 ps already make 100 ps, the slice's band is not
@@ -455,7 +456,9 @@ the plan, the others are still to be made.
      - Allow 10 ps between the slice pins (run N: 10.0 ps) and keep every
        copy inside the band of its slices at SS and FF. The plan's budget
        states both; the copies are not yet inside the band at FF (R51).
-     - ``make skew`` on a routed unit (open)
+     - ``make skew`` on a routed unit (open; top run R's slice pins spread
+       over 20.4 ps after global route, one half net of the H-tree on M4
+       and the other on M6)
    * - R50
      - The latency budget still holds run K's H-tree (210 ps) and a six-level
        slice tree (270 ps), while run N's slice pins see the clock at 730 to
