@@ -744,7 +744,10 @@ other (``signoff run --only`` with ``-D results`` on run 9's folder, commit
      - pass; DRC markers only in the 17 rules that stock blocks break
      - pass
 
-The new grid closes the slice's IR drop. The removal miss is a case the
+``make skew`` on run 9 (its slice part; the unit part has no flat timing
+to read) puts the slice's 5,694 registers within 63.0 ps at SS (336.7 to
+399.7 ps) and 56.7 ps at FF, against 80 ps, where run 4 read 93.3 ps. The
+new grid closes the slice's IR drop. The removal miss is a case the
 flow never repaired: its SDC left the reset pins unclocked with a hold
 false path outside shift, so they now enter the flow's SDC as inputs of
 their clocks at zero delay, which a session on run 9's database confirms

@@ -66,7 +66,7 @@ estimates.
 | slew and capacitance | Liberty's | slice: 32 pins over 320 ps at SS, up to 345 ps; capacitance clean | slice run 9 before its ECO, `signoff run --only electrical` |
 | SLVT share | under 28% of cells | 0.75% slice, 0.95% top's own, 0.76% unit | `make slvt` on slice run 4 and top run D |
 | slice utilization | 53% | 51.8% placed (run 4), 54.0% routed (run 9) | `make check-floorplan`; slice run 9, `signoff run --only placement` |
-| skew | 80 ps in a slice, 100 ps across the unit | slice port registers 41.5 ps at SS (sign-off's port skew, slice run 9); slice 93.3 ps at SS, 78.4 ps at FF and unit 344.9 ps at SS, 181.0 ps at FF, from the slices' SRAM clocks to the credit crossbar (slice run 4 with top run D) | `signoff run --only clocks` on slice run 9; `make skew` on slice run 4 with top run D |
+| skew | 80 ps in a slice, 100 ps across the unit | slice 63.0 ps at SS and 56.7 ps at FF over its 5,694 registers, port registers 41.5 ps at SS (slice run 9); unit 344.9 ps at SS, 181.0 ps at FF, from the slices' SRAM clocks to the credit crossbar (slice run 4 with top run D) | `make skew` (slice part) and `signoff run --only clocks` on slice run 9; `make skew` on slice run 4 with top run D |
 | static IR drop at 1.25 times peak | 0.4% slice, 2.0% top at peak | slice 0.24% VDD, 0.23% VSS on the MBIST workload with 4 mW a macro, 57.45 mW (slice run 9, estimate: SRAM power); top 6.36% VDD, 5.17% VSS at 484.6 mW as routed in run D, each slice at its own run's 59.65 mW, and 2.54% VDD, 2.51% VSS with the present grid rebuilt on run D's database | slice run 9, `signoff run --only power,ir`; power and ir runs on top run D at commits 8d047fa and 2e000cb |
 | scan chains | 8 per slice, 16 top chains within 5% | slice 8 chains of 730 and 731 flops; top 16 chains of 3,122 and 3,123 flops, 0.03% apart, 18 lockup latches; `make chain-balance` passes | `make chain-balance` on slice run 4 with top run D |
 | scan shift through every chain | passes | 16 chains, 3,379 shifts | `make scan-sim` on slice run 4 with top run D |
@@ -144,7 +144,8 @@ Open, each with its figure in `signoff/pending`:
   count. Not detail-routed: run Q, run N detail-routed on the clock-tree
   abstract, left 7,662 violations after its first pass in 75 minutes and
   was stopped.
-- Skew: the slice pins spread over 20.4 ps in top run R against the plan's
+- Skew: the slice itself is within 80 ps on run 9 (63.0 ps at SS, 56.7 ps
+  at FF), but the unit is not measured. The slice pins spread over 20.4 ps in top run R against the plan's
   10 ps, because global route put one of the H-tree's two half nets on M4
   and the other on M6 (design review R49); the copies arrive about
   55 ps early at FF against the slice's middle (R51). The last measured
