@@ -126,8 +126,9 @@ as in functional operation and MBIST, so each reset pin is checked only
 against the synchronizer stages it reaches there. In scan shift the reset
 pins reach every register through the synchronizers' test-mode path, which
 the models leave out and ``make flat-timing`` times on the netlists at the
-10 ns shift clock. The skew across a routed unit with this
-structure has not been measured yet. The last routed pair, with the earlier
+10 ns shift clock. Inside routed slice run 9 the registers lie within
+63.0 ps of each other at SS and 56.7 ps at FF. The skew across a routed
+unit with this structure has not been measured yet. The last routed pair, with the earlier
 tree, read 344.9 ps at SS.
 
 Reset at power-up
