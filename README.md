@@ -203,7 +203,7 @@ every step.
 | `make scan-defs` | STIL scan chain definitions of both levels from the views' chain files and netlists |
 | `make checks`, `make check-cases` | the own checks on the final views, and on their failing inputs |
 | `make scan-sim`, `make mbist-sim`, `make reset-sim`, `make reset-sim-gate` | the own simulations |
-| `make slice-picture`, `make top-picture` | layout pictures for `runs/` |
+| `make slice-picture`, `make slice-routed-picture`, `make top-picture` | layout pictures for `runs/` |
 
 Tools the project needs, as installed on the build machine: the `signoff`
 command (the project's sign-off, configured in `signoff/`), OpenROAD with
