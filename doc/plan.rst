@@ -940,7 +940,10 @@ ungated one, and two levels of leaf buffers. A single root buffer would drive th
 across the whole slice on one net, which is too slow on these wires. Each
 clock gate stands at the middle of its sinks, so its branch starts where its
 registers are. The registers on the ungated clock are split by place into
-16 branches of about 128 sinks. Each branch's buffers are sized after the
+16 branches of about 128 sinks. A leaf takes at most 24 register clock
+pins within 40 um, since a leaf of the ungated collar registers of four
+banks spread over 62 um and three SRAMs in slice run 9, with 103 ps of clock
+slew at TT. Each branch's buffers are sized after the
 tree is built so that its sinks arrive nearest the tree's mean. An SRAM
 clock pin loads its leaf as much as about 40 register clock pins, so each
 SRAM has a leaf of its own beside it, at the leaf level of the branch around

@@ -799,3 +799,15 @@ The scan wire estimated from cell to cell grows from about 11,200 um to
 19,200 um over the eight chains, about 1% of the routed wire. The thread
 counts differ, so the timing columns compare only roughly. No slice has
 been routed with these chains yet.
+
+Run 9's one clock leaf over the slew limit (103 ps at TT on the leaf of
+``mbist_clear_q``) held the ungated collar registers of banks 4 to 7 and
+spread over 62 um and three SRAMs, since leaves were split by count alone.
+Leaves are now also split until they span at most 40 um, and the lockup
+latches stand beside their launching flop, so that their clock pins stay
+inside its leaf (placed halfway along the hop, one latch drew a leaf out to
+66 um). The same clock tree stage on run 8's placement (8 threads) then
+reads 382 leaves, the widest 40.0 um (run 9: 360 leaves, 10 over 40 um, the
+widest 62.2 um), 4,347 hold buffers, setup +20.2 ps and hold +9.7 ps, with
+the branch sinks within 46.1 ps of the tree's target after sizing against
+33.2 ps before. Not routed yet.

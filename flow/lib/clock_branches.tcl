@@ -5,6 +5,10 @@ set ::leaf_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set ::branch_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set ::free_master [$db findMaster BUFx4f_ASAP7_75t_L]
 set ::leaf_sinks 24
+# A leaf also spans at most 40 um. Counted alone, the ungated collar
+# registers of four banks made one leaf across three SRAMs in slice run 9,
+# with 103 ps of clock slew at TT against 60.
+set ::leaf_span [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set ::free_sinks 128
 
 proc sink_pins {net} {
@@ -36,9 +40,10 @@ proc place_at {inst location} {
     $inst setPlacementStatus PLACED
 }
 
-# Halves by location, along the longer side, until no part holds more than size
-proc split_by_location {pins size} {
-    if {[llength $pins] <= $size} {
+# Halves by location, along the longer side, until no part holds more than
+# size pins or, where span is given (in database units), spreads wider
+proc split_by_location {pins size {span 0}} {
+    if {[llength $pins] <= 1} {
         return [list $pins]
     }
     set keyed {}
@@ -50,11 +55,14 @@ proc split_by_location {pins size} {
     set ys [lmap entry $keyed {lindex $entry 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] <= $size && ($span == 0 || max($width, $height) <= $span)} {
+        return [list $pins]
+    }
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $keyed]
     set half [expr {[llength $sorted] / 2}]
     set parts {}
     foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-        lappend parts {*}[split_by_location [lmap entry $part {lindex $entry 2}] $size]
+        lappend parts {*}[split_by_location [lmap entry $part {lindex $entry 2}] $size $span]
     }
     return $parts
 }
@@ -90,7 +98,7 @@ proc leaf_levels {net name} {
         }
     }
     set leaves {}
-    foreach pins [concat $groups [split_by_location $registers $::leaf_sinks]] {
+    foreach pins [concat $groups [split_by_location $registers $::leaf_sinks $::leaf_span]] {
         set leaf [buffer_pins $::leaf_master ${name}_leaf_[llength $leaves] $pins]
         lappend leaves [$leaf findITerm A]
     }

@@ -63,18 +63,17 @@ proc unused_name {name} {
     return $name
 }
 
-# Lockup latch on the launching flop's clock, open while it is low, halfway
-# to the next flop. Returns the latch's output net.
-proc add_lockup {name input launch next} {
+# Lockup latch on the launching flop's clock, open while it is low, beside
+# the launching flop, so that its clock pin stays within that flop's leaf.
+# Returns the latch's output net.
+proc add_lockup {name input launch} {
     set block [ord::get_db_block]
     set latch [odb::dbInst_create $block $::scan_lockup_master $name]
     set output [odb::dbNet_create $block ${name}_q]
     [$latch findITerm D] connect $input
     [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
     [$latch findITerm Q] connect $output
-    lassign [inst_centre $launch] x0 y0
-    lassign [inst_centre $next] x1 y1
-    $latch setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $latch setLocation {*}[inst_centre $launch]
     $latch setPlacementStatus PLACED
     return $output
 }
@@ -189,7 +188,7 @@ foreach chain $chains {
             foreach flop $members {
                 if {$previous_flop ne "" && $flop eq [lindex $members 0]} {
                     set name [unused_name "scan_lockup_${index}_$lockups"]
-                    set previous [add_lockup $name $previous $previous_flop $flop]
+                    set previous [add_lockup $name $previous $previous_flop]
                     lappend lines "lockup $name"
                     incr lockups
                 }
