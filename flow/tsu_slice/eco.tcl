@@ -50,27 +50,36 @@ foreach inst [$block getInsts] {
 # Clock leaves with far sinks
 # The ring_clk leaf beside the SRAM row also clocks four ring output
 # registers on the spine edge, 82 um away, whose clock slew was 82 ps at TT
-# against 60. Sinks over 75 um from their leaf driver get a buffer of their
-# own at their centre, ahead of timing repair, which then sees the added
-# latency. A reach of 50 um buffered ten leaves, most of them within the
-# limit already.
+# against 60. Sinks far from their leaf driver get a buffer of their own at
+# their centre, ahead of timing repair, which then sees the added latency.
+# The reach is 75 um on the tree builder's leaves (a reach of 50 um buffered
+# ten of them, most within the limit already) and 45 um on the slice's own
+# branch leaves. Run 9's leaf clock_free_8_leaf_5 reached collar registers
+# of three SRAMs 52 to 62 um away (103 ps at TT) and its neighbour leaf_4
+# 50 to 61 um, while every other own leaf stays within 45 um. Distances are
+# taken between pins, since an SRAM's origin lies up to 100 um from its clock
+# pin.
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {75 * $dbu}]
 set count 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![string match *leaf* [$net getName]]} {
         continue
     }
+    if {[string match clock_*_leaf_*_net [$net getName]]} {
+        set reach [expr {45 * $dbu}]
+    } else {
+        set reach [expr {75 * $dbu}]
+    }
     set driver NULL
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+            set driver $iterm
         }
     }
     if {$driver eq "NULL"} {
         continue
     }
-    lassign [$driver getLocation] dx dy
+    lassign [$driver getAvgXY] found dx dy
     set far {}
     set sx 0
     set sy 0
@@ -81,11 +90,11 @@ foreach net [$block getNets] {
         # Only register, gate and macro clock pins. A leaf net can also feed
         # a buffer that the tree added later, and a buffer ahead of it
         # delayed a whole leaf by 62 ps in attempt 10 (hold -27.5 ps at FF).
-        set sink [sta::sta_to_db_inst [$pin instance]]
-        if {[regexp {^(BUF|INV|HB)} [[$sink getMaster] getName]]} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
             continue
         }
-        lassign [$sink getLocation] x y
+        lassign [$iterm getAvgXY] found x y
         if {abs($x - $dx) + abs($y - $dy) > $reach} {
             lappend far $pin
             incr sx $x
