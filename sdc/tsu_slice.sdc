@@ -87,9 +87,11 @@ if {$tsu_mode eq "shift"} {
     if {$tsu_mode eq "flow"} {
         # The flow repairs hold and removal from the pins as shift times
         # them. Slice run 9 missed removal in shift by 8.1 ps at FF from
-        # ring_rst_n to its synchronizer, which the flow had not seen.
-        set_input_delay {*}$clk_edge 0 [get_ports rst_n]
-        set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
+        # ring_rst_n to its synchronizer, which the flow had not seen. Only
+        # the minimum is set, since a maximum input delay would count
+        # against the bound above (-55.9 ps on run 9 from rst_n).
+        set_input_delay {*}$clk_edge -min 0 [get_ports rst_n]
+        set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]
     } else {
         # The release is resynchronized, so the pin has no hold relation to
         # a clock.
