@@ -74,14 +74,17 @@ global_connect
 # the mean clock arrival of the registers. Hold is repaired at both corners.
 # The 3,000 engine input bits were 53 ps short of hold at FF before repair
 # on run L's placement, and buffers alone took 11,216 to mend them, more than
-# the stock limit of 20% of the instances (RSZ-0060 at 6,081). The smallest
-# delay cell is freed for this repair, as in the slice.
+# the stock limit of 20% of the instances (RSZ-0060 at 6,081). On the views
+# of routed slice run 9 they were 56.6 ps short, and 40% stopped the repair
+# at 12,238 buffers (RSZ-0060), so the limit is 60% until the slice takes
+# this margin into its own netlist (design review R48). The smallest delay
+# cell is freed for this repair, as in the slice.
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set delay_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
 unset_dont_use $delay_cells
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper -max_buffer_percent 60
 set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose
