@@ -442,10 +442,19 @@ the plan, the others are still to be made.
      - serious
      - Carry the top's derate into the slice port budgets, so that the
        slice repairs the hold margin once in its own netlist, and shorten
-       the ``clk`` trunk where the floorplan allows.
+       the ``clk`` trunk where the floorplan allows. Traced on routed slice
+       run 9's fast model: the engine inputs' input delay is referenced to
+       a copy register, and a reference pin gets no reconvergence credit,
+       so the copy's whole latency takes the early derate and the slice
+       pin's the late one although both share the trunk (about 65 ps at
+       FF). Not made yet: the slice repairs every input bit by the full
+       margin, where the top mends only the bits that miss (3,161), so the
+       cell count must be compared first.
      - top setup and hold on the engine inputs, delay cells counted in the
        run table (open; top run R on routed slice run 9's views: -2.7 ps
-       setup at SS, -1.0 ps hold at FF, 10,666 delay cells)
+       setup at SS, -1.0 ps hold at FF, 10,666 delay cells; top run S on
+       the same views: -56.6 ps hold at FF before repair, 12,443 delay
+       cells, over the 40% limit of the stock setting)
    * - R49
      - The skew allowances add to more than 100 ps. The H-tree's 20 ps and
        the slice's 80 ps already make 100 ps, the slice's band is not
@@ -477,7 +486,8 @@ the plan, the others are still to be made.
      - Size to the slice's mean at both corners, and report both. Sizing
        against both corners (top run P) did not move the means, so the
        copy must carry the slice tree's share of wire.
-     - the copy lines of the top's clock tree log (open)
+     - the copy lines of the top's clock tree log (open; top run S: 32 to
+       44 ps early at SS and 64 to 72 ps early at FF)
    * - R52
      - Each slice chain crosses about ten of the 76 tree branches without a
        lockup latch, and a hop between branches at 146 and 195 ps at FF

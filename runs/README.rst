@@ -369,3 +369,12 @@ with the clock tree and routing stages.
      - 4 router violations
      - 6,799.4
      - slice_route.rst
+   * - top S, the routed slice's abstract (slice run 9)
+     - clock tree; global route stopped on overflow
+     - +128.1 on engine inputs before repair
+     -
+     - -56.6 at FF before repair, 12,443 hold buffers
+     - 14,825 (14,801 on M6)
+     -
+     - not kept
+     - top_flow.rst

@@ -745,3 +745,78 @@ the same pin (the only miss) and hold -1.0 ps at FF on ``cons_rd_valid[1]``
 of slice 2, with the reset bounds and ``prod_credit_ready`` (+115.6 ps)
 met. The routed slice's models put its clock tree paths at 245.9 to
 339.9 ps at SS.
+
+Run S: the routed slice's abstract (stopped at global route)
+------------------------------------------------------------
+
+Run S is the first top built on the views of a routed slice: slice run 9's
+abstract, which keeps the slice's wires within 2 um of its edges, and its
+functional models written from extracted parasitics. It ran from synthesis
+(commit 4f9e8d2 for the stages up to the tree, 93c5867 for the tree and
+global route, 3 threads).
+
+The tree stage stopped in its hold repair at the 40% limit of the
+instances, with 12,238 delay cells in and one synchronizer flop of the TAP
+still 0.13 ps short (RSZ-0060). Before repair the engine inputs missed hold
+at FF by 56.6 ps, where run R on the tree database's views missed by 43.6
+ps. With the limit at 60% (commit 93c5867) the stage finished with 12,443
+delay cells, and global route then stopped on overflow:
+
+.. code-block:: text
+
+   Engine inputs: worst setup slack 128.1 ps at slow
+   Engine inputs: worst hold slack -56.6 ps at fast
+   [INFO RSZ-0032] Inserted 12443 hold buffers.
+   M5              911831         20775            2.28%             0 /  3 / 19
+   M6              618608         91808           14.84%             9 /  1 / 14801
+   Total          6884844        482617            7.01%            10 /  6 / 14825
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Every gcell of the congestion report lies in the row just inside the spine
+edge of the bottom slices (y 148.20 to 148.77 um), with no vertical
+capacity left where the top's wires reach the slice pins. The routed
+abstract has 683 M5 shapes in that 2 um strip where the tree database's
+abstract had none, and its M6 obstructions are the same as before. The
+derated resources are lower on every layer than in run R (M6 653,912 to
+618,608), and the cause of the M6 overflow in layer assignment has not been
+found. Run S was stopped there.
+
+The engine input hold miss was traced in an STA session of our own on run
+R's global route with routed slice run 9's fast model (placement
+parasitics, estimate). The input delay of the engine ports is referenced to
+the register clock pin nearest the mean arrival, a lockup latch on the copy
+of column 1 (``scan_lockup_12_99``), and an input delay referenced to a pin
+gets no reconvergence credit. The launch therefore counts the copy's whole
+latency with the early derate and the capture counts the slice pin's with
+the late derate, although both share the trunk up to ``clk_slice_root``:
+
+.. code-block:: text
+
+   695.2   input external delay (scan_lockup_12_99/CLK, early)
+   746.0   data arrival time at u_slice_6/prod_data[189], after 3 delay cells
+   607.5   u_slice_6/clk (late)
+   117.1   library hold time (the slice's input arc)
+   732.6   data required time
+    13.4   slack (MET)
+
+The 5% on each side costs about 65 ps at FF, and every engine input bit of
+every slice pays it at the top, 12,443 delay cells in all. Design review
+R48 asks the slice to take this margin into its own netlist, where it is
+paid once for the eight instances. The copies also still arrive early
+(design review R51), which moves the reference pin earlier at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Mean at SS, against the target
+     - Mean at FF, against the target
+   * - column 0
+     - 924.6 against 957.1 ps
+     - 507.9 against 572.0 ps
+   * - column 1
+     - 909.3 against 952.5 ps
+     - 498.2 against 569.8 ps
+   * - column 2
+     - 907.9 against 951.8 ps
+     - 497.1 against 569.3 ps

@@ -1,0 +1,60 @@
+Test simulations on newer netlists
+==================================
+
+The scan, MBIST and reset simulations last passed on slice run 4 with top
+run D. We ran them again on the netlists of routed slice run 9 (its GDS
+views) and top run R, whose netlist we wrote from its global route database
+since run R was not detail-routed. Run R's chains are stitched branch by
+branch with 194 lockup latches (design review R52), so these runs are the
+first to shift through them. Slice run 9 still has the chains of run 8's
+placement. Commit 2ea850a for the scripts, Verilator for scan and MBIST,
+Icarus for the reset run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulation
+     - Result
+   * - ``make scan-sim``
+     - pass: 16 chains of 3,122 and 3,123 cells, 3,379 shifts, every chain
+       and lockup latch of both chain files found in the netlists
+   * - ``make scan-defs``
+     - pass at both levels, 10 to 16 lockup latches in each top chain
+   * - ``make mbist-sim``
+     - pass: done 2,577 clk cycles after the edge that takes start, all 64
+       macros pass on the clean run, and a stuck bit in slice 6 bank 3 and
+       in slice 1 bank 5 is reported for that macro alone
+   * - ``make reset-sim-gate``
+     - fail: ``prod_credit_valid`` of all eight slices unknown from 14 to 16
+       clk edges after the reset ends (8 control bits); the RTL run passes
+
+Reset run on the gates
+----------------------
+
+The unknown value starts in the reservation unit of every slice. The test
+brings the resets up unknown for the first nanosecond, as at power-up, and
+the first clk edge falls inside it (0.56 ns), so every register with a
+synchronous reset takes an unknown value and must be cleared by the reset that follows.
+In run 9's netlist ``u_reservation/reserved_q[1][12]`` never is:
+
+.. code-block:: text
+
+   reserved_q[1][12]/D = AO32(A1, A2, A3 = reset term, B1, B2)
+   97.3 ns   QN=x D=x A3=0 B1=x B2=x     during the reset hold
+
+The reset clears only the first term. B1 and B2 are complementary
+functions of the register itself, so their product is 0 in two-valued logic
+and unknown in simulation. Forcing the register to either value during the
+reset gives ``D = 0`` and clears it on the next edge, so the silicon resets,
+but a four-state simulation of this netlist cannot show it. From there the
+unknown value reaches the tail advance, the credit aggregator's
+``crd_out_valid``, the top's crossbar and every slice's credit return. Run
+4's netlist gated the same register's input with the reset term as the last
+AND stage (``OA211x2``, reset on input C), and passed. The RTL of the
+reservation unit has not changed since; the slice is synthesized flat, and
+other units' changes (the credit return buffer and the ``test_mode``
+synchronizer) gave the reset logic a different shape.
+
+The test stays as it is. The fix belongs in synthesis, so that the
+synchronous reset of each register gates its whole next-state function, and
+no slice has been synthesized since.
