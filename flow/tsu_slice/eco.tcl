@@ -126,13 +126,20 @@ repair_design -slew_margin 10 -cap_margin 10
 # paths to SLVT, and hold repair then found no room on them (-9.8 ps left at
 # FF). Setup is then repaired by sizing and buffering only, and hold once
 # more.
+#
+# The margin is 6 ps, the most that the top's flat timing has read hold
+# inside a slice below the slice alone. The flow's 10 ps put 351 endpoints
+# of run 9 under repair (68 under 6 ps), and the 361 delay cells dropped
+# among routed wires left the router 13,096 violations after its first
+# pass and over 1,000 after nine.
+set hold_margin 6
 set hold_cells [get_lib_cells */HB1xp67_ASAP7_75t_*]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 repair_timing -setup -repair_tns 100 -setup_margin 5 -skip_vt_swap -skip_crit_vt_swap
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $hold_margin
 
 # Hold repair leaves an endpoint now and then (RSZ-0064). Each one left gets
 # a delay cell right at its data pin.
