@@ -378,3 +378,12 @@ with the clock tree and routing stages.
      -
      - not kept
      - top_flow.rst
+   * - slice 10, chains by branch, 40 um leaves, reset pins timed for repair
+     - global route
+     - +20.2
+     - 0.00
+     - repaired to 10 ps at the tree and global route, 5,351 + 259 delay cells
+     - 0
+     -
+     - 6,240.2 placed
+     - slice_route.rst

@@ -811,3 +811,47 @@ reads 382 leaves, the widest 40.0 um (run 9: 360 leaves, 10 over 40 um, the
 widest 62.2 um), 4,347 hold buffers, setup +20.2 ps and hold +9.7 ps, with
 the branch sinks within 46.1 ps of the tree's target after sizing against
 33.2 ps before. Not routed yet.
+
+Run 10: the new chains, leaves and reset constraints through global route
+--------------------------------------------------------------------------
+
+Run 10 rebuilt the slice from synthesis with the scripts of commit 93c5867:
+chains restitched by branch, leaves of at most 40 um, and the reset pins
+with a minimum input delay only in the flow's SDC. A maximum input delay on
+them, as first written, counted against the one-period bound and read
+-55.9 ps from ``rst_n`` on run 9's database, where the bound holds by
+388.5 ps; the removal check it was added for reads +6.1 ps at SS on
+``ring_rst_n``. Run 10 ran on 12 threads beside the ECO on run 9 and
+stopped after global route, since the two routers would not fit in memory
+together.
+
+.. code-block:: text
+
+   Scan branches: 2290 changes of branch, 167 lockup latches added
+   Clock tree: 76 branches balanced to 372.4 ps, sinks at most 39.5 ps from it before and 30.7 after
+   [INFO RSZ-0032] Inserted 5351 hold buffers.
+   Clock tree: worst hold at the input ports 19.3 ps
+   Total          3409563       1108485           32.51%             0 /  0 /  0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (12 threads)
+   * - synthesis
+     - 4 min 0 s
+   * - floorplan, macros, taps, grid
+     - 3 min 13 s
+   * - global placement and pins
+     - 7 min 59 s
+   * - resizing and detailed placement
+     - 6 min 21 s
+   * - clock tree
+     - 11 min 6 s
+   * - global route with its repair
+     - 14 min 1 s
+
+After global route the setup slack at SS is +20.2 ps with no negative
+endpoint (run 8: +12.1 ps), the repair added 259 delay cells, and no layer
+overflows. The hold buffers at the tree fell from 6,752 in run 8 to 5,351.
+Run 10's global route database is kept for detailed routing.
