@@ -447,9 +447,11 @@ the plan, the others are still to be made.
        a copy register, and a reference pin gets no reconvergence credit,
        so the copy's whole latency takes the early derate and the slice
        pin's the late one although both share the trunk (about 65 ps at
-       FF). Not made yet: the slice repairs every input bit by the full
-       margin, where the top mends only the bits that miss (3,161), so the
-       cell count must be compared first.
+       FF). Not made yet. On run 9's database at FF, a minimum input delay
+       of -65 ps on the 379 engine input bits puts 485 endpoints under the
+       10 ps margin with 20.4 ns of delay to add, about 1,400 delay cells a
+       slice and 11,000 for the unit, against 12,443 at the top in run S;
+       the cells would then be placed and routed once, in the slice.
      - top setup and hold on the engine inputs, delay cells counted in the
        run table (open; top run R on routed slice run 9's views: -2.7 ps
        setup at SS, -1.0 ps hold at FF, 10,666 delay cells; top run S on
