@@ -32,7 +32,13 @@ stitched again branch by branch once the clock branches stand, with a
 lockup latch at every change of branch at both levels (R52). Top run R, with
 both, meets every clk path at its global route apart from one engine input
 (-2.7 ps of setup at SS and -1.0 ps of hold at FF on the views of routed
-slice run 9; estimate, not detail-routed; runs/top_flow.rst).
+slice run 9; estimate, not detail-routed; runs/top_flow.rst). Top run S,
+the first top built on a routed slice's abstract (run 9's), needed 12,443
+delay cells for the engine inputs' hold at its tree and stopped at global
+route with 14,825 overflow on M6 along the spine edge of the bottom
+slices. Slice run 10, a rebuild with the new chains, 40 um leaves and the
+reset pins timed for repair, reads +20.2 ps of setup at SS after global
+route with no overflow and has not been routed (runs/slice_route.rst).
 
 ## Targets and results
 
@@ -57,7 +63,7 @@ estimates.
 | reservations per 100 cycles, per slice | at least 400 | 400 | bench run `burst` |
 | wake latency | at most 5 cycles | 4 | bench run `latency` |
 | read latency | at most 5 cycles | 4 | bench run `latency` |
-| MBIST March C- on 64 macros, through the TAP | at most 3,000 clk cycles | 2,719 on RTL (upper bound: the TAP is polled every 6 TCK); done between 2,500 and 2,626 on the routed netlists | bench run `mbist`; `make mbist-sim` on slice run 4 with top run D |
+| MBIST March C- on 64 macros, through the TAP | at most 3,000 clk cycles | 2,719 on RTL (upper bound: the TAP is polled every 6 TCK); done between 2,500 and 2,626 on the routed netlists of slice run 4 and top run D; 2,577 from start to done on slice run 9 with top run R, a stuck bit in slice 6 bank 3 and in slice 1 bank 5 each reported alone | bench run `mbist`; `make mbist-sim` on slice run 4 with top run D, and on slice run 9 with top run R's global route netlist at commit 2ea850a |
 | slice cells | planned 52,000, at most 78,000 buffers and ties aside | 44,211 at synthesis, 39,732 routed buffers and ties aside | slice ECO attempt 10 signoff |
 | top's own cells | planned 28,000, at most 42,000 buffers and ties aside | 18,488 at synthesis, 30,071 routed (16,884 buffers and ties aside); 27,999 after global route in run J | top run D signoff; top run J |
 | slice setup and hold, four modes, SS and FF, extracted | clean | setup -6.5 ps at SS (2 clock gate enables, TNS -8.2 ps) in func, capture and mbist; removal -8.1 ps at FF in shift (ring_rst_n to its synchronizer); hold met in every mode (estimate: SRAM arcs) | slice run 9 before its ECO, `signoff run --only slack` |
@@ -69,7 +75,7 @@ estimates.
 | skew | 80 ps in a slice, 100 ps across the unit | slice 63.0 ps at SS and 56.7 ps at FF over its 5,694 registers, port registers 41.5 ps at SS (slice run 9); unit 344.9 ps at SS, 181.0 ps at FF, from the slices' SRAM clocks to the credit crossbar (slice run 4 with top run D) | `make skew` (slice part) and `signoff run --only clocks` on slice run 9; `make skew` on slice run 4 with top run D |
 | static IR drop at 1.25 times peak | 0.4% slice, 2.0% top at peak | slice 0.24% VDD, 0.23% VSS on the MBIST workload with 4 mW a macro, 57.45 mW (slice run 9, estimate: SRAM power); top 6.36% VDD, 5.17% VSS at 484.6 mW as routed in run D, each slice at its own run's 59.65 mW, and 2.54% VDD, 2.51% VSS with the present grid rebuilt on run D's database | slice run 9, `signoff run --only power,ir`; power and ir runs on top run D at commits 8d047fa and 2e000cb |
 | scan chains | 8 per slice, 16 top chains within 5% | slice 8 chains of 730 and 731 flops; top 16 chains of 3,122 and 3,123 flops, 0.03% apart, 18 lockup latches; `make chain-balance` passes | `make chain-balance` on slice run 4 with top run D |
-| scan shift through every chain | passes | 16 chains, 3,379 shifts | `make scan-sim` on slice run 4 with top run D |
+| scan shift through every chain | passes | 16 chains, 3,379 shifts, also through top run R's chains by branch (10 to 16 lockup latches a chain) | `make scan-sim` on slice run 4 with top run D, and on slice run 9 with top run R at commit 2ea850a |
 | routing and DRC | clean | slice run 9: 4 router violations (M4 spacing at bank 4's SRAM pin edge), DRC deck with no marker outside the 17 rules that stock blocks break (75 of 375 windows), LVS clean; top: run D 0 router violations on its estimated abstract, and against the routed slices in the GDS 15 shorts and 1,790 DRC markers at the slice edges | slice run 9, `signoff run --only routing,drc,lvs`; top run D signoff |
 | coverage of lines and branches | 90% | 100% and 100% at the slice | slice run 4 signoff, and in CI |
 | mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at the top, 28 of 30 and 18 of 20 at the slice | `signoff run --only mutants` at commit 9713264 |
@@ -143,7 +149,13 @@ Open, each with its figure in `signoff/pending`:
   part of the clock path carries 5% OCV that the slice's port budgets do not
   count. Not detail-routed: run Q, run N detail-routed on the clock-tree
   abstract, left 7,662 violations after its first pass in 75 minutes and
-  was stopped.
+  was stopped. Top run S, on routed slice run 9's abstract, needed 12,443
+  delay cells at its tree (the engine inputs 56.6 ps short of hold at FF
+  before repair, since an input delay referenced to a register pin gets no
+  reconvergence credit and the top's 5% derate costs about 65 ps at FF)
+  and stopped at global route on 14,825 overflow, every congested gcell
+  just inside the spine edge of the bottom slices. The cause of the M6
+  overflow has not been found.
 - Skew: the slice itself is within 80 ps on run 9 (63.0 ps at SS, 56.7 ps
   at FF), but the unit is not measured. The slice pins spread over 20.4 ps in top run R against the plan's
   10 ps, because global route put one of the H-tree's two half nets on M4
@@ -163,7 +175,14 @@ Open, each with its figure in `signoff/pending`:
   2.54% and 2.51% with the present grid rebuilt on run D's database (power
   and ir only). No routed top has this grid yet.
 - Production test on the final netlists, the hand-off folder and release
-  1.0 wait for both levels to be routed together.
+  1.0 wait for both levels to be routed together. On slice run 9 with top
+  run R, scan shift and MBIST pass but the four-state reset run on the
+  gates fails: `prod_credit_valid` of every slice is unknown 14 to 16 clk
+  edges after the reset ends, because the synthesized reset term of
+  `reserved_q` in the reservation unit clears only one of two terms and
+  the other is a product of complementary functions of the register itself
+  (0 in two-valued logic; runs/test_simulations.rst). The fix is in
+  synthesis and needs a new slice.
 - `crd_out_ready` and `prod_credit_ready` enter the slice's logic without
   an input register, since they act as ready at the edge where they are
   sampled. The ready of the credit return reaches only its two-entry buffer
