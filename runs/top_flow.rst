@@ -774,12 +774,12 @@ delay cells, and global route then stopped on overflow:
 
 Every gcell of the congestion report lies in the row just inside the spine
 edge of the bottom slices (y 148.20 to 148.77 um), with no vertical
-capacity left where the top's wires reach the slice pins. The routed
-abstract has 683 M5 shapes in that 2 um strip where the tree database's
-abstract had none, and its M6 obstructions are the same as before. The
-derated resources are lower on every layer than in run R (M6 653,912 to
-618,608), and the cause of the M6 overflow in layer assignment has not been
-found. Run S was stopped there.
+capacity left. The routed abstract has 80 M5 shapes within 2 um of the
+spine edge and 602 along the outer edge, where the tree database's
+abstract had none, but the congested gcells hold none of them, and its M6
+obstructions are the same as before. The derated resources are lower on
+every layer than in run R (M6 653,912 to 618,608), and the cause of the M6
+overflow has not been found. Run S was stopped there.
 
 The engine input hold miss was traced in an STA session of our own on run
 R's global route with routed slice run 9's fast model (placement
