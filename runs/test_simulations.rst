@@ -55,6 +55,11 @@ reservation unit has not changed since; the slice is synthesized flat, and
 other units' changes (the credit return buffer and the ``test_mode``
 synchronizer) gave the reset logic a different shape.
 
-The test stays as it is. The fix belongs in synthesis, so that the
-synchronous reset of each register gates its whole next-state function, and
-no slice has been synthesized since.
+Slice run 10's netlist, written by us from its global route database
+(same RTL and synthesis scripts), fails the same way with top run R's
+netlist: the same eight bits, 316 s of simulation. The synthesis maps each
+synchronous reset into a multiplexer ahead of the flop and ABC then merges
+it into the next-state logic, so the shape of the reset term depends on
+the rest of the cone. The test stays as it is. The fix belongs in
+synthesis, so that the synchronous reset of each register gates its whole
+next-state function.
