@@ -34,6 +34,24 @@ foreach corner $::env(CORNERS) {
 }
 report_corners "routed"
 
+# Guides of the routed database
+# The detailed router keeps a net's wires only where they lie inside its
+# guides. A new global route gave every net new guides, and the router's
+# first pass then rerouted most of the slice (13,096 violations, against 23
+# on run 9 with its own guides). Each net's guides are kept here and put
+# back on every net whose wires the ECO leaves alone.
+set saved_guides [dict create]
+foreach net [$block getNets] {
+    set guides {}
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set via_layer [$guide getViaLayer]
+        lappend guides [list [$guide getLayer] $via_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    dict set saved_guides [$net getName] $guides
+}
+
 # Global routes for every net, so that the resizer can estimate the nets it
 # changes and the incremental route can follow them
 remove_fillers
@@ -223,6 +241,25 @@ dict for {name net} $changed {
 }
 puts "ECO: wires of $count nets removed"
 global_route -end_incremental
+
+set count 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $changed $name] || ![dict exists $saved_guides $name]} {
+        continue
+    }
+    foreach guide [$net getGuides] {
+        odb::dbGuide_destroy $guide
+    }
+    foreach saved [dict get $saved_guides $name] {
+        lassign $saved layer via_layer x1 y1 x2 y2 congested to_term jumper
+        set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+        $guide setIsConnectedToTerm $to_term
+        $guide setIsJumper $jumper
+    }
+    incr count
+}
+puts "ECO: guides of the routed database put back on $count nets"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
     -droute_end_iter 30 -verbose 1
