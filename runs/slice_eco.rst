@@ -277,3 +277,47 @@ gives buffers to three ring_clk leaves only (ECO script of this commit, run
 up to its repair on run 4). The stage still takes about three hours and
 26 GB.
 The slice's IR drop needs a new slice run with the grid above.
+
+ECO on run 9
+------------
+
+The ECO stage ran on routed slice run 9 (12 threads, nothing heavy beside
+it except where noted). Its first session, before any repair, read the
+routed database against the flow's SDC of that time:
+
+.. code-block:: text
+
+   ECO routed: slow setup -53.9 ps, hold 3.5 ps
+   ECO routed: fast setup 162.2 ps, hold -10.7 ps
+   ECO routed: setup TNS -535.9 ps
+
+The -53.9 ps was the one-period bound from ``rst_n``, which a maximum input
+delay at the mean clock edge had made 356.6 ps tighter. The flow's SDC now
+gives the reset pins a minimum input delay only (commit 4f9e8d2), and the
+second session read -6.5 ps of setup at SS, the run's own figure, with the
+removal miss on ``ring_rst_n`` at -10.7 ps at FF. Its clock step buffered
+the two leaves whose sinks stand over 45 um from their driver
+(``clock_free_8_leaf_4`` and ``leaf_5``, the one at 103 ps of slew at TT),
+``repair_design`` put 25 buffers on 28 nets over the slew limit, and
+timing repair ended at +0.7 ps of setup at SS and +10.0 ps of hold at FF
+with 361 delay cells, since the flow's 10 ps hold margin held 351 endpoints
+of which only 4 missed. The detailed router's passes read:
+
+.. code-block:: text
+
+   13096 3804 2990 2162 1780 1646 1455 1378 1210
+
+at 11 to 19 minutes a pass, slower than run 9's own routing, and we
+stopped it after nine passes. The third session repaired hold to 6 ps of margin (71 delay cells, wires of 111 nets
+removed instead of 393), and its first pass still left 12,894 violations,
+so the number of changed nets was not the cause. It was killed by the
+kernel's out-of-memory killer in its fourth pass, when a dry run of CI
+started beside it.
+
+The cause is the ECO's own global route. The router keeps a net's wires
+only inside its guides, and the global route run at the start of the ECO,
+for the resizer's estimates, gave every net new guides. On run 9's database
+with the guides that its own global route left there, the router's first
+pass reads 23 violations. The ECO now saves every net's guides before its
+global route and puts them back on every net whose wires it keeps (commit
+59a1f40).
