@@ -135,13 +135,19 @@ Open, each with its figure in `signoff/pending`:
   for repair, not yet run), 32 pins up to 345 ps against the 320 ps slew
   limit on read crossbar gates, one clock leaf at 103 ps of slew at TT
   (mbist_clear_q, 30 pins), and 4 router violations at bank 4's SRAM pin
-  edge. The ECO stage, which reroutes such nets and repairs the rest, has
-  not run on it; on run 4 it took about three hours and 26 GB.
+  edge. The ECO stage on run 9 repairs all of these before routing (setup
+  +0.7 ps at SS, hold +6.0 ps at FF with 71 delay cells, 25 slew buffers,
+  the two far clock leaves buffered), but no session has finished its
+  detailed routing: the router rerouted most of the slice, because the
+  ECO's global route gave every net new guides (first pass 12,894 to
+  13,096 violations). With the routed database's guides put back on the
+  nets that the ECO keeps, the first pass leaves 2,766 and the second
+  2,011 (runs/slice_eco.rst).
 - Slice routing time: run 9's detailed routing took 3 h 22 min to reach 4
   violations (21 passes, the last four without progress), about 3 h 20 min
-  of it to get there. With synthesis, placement, the tree and the ECO, the
-  slice alone is still over 6 hours, so `make signoff` has not been timed
-  end to end.
+  of it to get there. Slice run 10 took 49 minutes from synthesis to
+  global route on 12 threads. With the ECO, the slice alone is still over
+  6 hours, so `make signoff` has not been timed end to end.
 - Top: engine inputs against the slices' input hold arcs (design review
   R26, R48). On the views of routed slice run 9, top run R's global route
   misses setup by 2.7 ps at one engine input and hold by 1.0 ps at FF at
