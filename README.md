@@ -14,7 +14,7 @@ in ASAP7 for 900 MHz at the slow corner.
 
 The design is **not signed off**. Both levels reach GDS. The newest routed
 slice is run 9 (run 8's placement and designed clock tree, routed to the
-router's cap of passes at commit 308f37e, no ECO yet): its detailed routing
+router's cap of passes at commit 308f37e; its ECO has not finished routing): its detailed routing
 took 3 h 22 min and left 4 violations at one SRAM's pin edge, and the
 sign-off checks run on it pass placement, grid, power, LVS, DRC (75 of 375
 windows), corners and parasitics, with setup 6.5 ps short at two clock gate
