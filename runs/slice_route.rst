@@ -853,5 +853,8 @@ together.
 
 After global route the setup slack at SS is +20.2 ps with no negative
 endpoint (run 8: +12.1 ps), the repair added 259 delay cells, and no layer
-overflows. The hold buffers at the tree fell from 6,752 in run 8 to 5,351.
+overflows. The hold buffers at the tree fell from 6,752 in run 8 to 5,351. Removal at
+the reset synchronizers now takes part in repair: ``ring_rst_n`` reads
++32.1 ps at FF on run 10's global route in our own STA session (estimated
+wires), where run 9 ended at -8.1 ps.
 Run 10's global route database is kept for detailed routing.
