@@ -307,12 +307,12 @@ of which only 4 missed. The detailed router's passes read:
 
    13096 3804 2990 2162 1780 1646 1455 1378 1210
 
-at 11 to 19 minutes a pass, slower than run 9's own routing, and we
-stopped it after nine passes. The third session repaired hold to 6 ps of margin (71 delay cells, wires of 111 nets
-removed instead of 393), and its first pass still left 12,894 violations,
-so the number of changed nets was not the cause. It was killed by the
-kernel's out-of-memory killer in its fourth pass, when a dry run of CI
-started beside it.
+at 11 to 19 minutes a pass, slower than run 9's own routing, and we stopped
+it after nine passes. The third session repaired hold to 6 ps of margin (71
+delay cells, wires of 111 nets removed instead of 393), and its first pass
+still left 12,894 violations, so the number of changed nets was not the
+cause. It was killed by the kernel's out-of-memory killer in its fourth
+pass, when a dry run of CI started beside it.
 
 The cause is the ECO's own global route. The router keeps a net's wires
 only inside its guides, and the global route run at the start of the ECO,
