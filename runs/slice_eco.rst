@@ -321,3 +321,16 @@ with the guides that its own global route left there, the router's first
 pass reads 23 violations. The ECO now saves every net's guides before its
 global route and puts them back on every net whose wires it keeps (commit
 59a1f40).
+
+The fourth session (commit 59a1f40) put the guides back on 54,828 nets and
+repaired as the third. Its router's passes read:
+
+.. code-block:: text
+
+   2766 2011 1319
+
+with the first pass at 9 min 56 s. The violations left after the first
+pass lie mostly on M2 (486 end-of-line keep-outs and 362 shorts) and M3.
+The ECO added 98 cells among locked, routed cells, and where the
+violations stand was not read, since the router writes its report only at
+the end. This session had not finished when this record was written.
