@@ -778,8 +778,11 @@ capacity left. The routed abstract has 80 M5 shapes within 2 um of the
 spine edge and 602 along the outer edge, where the tree database's
 abstract had none, but the congested gcells hold none of them, and its M6
 obstructions are the same as before. The derated resources are lower on
-every layer than in run R (M6 653,912 to 618,608), and the cause of the M6
-overflow has not been found. Run S was stopped there.
+every layer than in run R (M6 653,912 to 618,608). The spine holds about
+as many cells as in run R after the tree (17,587 against 17,544, with 258
+delay cells against 333), and nearly all delay cells stand along the outer
+edges at the engine pins, so the spine's density is not the difference.
+The cause of the M6 overflow has not been found. Run S was stopped there.
 
 The engine input hold miss was traced in an STA session of our own on run
 R's global route with routed slice run 9's fast model (placement
