@@ -135,7 +135,12 @@ foreach column [dict keys $column_pins] {
 
 set copy_nets {}
 foreach column [lsort -integer [dict keys $column_pins]] {
-    set root_net [add_clock_buffer clk_copy_root_$column [$block findNet clk_slice_column_net_$column] \
+    # Two buffers at the column. With one, the copies of run S arrived 32 to
+    # 44 ps early at SS, beyond what sizing could take back, and 64 to 72 ps
+    # early at FF.
+    set feed_net [add_clock_buffer clk_copy_feed_$column [$block findNet clk_slice_column_net_$column] \
+        clk_copy_feed_net_$column [lindex $column_x $column] $spine_y]
+    set root_net [add_clock_buffer clk_copy_root_$column $feed_net \
         clk_copy_net_$column [lindex $column_x $column] $spine_y]
     lappend copy_nets clk_copy_net_$column
     set count [free_branches $root_net [dict get $column_pins $column] clock_copy_${column}_free]
