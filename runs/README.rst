@@ -387,3 +387,12 @@ with the clock tree and routing stages.
      -
      - 6,240.2 placed
      - slice_route.rst
+   * - top T, run S's placement with two buffers ahead of each copy
+     - clock tree
+     - +3.2 after the tree
+     -
+     - +10.0, 9,233 hold buffers
+     -
+     -
+     - not kept
+     - top_flow.rst

@@ -823,3 +823,37 @@ paid once for the eight instances. The copies also still arrive early
    * - column 2
      - 907.9 against 951.8 ps
      - 497.1 against 569.3 ps
+
+Run T: a second buffer ahead of each copy
+-----------------------------------------
+
+The copies of run S could not be slowed to their SS target by sizing, so
+each now starts with two BUFx12 at its column instead of one, the same
+cell as the H-tree's stages (commit 3bbde6f). Run T is run S's placement
+taken through the tree stage again with that change (3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after the tree stage
+     - Run S
+     - Run T
+   * - copies against their target at SS
+     - 32 to 44 ps early
+     - 12 to 21 ps early
+   * - copies against their target at FF
+     - 64 to 72 ps early
+     - 54 to 60 ps early
+   * - engine inputs before repair, setup at SS / hold at FF
+     - +128.1 / -56.6 ps
+     - +95.8 / -37.7 ps
+   * - delay cells added by the repair
+     - 12,443
+     - 9,233
+   * - setup / hold after the stage
+     - +0.1 / +2.4 ps
+     - +3.2 / +10.0 ps
+
+A buffer adds about half as much at FF as at SS, so the FF offset of
+design review R51 shrinks by only 10 to 12 ps; the copy still lacks the
+slice tree's share of wire.
