@@ -456,7 +456,8 @@ the plan, the others are still to be made.
        run table (open; top run R on routed slice run 9's views: -2.7 ps
        setup at SS, -1.0 ps hold at FF, 10,666 delay cells; top run S on
        the same views: -56.6 ps hold at FF before repair, 12,443 delay
-       cells, over the 40% limit of the stock setting)
+       cells, over the 40% limit of the stock setting; top run T with later
+       copies: -37.7 ps, 9,233 delay cells)
    * - R49
      - The skew allowances add to more than 100 ps. The H-tree's 20 ps and
        the slice's 80 ps already make 100 ps, the slice's band is not
@@ -489,7 +490,8 @@ the plan, the others are still to be made.
        against both corners (top run P) did not move the means, so the
        copy must carry the slice tree's share of wire.
      - the copy lines of the top's clock tree log (open; top run S: 32 to
-       44 ps early at SS and 64 to 72 ps early at FF)
+       44 ps early at SS and 64 to 72 ps early at FF; top run T, with two
+       buffers ahead of each copy: 12 to 21 and 54 to 60 ps)
    * - R52
      - Each slice chain crosses about ten of the 76 tree branches without a
        lockup latch, and a hop between branches at 146 and 195 ps at FF
