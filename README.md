@@ -161,7 +161,10 @@ Open, each with its figure in `signoff/pending`:
   reconvergence credit and the top's 5% derate costs about 65 ps at FF)
   and stopped at global route on 14,825 overflow, every congested gcell
   just inside the spine edge of the bottom slices. The cause of the M6
-  overflow has not been found.
+  overflow has not been found. A second buffer ahead of each copy of the
+  slice tree (top run T, tree stage on run S's placement) brings the
+  copies to 12 to 21 ps early at SS and 54 to 60 ps at FF, and the delay
+  cells down to 9,233.
 - Skew: the slice itself is within 80 ps on run 9 (63.0 ps at SS, 56.7 ps
   at FF), but the unit is not measured. The slice pins spread over 20.4 ps in top run R against the plan's
   10 ps, because global route put one of the H-tree's two half nets on M4
