@@ -388,11 +388,11 @@ with the clock tree and routing stages.
      - 6,240.2 placed
      - slice_route.rst
    * - top T, run S's placement with two buffers ahead of each copy
-     - clock tree
+     - clock tree; global route stopped on overflow
      - +3.2 after the tree
      -
      - +10.0, 9,233 hold buffers
-     -
+     - 14,766 (14,738 on M6)
      -
      - not kept
      - top_flow.rst

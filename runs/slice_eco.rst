@@ -327,9 +327,9 @@ repaired as the third. Its router's passes read:
 
 .. code-block:: text
 
-   2766 2011 1319
+   2766 2011 1319 1010 837 685
 
-with the first pass at 9 min 56 s. The violations left after the first
+with the first pass at 9 min 56 s and the later ones at 3 to 14 minutes. The violations left after the first
 pass lie mostly on M2 (486 end-of-line keep-outs and 362 shorts) and M3.
 The ECO added 98 cells among locked, routed cells, and where the
 violations stand was not read, since the router writes its report only at

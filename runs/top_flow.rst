@@ -856,4 +856,6 @@ taken through the tree stage again with that change (3 threads):
 
 A buffer adds about half as much at FF as at SS, so the FF offset of
 design review R51 shrinks by only 10 to 12 ps; the copy still lacks the
-slice tree's share of wire.
+slice tree's share of wire. Run T's global route (6 threads) overflows as
+run S's did, 14,766 in all and 14,738 on M6, so the overflow does not come
+from the delay cells.
