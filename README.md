@@ -164,7 +164,7 @@ Open, each with its figure in `signoff/pending`:
   overflow has not been found. A second buffer ahead of each copy of the
   slice tree (top run T, tree stage on run S's placement) brings the
   copies to 12 to 21 ps early at SS and 54 to 60 ps at FF, and the delay
-  cells down to 9,233.
+  cells down to 9,233; its global route overflows as run S's did.
 - Skew: the slice itself is within 80 ps on run 9 (63.0 ps at SS, 56.7 ps
   at FF), but the unit is not measured. The slice pins spread over 20.4 ps in top run R against the plan's
   10 ps, because global route put one of the H-tree's two half nets on M4
