@@ -1,7 +1,7 @@
 // clk side of the ring configuration, and the error count
 //
-// The clk copy is loaded from the ring_clk registers, which hold still while
-// the copy is pending, when the synchronized publish flag rises. The taken
+// The clk copy is loaded from the ring_clk side's copy register, which holds
+// still while the copy is pending, when the synchronized publish flag rises. The taken
 // flag then releases the ring_clk side. After a reset the copy is empty and
 // the ports stay closed until the clk side has asked for a copy and received
 // it. Rings that an update changes or disables are reset.

@@ -3,8 +3,9 @@
 // Each word is registered once on its way through the slice, and a write
 // addressed to this slice lands in the ring's registers on the same edge, so
 // a read right behind it sees the new value. An update, or a request from the
-// clk side after its reset, raises the copy request, and base, size and
-// control take no writes until the clk side has acknowledged the copy.
+// clk side after its reset, starts a copy: the ring registers are loaded into
+// a copy register that holds still until the clk side has acknowledged it,
+// so writes are taken at any time and reach clk with the next copy.
 module tsu_slice_ring_stage (
   input  logic         ring_clk,
   input  logic         transport_reset_n,
@@ -67,7 +68,7 @@ module tsu_slice_ring_stage (
         size_q[r] <= 5'd0;
         control_q[r] <= 4'd0;
       end
-    end else if (write && !publish_q) begin
+    end else if (write) begin
       case (register_index)
         2'd0: base_q[ring] <= value;
         2'd1: size_q[ring] <= value[4:0];
@@ -98,11 +99,18 @@ module tsu_slice_ring_stage (
     end
   end
 
-  always_comb begin
-    for (int r = 0; r < 8; r++) begin
-      copy_data[r*16 +: 16] = {control_q[r], size_q[r], base_q[r]};
+  // Copy register, loaded as the copy starts
+  logic [127:0] copy_q;
+
+  always_ff @(posedge ring_clk) begin
+    if (start) begin
+      for (int r = 0; r < 8; r++) begin
+        copy_q[r*16 +: 16] <= {control_q[r], size_q[r], base_q[r]};
+      end
     end
   end
+
+  assign copy_data = copy_q;
 
   assign copy_publish = publish_q;
 
@@ -144,7 +152,13 @@ module tsu_slice_ring_stage (
       out_data_q <= 16'd0;
     end else begin
       out_valid_q <= ring_in_valid;
-      out_data_q <= (addressed & ring_in_data[12]) ? {ring_in_data[15:7], read_value} : ring_in_data;
+      if (!ring_in_valid) begin
+        out_data_q <= 16'd0;
+      end else if (addressed && ring_in_data[12]) begin
+        out_data_q <= {ring_in_data[15:7], read_value};
+      end else begin
+        out_data_q <= ring_in_data;
+      end
     end
   end
 

@@ -81,9 +81,9 @@ reason = "handshake levels of the configuration copy and the error count, each t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_stage.base_q", "u_ring_stage.size_q", "u_ring_stage.control_q"]
+from = ["u_ring_stage.copy_q"]
 to = ["u_config.base_q", "u_config.size_q", "u_config.control_q", "u_config.ring_reset", "u_config.ring_usable"]
-reason = "the ring_clk configuration holds still while publish is up, and the clk side loads it on the synchronized publish"
+reason = "the ring_clk copy register is loaded as publish rises and holds still while publish is up, and the clk side loads it on the synchronized publish"
 
 [[crossing]]
 scheme = "qualified"
