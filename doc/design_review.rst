@@ -424,11 +424,14 @@ the plan, the others are still to be made.
        every register, 561 ps, which leaves the top about 550 ps for 770 um
        of spine. Top runs M, N and O missed by 6.0, 18.2 and 91.3 ps at SS.
      - serious
-     - Time the functional bound on a slice view written with ``test_mode``
+     - Write the slice views with ``test_mode`` and its synchronized copy
        held at 0, where the pin reaches only the synchronizer's first
-       stages, keep the full view for shift and capture, and state how the
-       bound is split between the levels. Made in the view script and
-       stated in the plan (Resets).
+       stages, and time the functional bound on them. No other view is
+       written. In shift the pins reach every register through the
+       synchronizers' test-mode path, which ``make flat-timing`` times on
+       the netlists at the 10 ns shift clock, and capture holds them
+       inactive. Made in the view script, with the split of the bound
+       between the levels stated in the plan (Resets).
      - top setup on the reset bounds in func and mbist: top run N timed
        again on functional views of slice run 8's tree, +657.7 ps at SS
        (estimate, was -18.2)

@@ -141,14 +141,11 @@ running, the chip should:
 2. hold each for at least eight cycles of its own clock, with ``rst_n`` and
    ``ring_rst_n`` low together for at least four ``ring_clk`` cycles,
 3. release them in any order, and reset the engines with ``rst_n``,
-4. wait for ``ring_in_ready``, then read the status register of each slice
-   until copy pending is 0,
-5. write base, size and control of each ring over the register ring, then the
-   update command, and wait until copy pending is 0 again,
+4. wait for ``ring_in_ready``, then write base, size and control of each ring
+   over the register ring, then the update command,
+5. read the status register of each slice until copy pending is 0, which
+   shows that the configuration is in ``clk`` and the ports are open,
 6. start traffic once the ``prod_`` and ``cons_`` ready signals are high.
-
-A configuration write that arrives while copy pending is 1 is not applied,
-which is why steps 4 and 5 poll it.
 
 The ring configuration is cleared only when both ``rst_n`` and ``ring_rst_n``
 are low, so the overlap in step 2 matters. ``jtag_trst_n`` must be driven low
@@ -162,10 +159,13 @@ the Interface specification (section Resets).
 JTAG
 ----
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``jtag_tdo``
-changes at the rising edge of ``jtag_tck`` and holds each bit for a full
-period. The chip must re-time it onto the falling edge in its TDO path before
-the pad, as IEEE 1149.1 asks at the chip pins. The unit meets its 10 ns budget
+The TAP controller, instruction capture, IDCODE and BYPASS follow IEEE
+1149.1. The boundary-scan register, EXTEST and SAMPLE/PRELOAD belong to the
+chip's TAP, and TDO is launched at the rising edge of TCK and always driven.
+The instruction register has 4 bits, and ``jtag_tdo`` holds each bit for a
+full period. The chip must re-time it onto the falling edge in its TDO path
+before the pad, and keep the pad inactive outside the shift states, as
+IEEE 1149.1 asks at the chip pins. The unit meets its 10 ns budget
 only against the next rising edge, and a falling-edge launch inside the unit
 could not meet it at SS. The IDCODE manufacturer field is 0 and is assigned
 at chip integration.

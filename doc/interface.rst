@@ -68,7 +68,8 @@ of ring 2 with base 20 is in bank (1 + 3 + 2) mod 8 = 6 at word
 2 x 23 + 1 = 47.
 
 ``B + s`` must stay below 128, and the rings of one slice must not overlap
-(``B`` to ``B + S - 1`` disjoint). The slice does not check either rule. With
+(``B`` to ``B + S - 1`` disjoint). A disabled ring holds no slots and takes
+no part in this rule. The slice does not check either rule. With
 overlapping rings the data read back is undefined, but the slice keeps its
 own counters and token table consistent.
 
@@ -387,8 +388,8 @@ MBIST (``mbist_``)
    * - ``mbist_cmd_clear``
      - in
      - 1
-     - clears ``mbist_fail`` at the next edge, with or without
-       ``mbist_cmd_valid``
+     - clears ``mbist_fail`` at the edge after the one that samples it, with
+       or without ``mbist_cmd_valid``
    * - ``mbist_fail``
      - out
      - 8
@@ -500,7 +501,7 @@ per cycle.
 
 Each ring keeps a reserve counter: ``head``, the next slot to grant;
 ``tail``, the oldest slot not yet freed; and ``free``, the number of slots
-that can be granted. After a reset of the ring (see Configuration) ``head``
+that can be granted. After a reset of the ring (see Register ring) ``head``
 and ``tail`` are 0 and ``free`` is the ring's size ``S``. Slots are granted
 in ring order: the ``k``-th grant of a cycle on a ring gets slot
 ``(head + k) mod S``, and ``head`` and ``free`` advance by the number of
@@ -510,9 +511,10 @@ When several ports request one ring in a cycle, they are ranked starting
 from the port after the last port that the ring granted, and the first
 ``free`` of them in that order are granted. The others stay pending and
 compete again in the next cycle. On a ring that frees one slot at a time,
-every requesting port is therefore granted within four freed slots. A
-request for a disabled ring is answered with ``prod_grant_error`` = 1 and
-takes no slot.
+every requesting port is therefore granted within four freed slots. After
+``rst_n`` port 0 ranks first on every ring, and a ring reset by an update
+keeps its rank pointer. A request for a disabled ring is answered with
+``prod_grant_error`` = 1 and takes no slot.
 
 When a slot is granted, its token entry is set taken with a line count of
 0, and its next line index is set to 0.
@@ -520,12 +522,12 @@ When a slot is granted, its token entry is set taken with a line count of
 Line writes
 ~~~~~~~~~~~
 
-A line is two beats accepted back to back on one port, the first giving
-bits [63:0] and the second bits [127:64]. The slice pairs beats strictly in
-the order they arrive on the port, and the line takes the ring and slot tags
-of its first beat. The tags of the second beat must be equal to those of the
-first and are not checked. After a reset of ``clk`` the next beat is a
-first beat.
+A line is two consecutive beats accepted on one port, with any number of
+cycles between them, the first giving bits [63:0] and the second bits
+[127:64]. The slice pairs beats strictly in the order they arrive on the
+port, and the line takes the ring and slot tags of its first beat. The tags
+of the second beat must be equal to those of the first and are not checked.
+After a reset of ``clk`` the next beat is a first beat.
 
 Each slot keeps a next line index. A completed line takes the index of its
 slot and advances it by one, so a port may interleave lines of several
@@ -534,7 +536,10 @@ they take consecutive indexes in port order, lower port first. Lines of one slot
 in which they were sent. A line is dropped, and the slice's error count
 advanced, when its slot is not taken at the edge that registers its first
 beat, or is freed before the line completes, its ring is disabled, its slot number
-is at or above ``S``, or the slot already has 16 lines.
+is at or above ``S``, or the slot already has 16 lines. A line whose first
+beat is registered at the edge that launches its slot's grant, or whose beats
+meet a free of its slot, is either written and counted or dropped and counted
+as an error. Which of the two happens is free.
 
 ``prod_ready`` is 1 while the port can take a beat. With no bank conflicts a
 port takes a beat in every cycle, and two ports writing to distinct banks
@@ -586,11 +591,13 @@ lines on a slot that is not taken wakes at the edge after the one that
 launches the slot's ``prod_grant_valid``.
 
 A wait is matched against the tile that its slot holds when the wait is
-compared. A wait and a free of one consumer port take effect in the order in
-which they were accepted, so a wait accepted in the same cycle as a free of
-its slot, or later, sees the slot as free and waits for its next grant. A
-wait for the slot's current tile must therefore be posted before the slot is
-freed, and a wait for its next tile after the free.
+compared. A free clears its slot on the third edge after it is accepted, so
+the insertion compare sees exactly the frees accepted before the wait or in
+its cycle. A wait and a free take effect in the order in which they were
+accepted, on one consumer port or across the two, so a wait accepted in the
+same cycle as a free of its slot, or later, sees the slot as free and waits
+for its next grant. A wait for the slot's current tile must therefore be
+posted before the slot is freed, and a wait for its next tile after the free.
 
 Wake latency: when the last line that a wait needs is written with no bank
 conflict, the wake is launched four edges after the edge that accepted the
@@ -618,10 +625,13 @@ Frees
 
 A free marks a taken slot free. The reserve counter's ``tail`` advances over
 every free slot in ring order, so frees may come out of order: the ring can
-grant a slot again only when every older slot is free as well. A free of a
-slot that is not taken is ignored and advances the error count. Two frees of
-the same taken slot in one cycle free it once and count one error. Two frees
-of a slot that is not taken count two.
+grant a slot again only when every older slot is free as well. The tail
+passes a freed slot, once every older slot has been passed, four edges after
+the free was accepted at the earliest and at most two slots per cycle, and
+the slot can be granted from the next edge. A free of a slot that is not
+taken is ignored and advances the error count. Two frees of the same taken
+slot in one cycle free it once and count one error. Two frees of a slot that
+is not taken count two.
 
 A consumer must free a slot only after a wake has reported every line that
 the producer writes into it and the data of every read of the slot has
@@ -645,8 +655,9 @@ Bank arbitration
 Each bank serves one access per cycle. Its arbiter chooses in round-robin
 order among the four producer ports' lines and the two consumer ports'
 reads that address it, in the order producer 0 to 3, consumer 0 and 1,
-starting after the last one served. A port that loses waits with its request, and the
-requests behind it on the same port wait too. A bank conflict adds one cycle
+starting after the last one served. After ``rst_n`` producer 0 comes first
+at every bank. A port that loses waits with its request, and the requests
+behind it on the same port wait too. A bank conflict adds one cycle
 per lost round to the latencies above.
 
 Credit crossbar
@@ -723,27 +734,38 @@ Registers of each ring, in the ``ring_clk`` domain:
      - [0] update
      - none
      - 1 copies the configuration of all eight rings into the ``clk``
-       domain; the ring field is ignored
+       domain, and the ring field is ignored. An update written while copy
+       pending is 1 starts one more copy after the one under way, and copy
+       pending stays 1 until both are done. Further updates written before
+       that copy starts join it
    * - status (read)
      - [6] copy pending, [5:0] error count
      - 0
-     - error count of the slice, saturating at 63, cleared by a ``clk``
-       reset; the ring field is ignored
+     - copy pending is 1 from an update until its copy, and any update
+       queued behind it, is in ``clk``, and while the copy that the ``clk``
+       side asks for after a ``rst_n`` reset is under way. The error count
+       is that of the slice, saturating at 63 and cleared by a ``clk``
+       reset, as it stood at most 10 ``ring_clk`` cycles and 10 ``clk``
+       cycles before the read. The ring field is ignored
 
 A slice applies a write addressed to it as the word passes and forwards the
-word unchanged. A write to base, size or control while copy pending is 1 is
-not applied. After a ``clk`` reset the copy carries the registers as they
-stand, including writes not yet followed by an update. For a read it replaces bits [6:0] with the register's value.
+word unchanged, so a read behind it returns the new value. Writes to base,
+size and control are applied whenever they arrive, whatever copy pending
+shows. For a read the slice replaces bits [6:0] with the register's value.
 Words for other slices pass unchanged.
 
 Configuration written over the ring takes effect in the ``clk`` domain only
-when an update is written. The update copies all eight rings. A ring whose
-base, size or control changes by the update, or which is disabled by it, is
-reset: every slot becomes free with a line count of 0, ``head`` and
-``tail`` become 0 and ``free`` becomes ``S``, and its pending credits are
-dropped. A message for that ring that the crossbar has not taken yet is
-withdrawn, so ``crd_out_valid`` can fall without a transfer. Rings that the update leaves unchanged keep running. Traffic to a
-ring while it is being changed is the host's to avoid; its outcome is free.
+through a copy. A copy starts when an update is written, or when the ``clk``
+side asks for one by itself after a ``rst_n`` reset, and it carries all
+eight rings as they stand when it starts. A write reaches ``clk`` with the
+first copy that starts after it. A ring whose base, size or control changes
+by the update, or which is disabled by it, is reset: every slot becomes free
+with a line count of 0, ``head`` and ``tail`` become 0 and ``free`` becomes
+``S``, and its pending credits are dropped. A message for that ring that the
+crossbar has not taken yet is withdrawn, so ``crd_out_valid`` can fall
+without a transfer. Rings that the update leaves unchanged keep running.
+Traffic to a ring while it is being changed is the host's to avoid; its
+outcome is free.
 
 Resets
 ------
@@ -751,8 +773,9 @@ Resets
 Every reset is asserted asynchronously at its pin. Inside, each domain's
 reset passes a synchronizer and two more register stages, so the logic
 enters and leaves reset on its own clock, at most four edges after the pin.
-From the fourth edge after the pin is asserted, the ready outputs listed
-below are 0.
+From the fourth edge after ``rst_n`` is asserted every ready, valid and wake
+output of the ``clk`` domain is 0, and ``crd_in_ready`` is 0 in reset. The
+table lists the ports that each reset closes.
 A reset must be held for at least eight cycles of its clock, with the clock
 running. At power-up ``rst_n`` and ``ring_rst_n`` must both be low together
 for at least four ``ring_clk`` cycles, and ``jtag_trst_n`` must be low at the
@@ -771,9 +794,11 @@ same time, because ``test_mode`` selects the reset path of every domain.
        ``clk`` copy of the configuration, the error count, the MBIST
        sequencer and fail flags
      - the ``ring_clk`` configuration, the register ring, the TAP
-     - every ``prod_`` and ``cons_`` ready is 0 in reset and stays 0 until
-       the ``clk`` side has received a full copy of the configuration,
-       which it asks for by itself after the reset ends
+     - every ready, valid and wake output of the ``clk`` domain is 0 from
+       the fourth edge after the pin is asserted. Every ``prod_`` and
+       ``cons_`` ready stays 0 until the ``clk`` side has received a full
+       copy of the configuration, which it asks for by itself after the
+       reset ends. ``crd_in_ready`` is 0 in reset
    * - ``ring_rst_n`` alone
      - the ring transport: stage registers and words in flight
      - the configuration of every ring, the ``clk`` domain, the TAP; no
@@ -799,12 +824,15 @@ configuration copy after a ``clk`` reset resets no ring a second time.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. The
-instruction register captures ``0101``. ``jtag_tdo`` is launched from a
-register at the rising edge of ``jtag_tck`` that ends Shift-IR or Shift-DR's
-previous bit, so it holds each bit for one full ``jtag_tck`` period, from
-one rising edge to the next. The next device samples it at that next rising
-edge. The chip's TDO pin re-times it onto the falling edge.
+The TAP controller, instruction capture, IDCODE and BYPASS follow IEEE
+1149.1. The boundary-scan register, EXTEST and SAMPLE/PRELOAD belong to the
+chip's TAP, and TDO is launched at the rising edge of TCK and always driven.
+The instruction register has 4 bits and captures ``0101``. ``jtag_tdo``
+comes from a register loaded at the rising edge of ``jtag_tck`` that ends
+Shift-IR or Shift-DR's previous bit, so it holds each bit for one full
+``jtag_tck`` period, from one rising edge to the next. The next device
+samples it at that next rising edge. The chip's TDO pin re-times it onto the
+falling edge.
 
 .. list-table::
    :header-rows: 1
@@ -846,9 +874,10 @@ on all 64 macros in parallel, one operation per ``clk`` cycle::
     up-or-down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up-or-down (r0)
 
 Each read is compared with the expected background, and a miscompare sets
-the macro's fail bit. A test clears every fail bit first. Done is set when
-the last compare has returned, and the test takes at most 3,000 ``clk``
-cycles from the start. Running is 1 from the start until done.
+the macro's fail bit. A test clears every fail bit first. Done is 0 from the
+start of a test until its end, and is set when the last compare has
+returned. The test takes at most 3,000 ``clk`` cycles from the start.
+Running is 1 from the start until done.
 
 Start is taken on its rising edge as seen in ``clk``. The sequencer
 acknowledges it with a level that stays set until it sees start at 0, so a

@@ -62,9 +62,10 @@ in eight single-port banks of 256 words, each a ``fakeram_256x128`` behind
      - tail advances counted per ring and sent as credit messages
      - 60
    * - register ring stage and configuration
-     - one ``ring_clk`` stage, base, size and control of each ring, and the
-       copy of them in the ``clk`` domain
-     - 350
+     - one ``ring_clk`` stage, base, size and control of each ring, a
+       ``ring_clk`` copy register of them loaded as a copy starts, and the
+       copy in the ``clk`` domain
+     - 478
    * - reset synchronizers and clock gates
      - ``tsu_reset_sync``, ``tsu_sync`` and ``tsu_clock_gate``
      - 30
@@ -352,8 +353,8 @@ ignoring clock latency, and has no hold check.
    * - ``ring_clk``
      - ``clk``
      - copy request, ring configuration (128 bits)
-     - request level through ``tsu_sync``, data held still while the copy is
-       pending
+     - request level through ``tsu_sync``, data from a copy register that
+       holds still while the copy is pending
    * - ``clk``
      - ``ring_clk``
      - copy acknowledge, copy needed after a ``clk`` reset
@@ -361,7 +362,8 @@ ignoring clock latency, and has no hold check.
    * - ``clk``
      - ``ring_clk``
      - error count (6 bits)
-     - Gray code through ``tsu_sync``
+     - held sample under a four-phase request and acknowledge, both levels
+       through ``tsu_sync``
    * - ``clk`` pin
      - ``ring_clk``
      - ``rst_n``
@@ -390,18 +392,27 @@ ignoring clock latency, and has no hold check.
 
 The copy of the configuration is a four-phase handshake owned by the
 ``ring_clk`` side. A written update, or the copy-needed level that the
-``clk`` side raises after its reset, makes the ``ring_clk`` side raise its
-request and stop applying writes to base, size and control (status bit "copy
-pending" is 1). Because nothing changes while the request is up and the data
-arrives within one ``clk`` period, the ``clk`` side can load all 128 bits when
-it sees the synchronized request. It then resets the rings that changed and
-raises its acknowledge. The ``ring_clk`` side drops the request and applies
-writes again, and the ``clk`` side drops the acknowledge. A configuration write
-that arrives while the copy is pending is not applied, so the host reads copy
-pending before it writes.
+``clk`` side raises after its reset, starts a copy. On that edge the
+``ring_clk`` side loads base, size and control of all eight rings into a copy
+register of its own and raises its request. Because the copy register holds
+still while the request is up and the data arrives within one ``clk``
+period, the ``clk`` side can load all 128 bits when it sees the synchronized
+request. It then resets the rings that changed and raises its acknowledge.
+The ``ring_clk`` side drops the request, and the ``clk`` side drops the
+acknowledge. Writes to base, size and control land in the ring registers
+whenever they arrive and reach ``clk`` with the next copy. An update that
+arrives during a copy is queued and starts one more copy once the
+acknowledge has fallen. Status bit "copy pending" is 1 while the request is
+up or an update is queued.
 
-The error count changes by one at a time, so we send it as a Gray code and the
-``ring_clk`` side reads a value that was true within the last few cycles.
+The error count is not a Gray code and can rise by up to six in one cycle
+(four dropped lines and two frees of slots that are not taken), so it
+crosses as a held sample. The ``clk`` side loads the count into a sample
+register and raises a request. The ``ring_clk`` side takes the sample when
+it sees the synchronized request and raises its acknowledge, and the ``clk``
+side drops the request and takes a new sample only once the acknowledge has
+fallen again. The status register therefore shows the error count as it stood at
+most 10 ``ring_clk`` cycles and 10 ``clk`` cycles before the read.
 
 The 64 fail bits only change while a test runs, and done rises after the last
 of them has settled. Each bit passes the synchronizer on its own, and a capture
@@ -607,13 +618,15 @@ are low.
 TAP
 ~~~
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register and the
-instructions IDCODE (after reset), BYPASS, MBIST_CTRL, MBIST_STATUS and
-SCAN_CFG. Codes and data registers are in the Interface specification (section
-Test access port). TDO is launched at the rising edge of ``jtag_tck`` from a
-register. A falling-edge launch would leave no time at all, because half a
-period is the whole 10 ns output budget. The chip therefore re-times TDO onto the
-falling edge at its pins.
+The TAP controller, instruction capture, IDCODE and BYPASS follow IEEE
+1149.1. The boundary-scan register, EXTEST and SAMPLE/PRELOAD belong to the
+chip's TAP, and TDO is launched at the rising edge of TCK and always driven.
+The TAP has a 4-bit instruction register and the instructions IDCODE (after
+reset), BYPASS, MBIST_CTRL, MBIST_STATUS and SCAN_CFG. Codes and data
+registers are in the Interface specification (section Test access port).
+TDO comes from a register. A falling-edge launch would leave no time at all,
+because half a period is the whole 10 ns output budget. The chip therefore
+re-times TDO onto the falling edge at its pins.
 
 Floorplan
 ---------

@@ -255,11 +255,16 @@ Decisions the specification does not state
 
 These were needed to write the models, and the RTL must follow them.
 
-- Waits and frees of one consumer port take effect in the order they are
-  accepted. A wait accepted in the same cycle as a free of its slot, or
-  later, sees the slot free. In the pipeline the free clears the taken bit
-  at the first edge after it is accepted, before the token table read of
-  such a wait.
+- Waits and frees take effect in the order they are accepted, on one
+  consumer port or across the two. A wait accepted in the same cycle as a
+  free of its slot, or later, sees the slot free. In the RTL a free clears
+  the taken bit on the third edge after it is accepted, and a wait accepted
+  at edge ``m`` is compared with the token table as it stands after edge
+  ``m + 3``, so the wait sees exactly the frees accepted at or before edge
+  ``m``. The pipeline model keeps the same order on a shorter path. Its free
+  clears the taken bit at the first edge after it is accepted, and the token
+  table is read for a wait after edge ``m + 1``. The model was not checked
+  with the RTL's three-edge free.
 - The grant of a slot counts as a count update to 0. It is compared with
   every held wait and bypassed into the insertion compare, so a wait for 0
   lines on a slot that is not taken wakes one edge after the grant reaches

@@ -16,12 +16,15 @@ netlists, so what is printed here is what was simulated.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register and runs at up
-to 50 MHz. TMS and TDI are sampled at the rising edge of ``jtag_tck``.
-``jtag_tdo`` changes at the rising edge and holds each bit for one full
-period, so the tester strobes it just before the next rising edge (the chip
-re-times it onto the falling edge at its pad). Every data register shifts
-least significant bit first. The instruction register captures ``0101``.
+The TAP controller, instruction capture, IDCODE and BYPASS follow IEEE
+1149.1. The boundary-scan register, EXTEST and SAMPLE/PRELOAD belong to the
+chip's TAP, and TDO is launched at the rising edge of TCK and always driven.
+The TAP has a 4-bit instruction register and runs at up to 50 MHz. TMS and
+TDI are sampled at the rising edge of ``jtag_tck``. ``jtag_tdo`` holds each
+bit for one full period, so the tester strobes it just before the next
+rising edge (the chip re-times it onto the falling edge at its pad). Every
+data register shifts least significant bit first. The instruction register
+captures ``0101``.
 
 A new instruction takes effect at the rising edge of ``jtag_tck`` that leaves
 Update-IR, and a write to MBIST_CTRL or SCAN_CFG at the edge that leaves

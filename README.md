@@ -60,7 +60,7 @@ estimates.
 |---|---|---|---|
 | line writes per 100 cycles, per slice | at least 200 | 200 | bench run `workload` |
 | line reads per 100 cycles, per slice | at least 200 | 200 | bench run `workload` |
-| reservations per 100 cycles, per slice | at least 400 | 400 | bench run `burst` |
+| reservations per cycle and slice while the rings have free slots | at least 4 | 4 (400 per 100 cycles over a 64-grant burst) | bench run `burst` |
 | wake latency | at most 5 cycles | 4 | bench run `latency` |
 | read latency | at most 5 cycles | 4 | bench run `latency` |
 | MBIST March C- on 64 macros, through the TAP | at most 3,000 clk cycles | 2,719 on RTL (upper bound: the TAP is polled every 6 TCK); done between 2,500 and 2,626 on the routed netlists of slice run 4 and top run D; 2,577 from start to done on slice run 9 with top run R, a stuck bit in slice 6 bank 3 and in slice 1 bank 5 each reported alone | bench run `mbist`; `make mbist-sim` on slice run 4 with top run D, and on slice run 9 with top run R's global route netlist at commit 2ea850a |
