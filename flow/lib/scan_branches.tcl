@@ -1,13 +1,15 @@
 # Scan chains restitched branch by branch, once the clock branches stand
 
-# Stitching after global placement orders each chain by location alone, and
-# the clock branches built later cut across that order: on slice run 8's
-# placement the eight chains changed branch 2,284 times. Each run of flops
-# between the chain's ends, slices and lockup latches now keeps its flops but
-# takes them one branch at a time, in the order in which the branches first
-# appear along it, and a lockup latch on the launching flop's clock joins
-# every change of branch. Within a branch the placement order stays, and the
-# latches between clocks and levels stay where stitching put them.
+# Stitching after global placement keeps each clock gate's flops together,
+# but the ungated flops are split into branches by location only when the
+# tree is prepared, and those branches cut across the placement order (with
+# chains ordered by location alone, slice run 8's eight chains changed
+# branch 2,284 times). Each run of flops between the chain's ends, slices
+# and lockup latches now keeps its flops but takes them one branch at a
+# time, in the order in which the branches first appear along it, and a
+# lockup latch on the launching flop's clock joins every change of branch.
+# Within a branch the placement order stays, and the latches that stitching
+# put between gates, clocks and levels stay where they are.
 
 set block [ord::get_db_block]
 set ::scan_lockup_master [[ord::get_db] findMaster [expr {[info exists ::env(SCAN_LOCKUP_CELL)] ? $::env(SCAN_LOCKUP_CELL) : "DLLx1_ASAP7_75t_R"}]]

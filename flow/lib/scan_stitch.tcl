@@ -15,13 +15,16 @@ if {$lockup_master eq "NULL" || $::buffer_master eq "NULL"} {
     error "scan stitch: lockup or port buffer master not found"
 }
 
-# Clock root of a register: the port reached upstream through clock gates,
-# buffers and inverters
-proc clock_root {net} {
+# Clock branch of a register before the tree is built: the first clock gate
+# upstream of its clock pin, or for an ungated register the port reached
+# through buffers and inverters. Returns the port and the branch.
+proc clock_branch {net} {
+    set branch ""
     for {set depth 0} {$depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
+                set root [$bterm getName]
+                return [list $root [expr {$branch eq "" ? $root : $branch}]]
             }
         }
         set driver ""
@@ -32,6 +35,9 @@ proc clock_root {net} {
         }
         if {$driver eq ""} {
             error "scan stitch: clock net [$net getName] has no driver"
+        }
+        if {$branch eq "" && [string match ICG* [[$driver getMaster] getName]]} {
+            set branch [$driver getName]
         }
         set upstream ""
         foreach pin {CLK A} {
@@ -73,10 +79,12 @@ proc snake {entries bin_height ascending} {
     return [lmap item $keyed {lindex $item 2}]
 }
 
-# Scan flops by clock domain
+# Scan flops by clock branch
 set synchronizers [synchronizer_stages $block]
 set flops {}
-set domains [dict create]
+set branches [dict create]
+set branch_of [dict create]
+set roots [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match SDF* [$master getName]]} {
@@ -85,16 +93,18 @@ foreach inst [$block getInsts] {
     if {[$inst getName] in $synchronizers} {
         error "scan stitch: synchronizer register [$inst getName] is a scan flop"
     }
-    set domain [clock_root [[$inst findITerm CLK] getNet]]
+    lassign [clock_branch [[$inst findITerm CLK] getNet]] root branch
     lassign [centre $inst] x y
     lappend flops [list $inst $x $y]
-    dict lappend domains $domain [list $inst $x $y]
+    dict lappend branches $branch [list $inst $x $y]
+    dict set branch_of $inst $branch
+    dict incr roots $root
 }
 set total [llength $flops]
 if {$total < $chain_count} {
     error "scan stitch: $total scan flops for $chain_count chains"
 }
-puts "Scan stitch: $total scan flops in [dict size $domains] clock domains:[dict map {domain members} $domains {llength $members}]"
+puts "Scan stitch: $total scan flops on [dict size $branches] clock branches, by root: $roots"
 
 # Chain lengths
 set lengths {}
@@ -102,14 +112,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend lengths [expr {$total / $chain_count + ($chain < $total % $chain_count)}]
 }
 
-# Smaller domains to the strip of their median
-# Each chain is a vertical strip of equal flop count. The largest domain is
-# spread over all strips, and every other domain goes whole into one chain,
-# so that it costs one lockup latch.
-set main_domain ""
-dict for {domain members} $domains {
-    if {$main_domain eq "" || [llength $members] > [llength [dict get $domains $main_domain]]} {
-        set main_domain $domain
+# Smaller branches to the strip of their median
+# Each chain is a vertical strip of equal flop count. The largest branch is
+# spread over all strips, and every other branch (a clock gate's flops, or a
+# smaller clock's) goes whole into one chain between two lockup latches. The
+# largest go first, and a branch that does not fit in the strip of its
+# median takes the nearest strip that still has room.
+set main_branch ""
+dict for {branch members} $branches {
+    if {$main_branch eq "" || [llength $members] > [llength [dict get $branches $main_branch]]} {
+        set main_branch $branch
     }
 }
 set by_x [lsort -integer -index 1 $flops]
@@ -121,23 +133,37 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     incr position [lindex $lengths $chain]
 }
+set sizes {}
+dict for {branch members} $branches {
+    if {$branch ne $main_branch} {
+        lappend sizes [list $branch [llength $members]]
+    }
+}
 set minor [dict create]
 set room $lengths
-dict for {domain members} $domains {
-    if {$domain eq $main_domain} {
-        continue
+foreach item [lsort -integer -decreasing -index 1 [lsort -index 0 $sizes]] {
+    lassign $item branch size
+    set members [lsort -integer -index 1 [dict get $branches $branch]]
+    set median [lindex $members [expr {$size / 2}]]
+    set home [dict get $strip_of [lindex $median 0]]
+    set chain ""
+    for {set distance 0} {$distance < $chain_count && $chain eq ""} {incr distance} {
+        foreach candidate [list [expr {$home - $distance}] [expr {$home + $distance}]] {
+            if {$candidate >= 0 && $candidate < $chain_count && $size <= [lindex $room $candidate]} {
+                set chain $candidate
+                break
+            }
+        }
     }
-    set sorted [lsort -integer -index 1 $members]
-    set chain [dict get $strip_of [lindex $sorted [expr {[llength $sorted] / 2}] 0]]
-    if {[llength $members] > [lindex $room $chain]} {
-        error "scan stitch: domain $domain has [llength $members] flops, more than chain $chain holds"
+    if {$chain eq ""} {
+        error "scan stitch: branch $branch has $size flops, more than any chain has left"
     }
-    dict lappend minor $chain [list $domain $members]
-    lset room $chain [expr {[lindex $room $chain] - [llength $members]}]
+    dict lappend minor $chain [list [lindex $median 1] $branch $members]
+    lset room $chain [expr {[lindex $room $chain] - $size}]
 }
 
-# Main domain over the strips, in the room that is left
-set main_sorted [lsort -integer -index 1 [dict get $domains $main_domain]]
+# Largest branch over the strips, in the room that is left
+set main_sorted [lsort -integer -index 1 [dict get $branches $main_branch]]
 set position 0
 set bin_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set orders {}
@@ -150,14 +176,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     incr position [lindex $room $chain]
 
     # Up the left half of the strip and down the right half, so that both
-    # ends of the chain lie near the spine edge. Smaller domains go between
-    # the halves, so every chain starts and ends on the main clock and the
-    # top joins chains of one slice without a lockup latch.
+    # ends of the chain lie near the spine edge, with the smaller branches
+    # between the halves from left to right. The ends may lie on any branch,
+    # since the top puts a lockup latch behind every slice chain it joins.
     set half [expr {([llength $share] + 1) / 2}]
     set order [snake [lrange $share 0 [expr {$half - 1}]] $bin_height 1]
-    foreach group $groups {
-        lassign $group domain members
-        set members [lsort -integer -index 1 $members]
+    foreach group [lsort -integer -index 0 $groups] {
+        lassign $group median branch members
         set middle [expr {([llength $members] + 1) / 2}]
         lappend order {*}[snake [lrange $members 0 [expr {$middle - 1}]] $bin_height 1]
         lappend order {*}[snake [lrange $members $middle end] $bin_height 0]
@@ -308,12 +333,11 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
     set previous [scan_in_net $in_port $index]
 
     set previous_inst ""
-    set previous_domain ""
+    set previous_branch ""
     foreach entry $order {
         set inst [lindex $entry 0]
-        set clock_net [[$inst findITerm CLK] getNet]
-        set domain [clock_root $clock_net]
-        if {$previous_domain ne "" && $domain ne $previous_domain} {
+        set branch [dict get $branch_of $inst]
+        if {$previous_branch ne "" && $branch ne $previous_branch} {
             # Lockup on the launching flop's clock, open while it is low
             set name "scan_lockup_${index}_$lockups"
             set latch [odb::dbInst_create $block $lockup_master $name]
@@ -333,7 +357,7 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
         $scan_input connect $previous
         set previous [[$inst findITerm QN] getNet]
         set previous_inst $inst
-        set previous_domain $domain
+        set previous_branch $branch
         lappend lines "flop [string map {\\ {}} [$inst getName]]"
     }
 
