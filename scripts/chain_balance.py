@@ -257,27 +257,32 @@ class View:
         return found
 
     def clock_root(self, instance, pin="CLK"):
-        """Where the clock of a pin comes from: a port, or the pin that drives it, with any clock gates passed."""
+        """Where the clock of a pin comes from (a port, or the pin that drives it) and its branch: the name
+        of the first leaf buffer without its suffix (clock_gate_3 for clock_gate_3_leaf_2), else the first
+        clock gate, else None."""
         net = self.net(instance, pin)
-        gates = []
+        branch = None
         for _ in range(200):
             if net is None:
-                return ("none", f"{instance}/{pin}"), gates
+                return ("none", f"{instance}/{pin}"), branch
             driver = self.drivers.get(net)
             if driver is None:
-                return ("none", net), gates
+                return ("none", net), branch
             if driver[0] == "port":
-                return ("port", driver[1]), gates
+                return ("port", driver[1]), branch
             source, output = driver
             cell = self.module.cells[source]
+            leaf = re.match(r"(.*)_leaf_\d+$", source)
+            if branch is None and leaf:
+                branch = leaf.group(1)
             if re.match(r"(BUF|HB|INV|CKINV)", cell):
                 net = self.net(source, "A")
             elif cell.startswith("ICG"):
-                gates.append(source)
+                branch = branch or source
                 net = self.net(source, "CLK")
             else:
-                return ("pin", f"{source}/{output}"), gates
-        return ("loop", net), gates
+                return ("pin", f"{source}/{output}"), branch
+        return ("loop", net), branch
 
 
 def read_chains(path, top):
@@ -340,15 +345,16 @@ def main():
     slice_chains = read_chains(arguments.slice_chains, top=False)
     top_chains = read_chains(arguments.top_chains, top=True)
 
-    # Clock domain of a cell: the clock port behind it and the gates passed.
+    # Clock of a cell: the clock port behind it and its branch of that
+    # clock's tree, which is the root for a cell on the root's own tree.
     # Inside a slice instance the slice's clock pin is followed into the top.
     def domain(scope, instance):
         view = top_view if scope == "top" else slice_view
-        root, gates = view.clock_root(instance)
+        root, branch = view.clock_root(instance)
         if root[0] == "port" and scope not in ("top", "slice"):
-            root, top_gates = top_view.clock_root(scope, root[1])
-            gates = top_gates + gates
-        return (root[1] if root[0] == "port" else ":".join(root)), gates
+            root, _ = top_view.clock_root(scope, root[1])
+        root = root[1] if root[0] == "port" else ":".join(root)
+        return root, branch or root
 
     def element_pins(cell, kind):
         if kind == "flop":
@@ -481,9 +487,9 @@ def main():
     rule("chain ends", not last_stages, f"{len(last_stages)} chains end on a synchronizer's first stage")
 
     # Lockup latches
-    # A hop between levels, slices or clock roots needs a lockup latch
-    # between its two flops, and the latch takes the clock of the flop that
-    # launches into it.
+    # A hop between levels, slices, clocks or branches of one clock's tree
+    # needs a lockup latch between its two flops, and the latch takes the
+    # clock of the flop that launches into it.
     cache = {}
 
     def domain_of(scope, instance):
@@ -494,9 +500,11 @@ def main():
 
     for level, chains in (("slice", slice_registers), ("unit", top_registers)):
         hops = 0
+        branch_hops = 0
+        latch_count = 0
+        idle = 0
         bare = []
         wrong_clock = []
-        gated_hops = 0
         unrooted = set()
         for registers in chains:
             previous = None
@@ -504,30 +512,33 @@ def main():
             for scope, instance, kind in registers:
                 if kind == "lockup":
                     latches.append((scope, instance))
+                    latch_count += 1
                     continue
-                root, gates = domain_of(scope, instance)
+                root, branch = domain_of(scope, instance)
                 if root not in ("clk", "ring_clk", "jtag_tck"):
                     unrooted.add(f"{scope}/{instance}: {root}")
                 if previous is not None:
-                    previous_scope, previous_instance, previous_root, previous_gates = previous
-                    if previous_scope != scope or previous_root != root:
+                    previous_scope, previous_instance, previous_root, previous_branch = previous
+                    if previous_scope != scope or previous_root != root or previous_branch != branch:
                         hops += 1
+                        if previous_scope == scope and previous_root == root:
+                            branch_hops += 1
                         if not latches:
                             bare.append(f"{previous_scope}/{previous_instance} to {scope}/{instance}")
                         for latch_scope, latch in latches:
                             if domain_of(latch_scope, latch)[0] != previous_root:
                                 wrong_clock.append(f"{latch_scope}/{latch}")
-                    elif previous_gates != gates and not latches:
-                        gated_hops += 1
-                previous = (scope, instance, root, gates)
+                    else:
+                        idle += len(latches)
+                previous = (scope, instance, root, branch)
                 latches = []
         rule(f"{level} clock roots", not unrooted,
              f"{len(unrooted)} chain cells without a clock port behind them {sorted(unrooted)[:2]}")
         rule(f"{level} lockup latches", not bare,
-             f"{hops} hops between levels, slices or clocks, {len(bare)} without a latch {bare[:2]}")
+             f"{len(bare)} of {hops} hops between levels, slices, clocks or clock branches without a latch "
+             f"({branch_hops} between branches of one clock), {latch_count} latches, {idle} inside one branch {bare[:2]}")
         rule(f"{level} lockup clocks", not wrong_clock,
              f"{len(wrong_clock)} latches not on the launching flop's clock {wrong_clock[:2]}")
-        print(f"note: {level}: {gated_hops} hops between differently gated branches of one clock carry no latch")
 
     if failures:
         print(f"CHAIN BALANCE FAIL ({len(failures)} rules)")

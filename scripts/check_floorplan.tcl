@@ -223,35 +223,49 @@ rule "synchronizers" [expr {$scanned_sync == 0}] "$scanned_sync synchronizer sta
 # Each chain is traced in the database from scan_in[i] to scan_out[i],
 # through buffers, scan flops (SI to QN) and lockup latches (D to Q). Every
 # scan flop lies on exactly one chain, lengths differ by one flop at most,
-# and a lockup latch stands wherever the clock root changes.
+# and a lockup latch stands wherever the clock branch changes.
 if {[info exists ::env(CHECK_EDIT)]} {
     source $::env(CHECK_EDIT)
 }
-proc clock_source {net} {
+
+# Clock root and branch of a clock net. The branch is the clock gate that
+# drives the net, or the clock root for an ungated register. Once the tree
+# stands, a leaf buffer named after its branch (clock_gate_3_leaf_2) gives
+# the branch instead, as in the flow's restitch.
+proc clock_branch {net} {
+    set branch ""
     for {set depth 0} {$depth < 40} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getIoType] eq "INPUT"} {
-                return [$bterm getName]
+                set root [$bterm getName]
+                return [list $root [expr {$branch eq "" ? $root : $branch}]]
             }
         }
         set upstream "NULL"
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                foreach pin {CLK A} {
-                    set input [[$iterm getInst] findITerm $pin]
-                    if {$input ne "NULL"} {
-                        set upstream [$input getNet]
-                        break
-                    }
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            if {$branch eq "" && [regexp {^(.*)_leaf_\d+$} [$driver getName] -> leaf_branch]} {
+                set branch $leaf_branch
+            } elseif {$branch eq "" && [string match ICG* [[$driver getMaster] getName]]} {
+                set branch [$driver getName]
+            }
+            foreach pin {CLK A} {
+                set input [$driver findITerm $pin]
+                if {$input ne "NULL"} {
+                    set upstream [$input getNet]
+                    break
                 }
             }
         }
         if {$upstream eq "NULL"} {
-            return "none"
+            break
         }
         set net $upstream
     }
-    return "none"
+    return [list none [expr {$branch eq "" ? "none" : $branch}]]
 }
 # Next chain element after a net: the scan inputs and latch inputs reached
 # through buffers, since repair may buffer a flop output that also drives
@@ -286,7 +300,11 @@ proc chain_sink {net end} {
 set chain_count 8
 set lengths {}
 set on_chain [dict create]
+set branch_changes 0
+set root_changes 0
 set missing_lockups 0
+set latches 0
+set idle_latches 0
 set broken {}
 for {set index 0} {$index < $chain_count} {incr index} {
     set port [$block findBTerm "scan_in\[$index\]"]
@@ -297,7 +315,8 @@ for {set index 0} {$index < $chain_count} {incr index} {
     }
     set net [$port getNet]
     set flops 0
-    set domain ""
+    set root ""
+    set branch ""
     set latched 0
     set reached 0
     for {set step 0} {$step < 20000} {incr step} {
@@ -313,17 +332,27 @@ for {set index 0} {$index < $chain_count} {incr index} {
         }
         set inst [$sink getInst]
         if {[string match SDFH* [[$inst getMaster] getName]]} {
-            set source [clock_source [[$inst findITerm CLK] getNet]]
-            if {$domain ne "" && $source ne $domain && !$latched} {
-                incr missing_lockups
+            lassign [clock_branch [[$inst findITerm CLK] getNet]] flop_root flop_branch
+            if {$branch ne "" && $flop_branch ne $branch} {
+                incr branch_changes
+                if {$flop_root ne $root} {
+                    incr root_changes
+                }
+                if {!$latched} {
+                    incr missing_lockups
+                }
+            } elseif {$latched} {
+                incr idle_latches
             }
-            set domain $source
+            set root $flop_root
+            set branch $flop_branch
             set latched 0
             incr flops
             dict incr on_chain [$inst getName]
             set net [[$inst findITerm QN] getNet]
         } else {
             set latched 1
+            incr latches
             set net [[$inst findITerm Q] getNet]
         }
         if {$net eq "NULL"} {
@@ -343,7 +372,8 @@ rule "scan chains" [expr {![llength $broken] && [llength $lengths] == $chain_cou
 rule "chain cover" [expr {[dict size $on_chain] == $scan && $twice == 0}] \
     "[dict size $on_chain] of $scan scan flops on a chain, $twice on more than one"
 rule "chain balance" [expr {[llength $lengths] && $longest - $shortest <= 1}] "lengths $shortest to $longest flops"
-rule "lockup latches" [expr {$missing_lockups == 0}] "$missing_lockups clock-root changes without a lockup latch"
+rule "lockup latches" [expr {$missing_lockups == 0}] \
+    "$missing_lockups of $branch_changes changes of clock branch ($root_changes of clock root) without a lockup latch, $latches latches, $idle_latches of them inside one branch"
 
 if {$failures} {
     puts "FLOORPLAN CHECK FAIL ($failures rules)"

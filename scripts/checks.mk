@@ -110,6 +110,8 @@ skew-case:
 	mkdir -p $(CHECKS_OUT)
 	@$(call expect_failure,$(CHECK_MAKE) skew SKEW_CORNERS=slow SKEW_EXTRA_SDC=tests/cases/skew_late_register.sdc \
 	  CHECKS_OUT=$(CHECKS_OUT)/case_skew,$(CHECKS_OUT)/skew_case.log,'FAIL  slice clk skew at slow')
+	@$(call expect_failure,$(CHECK_MAKE) skew SKEW_CORNERS=slow SKEW_EXTRA_SDC=tests/cases/skew_late_sram.sdc \
+	  CHECKS_OUT=$(CHECKS_OUT)/case_skew_sram,$(CHECKS_OUT)/skew_sram_case.log,'FAIL  slice clk skew at slow .* to g_bank[^ ]*u_sram[^ ]*/clk$$')
 
 # Scan chains
 CHAIN_LEF ?= $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
@@ -128,6 +130,13 @@ chain-balance-case:
 	  echo "FAIL  tests/cases/chains_lockup_dropped.sed left $(SLICE_CHAINS) unchanged"; exit 1; fi
 	@$(call expect_failure,$(CHECK_MAKE) chain-balance SLICE_CHAINS=$(CHECKS_OUT)/case_chains/tsu_slice.chains \
 	  CHECKS_OUT=$(CHECKS_OUT)/case_chains,$(CHECKS_OUT)/chain_balance_case.log,'FAIL  slice chain [0-9]* path')
+	@$(call check_inputs,$(SLICE_NETLIST))
+	mkdir -p $(CHECKS_OUT)/case_chains_branch
+	python3 tests/cases/chains_branch_lockup_dropped.py $(SLICE_CHAINS) $(SLICE_NETLIST) \
+	  $(CHECKS_OUT)/case_chains_branch/tsu_slice.chains $(CHECKS_OUT)/case_chains_branch/tsu_slice.v
+	@$(call expect_failure,$(CHECK_MAKE) chain-balance SLICE_CHAINS=$(CHECKS_OUT)/case_chains_branch/tsu_slice.chains \
+	  SLICE_NETLIST=$(CHECKS_OUT)/case_chains_branch/tsu_slice.v CHECKS_OUT=$(CHECKS_OUT)/case_chains_branch,\
+	  $(CHECKS_OUT)/chain_balance_branch_case.log,'FAIL  slice lockup latches: 1 of')
 
 # Scan chain definitions
 # STIL for each level from the chain files and netlists of the views, with
@@ -219,6 +228,9 @@ check-floorplan-case:
 	@$(call expect_failure,CHECK_ODB=$(SLICE_PLACED_ODB) CHECK_CONFIG=flow/tsu_slice/config.mk \
 	  CHECK_EDIT=tests/cases/floorplan_chain_cut.tcl $(OPENROAD_CHECK) scripts/check_floorplan.tcl,\
 	  $(CHECKS_OUT)/floorplan_chain_case.log,'FAIL  lockup latches')
+	@$(call expect_failure,CHECK_ODB=$(SLICE_PLACED_ODB) CHECK_CONFIG=flow/tsu_slice/config.mk \
+	  CHECK_EDIT=tests/cases/floorplan_branch_lockup_cut.tcl $(OPENROAD_CHECK) scripts/check_floorplan.tcl,\
+	  $(CHECKS_OUT)/floorplan_branch_case.log,'FAIL  lockup latches: 1 of')
 
 # The flow's placed checks and its band check on the slice abstract, on
 # their failing inputs. The placed checks end with a verdict line and exit 0

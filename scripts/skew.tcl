@@ -24,8 +24,9 @@ if {[info exists ::env(SKEW_SUMMARY)]} {
     }
 
     # Skew is the latest less the earliest late arrival of the rising clock
-    # edge at the sinks. The slice limit holds on its registers, the unit's
-    # on every register and SRAM of the unit, in its worst mode.
+    # edge at the sinks. Both limits hold on every register and SRAM clock
+    # pin, the slice's at each corner and the unit's in its worst mode. The
+    # slice's registers alone are shown beside it.
     set worst [dict create]
     foreach row $rows {
         lassign $row scope set corner clock count earliest latest first last
@@ -41,7 +42,7 @@ if {[info exists ::env(SKEW_SUMMARY)]} {
         }
     }
     puts [format "%-6s %-10s %-9s %-5s %-8s %7s %9s %9s %8s %6s" scope sinks clock corner mode count earliest latest skew limit]
-    foreach {scope set clock limit} {slice registers clk 80 slice all clk - slice registers ring_clk - unit all clk 100 unit all ring_clk -} {
+    foreach {scope set clock limit} {slice all clk 80 slice registers clk - slice registers ring_clk - unit all clk 100 unit all ring_clk -} {
         foreach corner $::env(SKEW_CORNERS) {
             set key "$scope $set $clock $corner"
             if {![dict exists $worst $key]} {
@@ -56,7 +57,7 @@ if {[info exists ::env(SKEW_SUMMARY)]} {
             }
         }
     }
-    puts "Sinks: registers, or all (registers and SRAMs). A limit of - is shown for information."
+    puts "Sinks: registers, or all (registers and SRAM clock pins). A limit of - is shown for information."
     puts "Arrivals in ps, late side with derates, at the rising edge of each sink's clock pin."
     foreach failure $failures {
         puts "FAIL  $failure"
@@ -90,8 +91,13 @@ foreach file [concat $::env(SKEW_SDC) $::env(SKEW_EXTRA_SDC)] {
 }
 
 set figures [open $::env(SKEW_FIGURES) w]
+set srams [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]
+if {![llength $srams]} {
+    error "no SRAM in the design"
+}
 foreach clock {clk ring_clk} {
     set sinks [dict create registers {} all {}]
+    set sram_pins 0
     foreach pin [all_registers -clock $clock -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
         if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
@@ -99,9 +105,14 @@ foreach clock {clk ring_clk} {
         }
         set entry [list $arrival [get_full_name $pin]]
         dict lappend sinks all $entry
-        if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeram_256x128"} {
+        if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x128"} {
+            incr sram_pins
+        } else {
             dict lappend sinks registers $entry
         }
+    }
+    if {$clock eq "clk" && $sram_pins != [llength $srams]} {
+        error "clk reaches $sram_pins of [llength $srams] SRAM clock pins"
     }
     dict for {set entries} $sinks {
         if {![llength $entries]} {
