@@ -11,7 +11,8 @@ to R46 from a reading of the clock, credit return and test-mode changes that
 followed, and rows R47 to R53 from a reading of the clock structure of both
 levels and the crossbar strip. That last reading came after both were built
 and run to global route. The fixes of R47 and R50 are made and R49's is in
-the plan, the others are still to be made.
+the plan, the others are still to be made. Rows R54 to R60 come from a
+reading of the configuration copy register and of the stitch by clock gate.
 
 .. list-table::
    :header-rows: 1
@@ -526,3 +527,67 @@ the plan, the others are still to be made.
        router converges there. Slice run 8 met setup at every endpoint
        after the tree (+17.5 ps), these outputs among them.
      - placed check of port register distances (open)
+   * - R54
+     - Ring 2 is updated and its copy is under way when ``ring_rst_n`` is
+       asserted for 100 ns and ``rst_n`` for 9 ns inside it. The ``clk``
+       side leaves reset first, loads the copy that is still held and opens
+       the ports, and only then does the ``ring_clk`` side clear the
+       configuration and the request. The engines are granted slots on a
+       ring that the registers show disabled.
+     - serious
+     - Both resets must be low together for at least four ``ring_clk``
+       cycles whenever both are asserted, not only at power-up (interface,
+       Resets).
+     - document rule; not tested
+   * - R55
+     - ``ring_rst_n`` is released and ``rst_n`` asserted 0 to 14 ns later,
+       each alone at its pin. Both synchronized resets are low on one
+       ``ring_clk`` edge, so the configuration clears although neither reset
+       was one of both domains, and every reservation then gets
+       ``prod_grant_error``.
+     - serious
+     - A reset asserted within five ``ring_clk`` cycles of the other's
+       release counts as a reset of both and clears the configuration
+       (interface, Resets).
+     - document rule; not tested
+   * - R56
+     - After ``rst_n`` alone, copy pending reads 0 through the reset and for
+       about 35 ns after it, while every ready is 0. A host told that
+       pending 0 means the ports are open starts too early.
+     - minor
+     - The interface and the integration notes say that copy pending does
+       not show a ``clk`` reset and that the engines wait for the ready
+       signals.
+     - document; not tested
+   * - R57
+     - An update, a write, a queued update, a write and another update: the
+       copy register loads again while copy pending stays 1, against the
+       crossing table's "holds still while the copy is pending".
+     - minor
+     - The table says the copy register holds still while the request is
+       up, as the handshake text does.
+     - document
+   * - R58
+     - Power-up step 2 asked for ``jtag_trst_n`` to be held for eight
+       ``jtag_tck`` cycles, which a pull-down with TCK stopped cannot give.
+     - minor
+     - ``jtag_trst_n`` clears the TAP asynchronously and needs no TCK edge
+       (integration notes, Reset at power-up).
+     - document
+   * - R59
+     - The stitch at global placement puts a latch on the root clock between
+       the ungated flops and a gate's group. After the tree is built, the
+       latch joins a leaf by its location, and the second stitch can put a
+       flop of another leaf in front of it, so the latch is on the capturing
+       side's leaf and its hold is not protected.
+     - minor
+     - Reconnect such a latch to its new launching flop's leaf and place it
+       beside that flop in the second stitch. Not made.
+     - shift-mode hold at sign-off (open)
+   * - R60
+     - The plan's chain figures (656 flops a slice chain, 2,787 a top
+       chain, 27.9 us a load) predate the routed runs, whose slice chains
+       hold 730 and 731 flops and unit chains 3,122 and 3,123.
+     - minor
+     - Take the chain figures from the latest run.
+     - ``make chain-balance``

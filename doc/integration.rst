@@ -138,8 +138,9 @@ All three resets are active low and asserted asynchronously. With the clocks
 running, the chip should:
 
 1. assert ``rst_n``, ``ring_rst_n`` and ``jtag_trst_n`` together,
-2. hold each for at least eight cycles of its own clock, with ``rst_n`` and
-   ``ring_rst_n`` low together for at least four ``ring_clk`` cycles,
+2. hold ``rst_n`` and ``ring_rst_n`` for at least eight cycles of their own
+   clocks, low together for at least four ``ring_clk`` cycles (``jtag_trst_n``
+   clears the TAP asynchronously and needs no ``jtag_tck`` edge),
 3. release them in any order, and reset the engines with ``rst_n``,
 4. wait for ``ring_in_ready``, then write base, size and control of each ring
    over the register ring, then the update command,
@@ -154,7 +155,9 @@ at power-up even when TCK is not running, since that is the only way
 pad is the usual way.
 
 A later reset of one domain alone is allowed. Its effect on each domain is in
-the Interface specification (section Resets).
+the Interface specification (section Resets), which also says when two resets
+count as one of both domains. Copy pending does not show a ``clk`` reset, so
+after ``rst_n`` alone the engines wait for the ready signals.
 
 JTAG
 ----

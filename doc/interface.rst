@@ -780,6 +780,10 @@ A reset must be held for at least eight cycles of its clock, with the clock
 running. At power-up ``rst_n`` and ``ring_rst_n`` must both be low together
 for at least four ``ring_clk`` cycles, and ``jtag_trst_n`` must be low at the
 same time, because ``test_mode`` selects the reset path of every domain.
+The same overlap holds whenever both are asserted. A reset of one of the two
+that is asserted within five ``ring_clk`` cycles of the other's release
+counts as a reset of both and clears the configuration, because the two
+synchronized resets can then meet on one ``ring_clk`` edge.
 
 .. list-table::
    :header-rows: 1
@@ -798,7 +802,8 @@ same time, because ``test_mode`` selects the reset path of every domain.
        the fourth edge after the pin is asserted. Every ``prod_`` and
        ``cons_`` ready stays 0 until the ``clk`` side has received a full
        copy of the configuration, which it asks for by itself after the
-       reset ends. ``crd_in_ready`` is 0 in reset
+       reset ends. Copy pending does not show this reset or that copy.
+       ``crd_in_ready`` is 0 in reset
    * - ``ring_rst_n`` alone
      - the ring transport: stage registers and words in flight
      - the configuration of every ring, the ``clk`` domain, the TAP; no

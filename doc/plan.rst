@@ -354,7 +354,7 @@ ignoring clock latency, and has no hold check.
      - ``clk``
      - copy request, ring configuration (128 bits)
      - request level through ``tsu_sync``, data from a copy register that
-       holds still while the copy is pending
+       holds still while the request is up
    * - ``clk``
      - ``ring_clk``
      - copy acknowledge, copy needed after a ``clk`` reset
@@ -528,7 +528,8 @@ Scan
 ASAP7 scan flops have no asynchronous reset, so every scanned flop uses a
 synchronous reset. In test mode the clock gates are forced on and the
 synchronous resets come from the pins. Scan flops are swapped in after the
-floorplan and stitched after global placement in placement order.
+floorplan and stitched after global placement in placement order, with the
+flops of each clock gate kept together between two lockup latches.
 
 Each slice has 8 chains. The top joins four chains of one slice and a
 sixteenth of its own flops into each of its 16 chains. Top chain ``2s + h``
@@ -559,14 +560,19 @@ differ by a few flops against the allowed 5% (139 flops). A load takes about
 
 A lockup latch (``DLLx1``) is placed at every hop between clock tree branches:
 between a slice and the top, between ``clk`` and ``ring_clk`` flops, and
-between the branches of one tree. A chain ordered by location alone crosses
-the slice's branches at almost every bin of its serpentine (2,284 changes in
-the eight chains on slice run 8's placement), so once the branches stand, ahead of the
-clock tree builder, each slice chain is stitched again one branch at a time.
-Each run of flops between the latches that stitching put in keeps its flops
-and its placement order within a branch, takes the branches in the order in
-which they first appear along it, and gets a latch on the launching flop's
-clock at each change, about 20 per slice chain. The top's share of each
+between the branches of one tree. Before the tree is built the branches are
+the clock gates and the roots. Each gate's flops go whole into one chain,
+between the two halves of its serpentine, and the ungated ``clk`` flops
+are spread over all eight chains. A chain ordered by location alone would
+cross the branches at almost every bin of its serpentine (2,187 changes in
+the eight chains). The tree then splits the ungated flops and the larger
+gates into leaves, so once the branches stand, ahead of the clock tree
+builder, each slice chain is stitched again one branch at a time. Each run
+of flops between the latches that stitching put in keeps its flops and its
+placement order within a branch, takes the branches in the order in which
+they first appear along it, and gets a latch on the launching flop's clock
+at each change. The stitch after global placement puts in about 70
+latches a slice, and the second stitch brings them to about 110. The top's share of each
 chain is stitched again the same way on the copies' branches. A slice chain
 can then start and end on any branch, so the top puts a latch in front of
 each slice chain that follows another. A latch at the end of the slice chain
