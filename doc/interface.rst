@@ -757,8 +757,10 @@ Words for other slices pass unchanged.
 Configuration written over the ring takes effect in the ``clk`` domain only
 through a copy. A copy starts when an update is written, or when the ``clk``
 side asks for one by itself after a ``rst_n`` reset, and it carries all
-eight rings as they stand when it starts. A write reaches ``clk`` with the
-first copy that starts after it. A ring whose base, size or control changes
+eight rings as they stand when it starts. A ``clk`` side that leaves reset
+while an update's copy is under way takes that copy and asks for none. A
+write reaches ``clk`` with the first copy that starts after it, so a write
+that follows an update's copy needs another update. A ring whose base, size or control changes
 by the update, or which is disabled by it, is reset: every slot becomes free
 with a line count of 0, ``head`` and ``tail`` become 0 and ``free`` becomes
 ``S``, and its pending credits are dropped. A message for that ring that the

@@ -42,6 +42,12 @@ package tsu_model_pkg;
     bit [4:0] reg_size [SLICES][RINGS];
     bit [3:0] reg_control [SLICES][RINGS];
     bit       copy_requested [SLICES];
+    bit       copy_queued [SLICES];
+
+    // Configuration that the pending copy carries
+    bit [6:0] copy_base [SLICES][RINGS];
+    bit [4:0] copy_size [SLICES][RINGS];
+    bit [3:0] copy_control [SLICES][RINGS];
 
     // clk copy of the configuration
     bit [6:0] base [SLICES][RINGS];
@@ -169,6 +175,7 @@ package tsu_model_pkg;
     function void power_up();
       for (int slice = 0; slice < SLICES; slice++) begin
         copy_requested[slice] = 1'b0;
+        copy_queued[slice] = 1'b0;
         for (int ring = 0; ring < RINGS; ring++) begin
           reg_base[slice][ring] = '0;
           reg_size[slice][ring] = '0;
@@ -228,8 +235,9 @@ package tsu_model_pkg;
     // Register ring
 
     // Returns the word expected at ring_out; status reads leave bits [6:0] open.
-    // The bench clears copy_requested only after the slice reports the copy
-    // done, so a write seen while it is set reaches a slice with a copy pending.
+    // Every write is applied. The bench clears copy_requested only after the
+    // slice reports no copy pending, so an update seen while it is set may
+    // wait behind the copy in progress.
     function bit [15:0] ring_word(bit [15:0] word, output bit status_read, output bit update);
       int slice;
       int ring;
@@ -239,9 +247,6 @@ package tsu_model_pkg;
       result = word;
       status_read = 1'b0;
       update = 1'b0;
-      if (!word[12] && word[8:7] != 2'd3 && copy_requested[slice]) begin
-        return result;
-      end
       if (!word[12]) begin
         case (word[8:7])
           2'd0: reg_base[slice][ring] = word[6:0];
@@ -249,8 +254,11 @@ package tsu_model_pkg;
           2'd2: reg_control[slice][ring] = word[3:0];
           default: update = word[0];
         endcase
-        if (update) begin
+        if (update && copy_requested[slice]) begin
+          copy_queued[slice] = 1'b1;
+        end else if (update) begin
           copy_requested[slice] = 1'b1;
+          take_copy(slice);
         end
       end else begin
         case (word[8:7])
@@ -263,15 +271,35 @@ package tsu_model_pkg;
       return result;
     endfunction
 
-    // The clk side has taken the copy that an update asked for
-    function void apply_copy(int slice);
-      copy_requested[slice] = 1'b0;
+    // A copy carries the registers as they stand when it starts
+    function void take_copy(int slice);
       for (int ring = 0; ring < RINGS; ring++) begin
-        if (base[slice][ring] != reg_base[slice][ring] || size[slice][ring] != reg_size[slice][ring]
-            || control[slice][ring] != reg_control[slice][ring]) begin
-          base[slice][ring] = reg_base[slice][ring];
-          size[slice][ring] = reg_size[slice][ring];
-          control[slice][ring] = reg_control[slice][ring];
+        copy_base[slice][ring] = reg_base[slice][ring];
+        copy_size[slice][ring] = reg_size[slice][ring];
+        copy_control[slice][ring] = reg_control[slice][ring];
+      end
+    endfunction
+
+    // The slice reports no copy pending. A copy queued behind another starts
+    // when that one is done, at an edge the bench does not see, so we take the
+    // registers as they stand now. A run that writes to the slice between a
+    // queued update and this call must not depend on whether the last copy
+    // carried that write.
+    function void apply_copy(int slice);
+      if (!copy_requested[slice]) begin
+        return;
+      end
+      if (copy_queued[slice]) begin
+        take_copy(slice);
+      end
+      copy_requested[slice] = 1'b0;
+      copy_queued[slice] = 1'b0;
+      for (int ring = 0; ring < RINGS; ring++) begin
+        if (base[slice][ring] != copy_base[slice][ring] || size[slice][ring] != copy_size[slice][ring]
+            || control[slice][ring] != copy_control[slice][ring]) begin
+          base[slice][ring] = copy_base[slice][ring];
+          size[slice][ring] = copy_size[slice][ring];
+          control[slice][ring] = copy_control[slice][ring];
           reset_ring(slice, ring, 1'b1);
         end
       end

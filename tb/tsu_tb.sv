@@ -963,6 +963,7 @@ module tsu_tb;
   typedef struct {
     bit [15:0] word;
     int        tag;
+    bit        own_check;
   } ring_item;
 
   typedef struct {
@@ -1006,8 +1007,8 @@ module tsu_tb;
           bit [15:0] expected;
           void'(ring_queue.pop_front());
           expected = model.ring_word(item.word, status, update);
-          ring_expected.push_back('{word: expected, due: ring_cycle + 1 + RING_LATENCY, status: status, optional: 1'b0,
-                                    tag: item.tag});
+          ring_expected.push_back('{word: expected, due: ring_cycle + 1 + RING_LATENCY, status: status || item.own_check,
+                                    optional: 1'b0, tag: item.tag});
         end
       end
     end
@@ -1065,13 +1066,15 @@ module tsu_tb;
   endfunction
 
   task automatic ring_write(int slice, int ring, int register, int value);
-    ring_queue.push_back('{word: ring_encode(slice, 1'b0, ring, register, value), tag: 0});
+    ring_queue.push_back('{word: ring_encode(slice, 1'b0, ring, register, value), tag: 0, own_check: 1'b0});
   endtask
 
-  function automatic int ring_read_start(int slice, int ring, int register);
+  // With own_check set the monitor compares only the address bits, and the
+  // caller checks the value
+  function automatic int ring_read_start(int slice, int ring, int register, bit own_check = 1'b0);
     int tag;
     tag = new_tag();
-    ring_queue.push_back('{word: ring_encode(slice, 1'b1, ring, register, 0), tag: tag});
+    ring_queue.push_back('{word: ring_encode(slice, 1'b1, ring, register, 0), tag: tag, own_check: own_check});
     return tag;
   endfunction
 
@@ -2178,6 +2181,7 @@ module tsu_tb;
     end
     model.memory_unknown();
     wait_ports_open("after mbist_en was cleared");
+    check_reset_write();
     finish_run();
   endtask
 
@@ -3371,7 +3375,7 @@ module tsu_tb;
       free_slot(slice * CONSUMERS, 6, slot);
     end
 
-    // A write that reaches a slice while its copy is pending is not applied
+    // A write right behind an update is applied
     ring_write(4, 0, REG_COMMAND, 1);
     ring_write(4, 0, REG_BASE, 99);
     wait_copies(8'b0001_0000);
@@ -3454,6 +3458,9 @@ module tsu_tb;
     if (data_out[31:0] != IDCODE) begin
       fail($sformatf("IDCODE after a reset through TMS read %08h", data_out[31:0]));
     end
+    check_ring_idle();
+    free_everything(8'hff);
+    check_copy_queue();
     free_everything(8'hff);
     final_checks();
 
@@ -3466,6 +3473,390 @@ module tsu_tb;
     tap_expect(IR_SCAN_CFG, 1, 128'b0, 128'b0, "SCAN_CFG after Test-Logic-Reset through TMS");
     tap_expect(IR_MBIST_CTRL, 2, 128'b00, 128'b00, "MBIST_CTRL after Test-Logic-Reset through TMS");
     verdict();
+  endtask
+
+  // Configuration writes across the end of a clk reset
+
+  // The status read finds no copy pending while rst_n is low. The control
+  // write enters the ring 35 ns after that read returns, and rst_n rises
+  // offset ring_clk cycles from the edge that takes the write.
+  task automatic reset_write_case(int slice, int ring, real offset, output bit lost);
+    int value [SLICES];
+    int control;
+    int tag;
+    int readback;
+    control = 8 + (int'(model.reg_control[slice][ring][2:0]) + 1) % SLICES;
+    assert_clk_reset();
+    step(12);
+    read_status(8'b1 << slice, value);
+    if (value[slice][6]) begin
+      fail($sformatf("slice %0d status %02h with rst_n asserted, expected copy pending 0", slice, value[slice]));
+    end
+
+    fork
+      begin
+        ring_step(2);
+        ring_write(slice, ring, REG_CONTROL, control);
+      end
+      begin
+        #((3.5 + offset) * RING_PERIOD);
+        rst_n = 1'b1;
+      end
+    join
+    @(engine_done);
+    clk_reset_watch = 1'b0;
+    engine_drive = 1'b1;
+
+    wait_copies(8'b1 << slice);
+    wait_ports_open("after rst_n");
+    tag = ring_read_start(slice, ring, REG_CONTROL, 1'b1);
+    ring_wait_tag(tag, readback);
+    lost = readback != control;
+    if (lost) begin
+      $display("rst_n released %0.2f ring_clk cycles from a control write: slice %0d ring %0d control reads %0h, written %0h",
+               offset, slice, ring, readback, control);
+    end
+  endtask
+
+  // Power-up with rst_n released four ring_clk cycles after ring_in_ready.
+  // The status read and the writes to the slice go out back to back, so the
+  // writes meet the copy that the clk side starts after its reset.
+  task automatic power_up_writes(int slice);
+    int status_tag;
+    int tags [RINGS][3];
+    int value;
+    int base;
+
+    engine_drive = 1'b0;
+    ring_drive = 1'b0;
+    #(0.7);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    jtag_trst_n = 1'b0;
+    clk_reset_edge = posedge_count;
+    ring_reset_edge = ring_posedge_count;
+    clk_reset_watch = 1'b1;
+    ring_reset_watch = 1'b1;
+    reset_leak_reported = 1'b0;
+    ring_leak_reported = 1'b0;
+    closed_reported = 1'b0;
+    ring_queue.delete();
+    ring_expected.delete();
+    model.power_up();
+    reset_agents();
+    #(12 * RING_PERIOD);
+    ring_rst_n = 1'b1;
+    jtag_trst_n = 1'b1;
+    @(ring_done);
+    ring_reset_watch = 1'b0;
+    ring_drive = 1'b1;
+    for (int waited = 0; waited < 100 && !ring_in_ready; waited++) begin
+      ring_step();
+    end
+    if (!ring_in_ready) begin
+      fail("ring_in_ready still 0 after ring_rst_n");
+    end
+    ring_step(4);
+    rst_n = 1'b1;
+
+    status_tag = ring_read_start(slice, 0, REG_COMMAND);
+    base = 40;
+    for (int ring = 0; ring < ring_count; ring++) begin
+      int size;
+      size = 1 + (5 * ring + 2) % slots;
+      plan_ring(slice, ring, base, size, 1'b1, (3 * ring + 1) % SLICES);
+      ring_write(slice, ring, REG_BASE, plan_base[slice][ring]);
+      ring_write(slice, ring, REG_SIZE, plan_size[slice][ring]);
+      ring_write(slice, ring, REG_CONTROL, plan_control[slice][ring]);
+      base += size;
+    end
+    for (int ring = 0; ring < ring_count; ring++) begin
+      for (int register = 0; register < 3; register++) begin
+        tags[ring][register] = ring_read_start(slice, ring, register, 1'b1);
+      end
+    end
+    @(engine_done);
+    clk_reset_watch = 1'b0;
+    engine_drive = 1'b1;
+
+    ring_wait_tag(status_tag, value);
+    if (value[6]) begin
+      fail($sformatf("slice %0d status %02h right after power-up, expected copy pending 0", slice, value));
+    end
+    for (int ring = 0; ring < ring_count; ring++) begin
+      int written [3];
+      written = '{plan_base[slice][ring], plan_size[slice][ring], plan_control[slice][ring]};
+      for (int register = 0; register < 3; register++) begin
+        ring_wait_tag(tags[ring][register], value);
+        if (value != written[register]) begin
+          fail($sformatf("power-up: slice %0d ring %0d register %0d reads %0d, written %0d", slice, ring, register, value,
+                         written[register]));
+        end
+      end
+    end
+
+    // The update puts the rings to work with what was written
+    ring_write(slice, 0, REG_COMMAND, 1);
+    wait_copies(8'b1 << slice);
+    wait_ports_open("after power-up");
+    start_traffic(20);
+    for (int port = 0; port < producer_port_count; port++) begin
+      producer_reserving[port] = port / PRODUCERS == slice;
+    end
+    step(400);
+    stop_traffic();
+    free_everything(8'b1 << slice);
+  endtask
+
+  task automatic check_reset_write();
+    int lost_count;
+
+    configure_all(slots);
+    start_traffic(20);
+    step(300);
+    stop_traffic();
+    free_everything(8'hff);
+    drain_credits();
+
+    // Release offsets from -3 to +3.25 ring_clk cycles in quarter steps, each
+    // on two slices four ring positions apart. Every lost write is listed
+    // before the one failure, since the bench stops after 20.
+    lost_count = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int index = 0; index < 26; index++) begin
+        bit lost;
+        reset_write_case((index + 4 * pass) % SLICES, (3 * index + 4 * pass + 1) % RINGS, -3.0 + 0.25 * index, lost);
+        lost_count += lost;
+      end
+    end
+    if (lost_count != 0) begin
+      fail($sformatf("%0d of 52 control writes lost across the release of rst_n", lost_count));
+    end
+
+    // Every control is written again before the update, so that a lost write
+    // is reported by the sweep alone and not again by the traffic's credits
+    for (int slice = 0; slice < slice_count; slice++) begin
+      for (int ring = 0; ring < ring_count; ring++) begin
+        ring_write(slice, ring, REG_CONTROL, model.reg_control[slice][ring]);
+      end
+      ring_write(slice, pick(RINGS), REG_COMMAND, 1);
+    end
+    wait_copies(8'hff);
+    start_traffic(20);
+    step(300);
+    stop_traffic();
+    free_everything(8'hff);
+    drain_credits();
+
+    power_up_writes(0);
+  endtask
+
+  // Base writes around a queued update
+
+  // Two updates, 0 to 13 status reads, a base write and a status read go out
+  // on consecutive ring_clk cycles, so the write meets the first copy, the gap
+  // between the copies, or the queued copy. The base alternates between two
+  // values whose SRAM words hold known lines, and a read of line 0 of slot 0
+  // shows which base the clk side uses.
+  task automatic check_copy_queue();
+    int slice;
+    int ring;
+    int producer;
+    int consumer;
+    int bases [2];
+    longint stamp;
+
+    slice = 5;
+    ring = 2;
+    producer = slice * PRODUCERS;
+    consumer = slice * CONSUMERS;
+    bases = '{16 * ring, 16 * ring + 8};
+    configure_all(slots);
+    plan_ring(slice, ring, bases[1], slots, 1'b0, plan_control[slice][ring][2:0]);
+    apply_plan(8'b1 << slice);
+    grant_log[producer].delete();
+
+    // A confirmed line at each base
+    for (int index = 0; index < 2; index++) begin
+      int slot;
+      plan_ring(slice, ring, bases[index], slots, 1'b1, plan_control[slice][ring][2:0]);
+      apply_plan(8'b1 << slice);
+      reserve(producer, ring, slot);
+      if (slot != 0) begin
+        fail($sformatf("slice %0d ring %0d granted slot %0d first after a reset", slice, ring, slot));
+      end
+      post(consumer, 0, ring, slot, 1);
+      write_lines(producer, ring, slot, 1);
+      expect_wake(consumer, 0, stamp);
+      free_slot(consumer, ring, slot);
+      wait_queues_empty();
+    end
+    drain_credits();
+
+    for (int reads = 0; reads < 14; reads++) begin
+      int old_base;
+      int new_base;
+      int tag;
+      int value;
+      new_base = bases[reads % 2];
+      old_base = bases[1 - reads % 2];
+
+      // A run that lost the last write starts again from the old base
+      ring_write(slice, ring, REG_BASE, old_base);
+      ring_flush();
+
+      ring_write(slice, pick(RINGS), REG_COMMAND, 1);
+      ring_write(slice, pick(RINGS), REG_COMMAND, 1);
+      for (int index = 0; index < reads; index++) begin
+        void'(ring_read_start(slice, pick(RINGS), REG_COMMAND));
+      end
+      ring_write(slice, ring, REG_BASE, new_base);
+      void'(ring_read_start(slice, pick(RINGS), REG_COMMAND));
+      ring_flush();
+      tag = ring_read_start(slice, ring, REG_BASE, 1'b1);
+      ring_wait_tag(tag, value);
+      if (value != new_base) begin
+        fail($sformatf("base written behind two updates and %0d status reads: slice %0d ring %0d reads %0d, written %0d", reads,
+                       slice, ring, value, new_base));
+      end
+
+      // After one more update the clk side must read at the new base
+      wait_copies(8'b1 << slice);
+      ring_write(slice, pick(RINGS), REG_COMMAND, 1);
+      wait_copies(8'b1 << slice);
+      read_line(consumer, ring, 0, 0);
+      wait_queues_empty();
+      settle();
+    end
+  endtask
+
+  // A slice of its own on the register ring
+  // Inside the unit the stage in front of every slice sends 0 between
+  // words, so only a slice that the bench drives directly shows what its
+  // stage does with idle data. It shares the unit's clocks and resets, and
+  // its other inputs stay 0. Words addressed to slice 7 pass it unchanged.
+  logic        lone_in_valid = 1'b0;
+  logic [15:0] lone_in_data = '0;
+  logic        lone_out_valid;
+  logic [15:0] lone_out_data;
+  bit          lone_on = 1'b0;
+  bit          lone_sent = 1'b0;
+  logic [15:0] lone_word = '0;
+  int          lone_words = 0;
+  int          lone_idle = 0;
+  int          lone_wrong = 0;
+  string       lone_first = "";
+  int unsigned lone_state = 32'h2545_f491;
+
+  tsu_slice lone_slice (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .ring_clk           (ring_clk),
+    .ring_rst_n         (ring_rst_n),
+    .slice_id           (3'd0),
+    .test_mode          (1'b0),
+    .mbist_en           (1'b0),
+    .scan_en            (1'b0),
+    .scan_in            ('0),
+    .scan_out           (),
+    .prod_rsv_valid     ('0),
+    .prod_rsv_ring      ('0),
+    .prod_rsv_ready     (),
+    .prod_grant_valid   (),
+    .prod_grant_ring    (),
+    .prod_grant_slot    (),
+    .prod_grant_error   (),
+    .prod_valid         ('0),
+    .prod_data          ('0),
+    .prod_ring          ('0),
+    .prod_slot          ('0),
+    .prod_ready         (),
+    .prod_credit_valid  (),
+    .prod_credit_src    (),
+    .prod_credit_ring   (),
+    .prod_credit_count  (),
+    .prod_credit_ready  (1'b0),
+    .cons_wait_valid    ('0),
+    .cons_wait_id       ('0),
+    .cons_wait_ring     ('0),
+    .cons_wait_slot     ('0),
+    .cons_wait_lines    ('0),
+    .cons_wait_ready    (),
+    .cons_wake          (),
+    .cons_rd_valid      ('0),
+    .cons_rd_ring       ('0),
+    .cons_rd_slot       ('0),
+    .cons_rd_line       ('0),
+    .cons_rd_ready      (),
+    .cons_rd_data_valid (),
+    .cons_rd_data       (),
+    .cons_free_valid    ('0),
+    .cons_free_ring     ('0),
+    .cons_free_slot     ('0),
+    .cons_free_ready    (),
+    .crd_out_valid      (),
+    .crd_out_dest       (),
+    .crd_out_ring       (),
+    .crd_out_count      (),
+    .crd_out_ready      (1'b0),
+    .crd_in_valid       (1'b0),
+    .crd_in_src         ('0),
+    .crd_in_ring        ('0),
+    .crd_in_count       ('0),
+    .crd_in_ready       (),
+    .mbist_cmd_valid    (1'b0),
+    .mbist_cmd_write    (1'b0),
+    .mbist_cmd_addr     ('0),
+    .mbist_cmd_data     (1'b0),
+    .mbist_cmd_clear    (1'b0),
+    .mbist_fail         (),
+    .ring_in_valid      (lone_in_valid),
+    .ring_in_data       (lone_in_data),
+    .ring_out_valid     (lone_out_valid),
+    .ring_out_data      (lone_out_data)
+  );
+
+  always @(negedge ring_clk) begin
+    if (lone_on) begin
+      if (lone_sent) begin
+        if (!lone_out_valid || lone_out_data != lone_word) begin
+          lone_wrong++;
+          if (lone_first == "") begin
+            lone_first = $sformatf("word %04h came out as valid %0d data %04h", lone_word, lone_out_valid, lone_out_data);
+          end
+        end
+        lone_words++;
+      end else begin
+        if (lone_out_valid || lone_out_data != '0) begin
+          lone_wrong++;
+          if (lone_first == "") begin
+            lone_first = $sformatf("ring_out_valid %0d ring_out_data %04h after ring_in_valid 0 with data %04h", lone_out_valid,
+                                   lone_out_data, lone_in_data);
+          end
+        end
+        lone_idle++;
+      end
+    end
+    lone_state ^= lone_state << 13;
+    lone_state ^= lone_state >> 17;
+    lone_state ^= lone_state << 5;
+    lone_sent = lone_on && lone_state[1:0] == 2'd0;
+    lone_word = {3'd7, lone_state[20:8]};
+    lone_in_valid = lone_sent;
+    lone_in_data = lone_sent ? lone_word : lone_state[31:16] | 16'h0001;
+  end
+
+  task automatic check_ring_idle();
+    lone_on = 1'b1;
+    ring_step(200);
+    lone_on = 1'b0;
+    ring_step();
+    if (lone_words == 0 || lone_idle == 0) begin
+      fail($sformatf("lone slice saw %0d words and %0d idle cycles", lone_words, lone_idle));
+    end
+    if (lone_wrong != 0) begin
+      fail($sformatf("lone slice: %0d of %0d ring cycles wrong, first: %s", lone_wrong, lone_words + lone_idle, lone_first));
+    end
   endtask
 
   // Seeded random traffic against the model
