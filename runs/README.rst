@@ -396,3 +396,21 @@ with the clock tree and routing stages.
      -
      - not kept
      - top_flow.rst
+   * - slice 11, copy register in the ring stage, chains stitched by clock gate
+     - global route; detailed route running
+     - +13.7
+     - 0.00
+     - +8.9, 5,085 + 280 delay cells
+     - 0
+     -
+     - 6,269.7 placed
+     - slice_route.rst
+   * - top U, slice 11's tree database views (estimate)
+     - global route
+     - -1.6 (one engine input)
+     - -0.002
+     - +10.0 at FF, 8,524 + 180 delay cells
+     - 0
+     -
+     - not kept
+     - top_flow.rst

@@ -858,3 +858,52 @@ the reset synchronizers now takes part in repair: ``ring_rst_n`` reads
 +32.1 ps at FF on run 10's global route in our own STA session (estimated
 wires), where run 9 ended at -8.1 ps.
 Run 10's global route database is kept for detailed routing.
+
+Run 11: the ring stage's copy register and the stitch by clock gate
+--------------------------------------------------------------------
+
+Run 11 rebuilt the slice from synthesis for two changes. The ring stage
+loads the configuration into a copy register of its own when a copy
+starts, so base, size and control take every write (commit ad58357, 128
+more ring_clk flops), and the stage register loads 0 for an idle ring
+word. The stitch after global placement keeps each clock gate's flops
+together between two lockup latches (commit 492c837), so the chains hold
+a latch at every change of branch from the first stitch on. A first start
+with the old stitch was stopped at detailed placement. The run that counts
+used the scripts of commit e4c8d98 on 12 threads.
+
+.. code-block:: text
+
+   Scan stitch: 5969 scan flops on 62 clock branches, by root: clk 5683 ring_clk 286
+   Scan stitch: 69 lockup latches
+   Scan branches: 158 changes of branch, 42 lockup latches added
+   Clock tree: 76 branches balanced to 374.0 ps, sinks at most 39.0 ps from it before and 26.3 after
+   [INFO RSZ-0032] Inserted 5085 hold buffers.
+   Clock tree: worst hold at the input ports 19.1 ps
+   Total          3408778       1095255           32.13%             0 /  0 /  0
+   [INFO RSZ-0032] Inserted 280 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall time (12 threads)
+   * - synthesis
+     - 2 min 54 s
+   * - floorplan, macros, taps, grid
+     - 2 min 12 s
+   * - global placement and pins
+     - 5 min 29 s
+   * - resizing and detailed placement
+     - 3 min 32 s
+   * - clock tree
+     - 5 min 38 s
+   * - global route with its repair
+     - 10 min 21 s
+
+Synthesis gives 45,321 cells with 6,049 sequential. The chains carry 111 latches after the second
+stitch, against 169 in run 10, whose first stitch ordered by location
+alone and put in 2. Eight of the 111 stand on another branch than the flop in front of
+them (design review R59), which shift-mode hold at sign-off must clear.
+After global route the setup slack at SS is +13.7 ps, hold +8.9 ps, with
+no overflow, 5,085 delay cells at the tree and 280 at global route.

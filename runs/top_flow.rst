@@ -859,3 +859,34 @@ design review R51 shrinks by only 10 to 12 ps; the copy still lacks the
 slice tree's share of wire. Run T's global route (6 threads) overflows as
 run S's did, 14,766 in all and 14,738 on M6, so the overflow does not come
 from the delay cells.
+
+Run U: the top on slice run 11's tree database
+----------------------------------------------
+
+Run U built the top from synthesis to global route on views estimated from
+slice run 11's clock tree database (``make early-slice-views``, commit
+3b53232, 4 threads, 24 minutes in all), while the slice was being routed.
+It gives the top's chains on the slice's chains of the stitch by clock
+gate, and its timing on the new slice's models. The abstract is the tree
+database's, with no slice wires, so run U says nothing about the M6
+overflow of runs S and T.
+
+.. code-block:: text
+
+   Scan stitch: 16 chains of 3186 to 3187 flops, 66 lockup latches, 24 buffers removed
+   Scan branches: 262 changes of branch, 125 lockup latches added
+   clk copy at column 0: 448 registers to 946.9 ps at SS, ... mean 946.0 ps at SS, 519.9 ps at FF against 562.4
+   Engine inputs: worst setup slack 104.6 ps at slow
+   Engine inputs: worst hold slack -31.6 ps at fast
+   [INFO RSZ-0032] Inserted 8524 hold buffers.
+   Total          7069160        466274            6.60%             0 /  0 /  0
+   final |  1 |  22 |  0 |  0 |  1 | +0.0% |  -1.649 |  -1.6 |  -1.6 |  1 | u_slice_4/prod_rsv_ring[5]
+   [INFO RSZ-0032] Inserted 180 hold buffers.
+
+The top's chains carry 191 latches (66 from the first stitch and 125 from
+the second by branch). The copies of the slice tree arrive 42 to 48 ps
+early at FF (run T: 54 to 60), and the engine inputs miss hold by 31.6 ps
+at FF before repair (run T: 37.7), which takes 8,524 delay cells (run T:
+9,233). Global route has no overflow and leaves one engine input 1.6 ps
+short of setup at SS (``prod_rsv_ring[5]`` of slice 4, as in run R), with
+hold repaired to 10 ps at FF. All figures rest on estimated slice views.
