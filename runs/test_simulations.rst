@@ -63,3 +63,39 @@ it into the next-state logic, so the shape of the reset term depends on
 the rest of the cone. The test stays as it is. The fix belongs in
 synthesis, so that the synchronous reset of each register gates its whole
 next-state function.
+
+Slice run 11 with top run U
+---------------------------
+
+The same simulations ran on slice run 11 (copy register, chains stitched
+by clock gate, netlist written by us from its global route database) with
+top run U (global route on slice run 11's estimated views), with the
+scripts of commit cee0fee. Detailed routing adds only fill cells, so the
+slice netlist is that of the routed slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Simulation
+     - Result
+   * - ``make scan-sim``
+     - pass: 16 chains, 3,443 shifts, through the 111 slice latches and 191
+       top latches of the stitch by clock gate
+   * - ``make mbist-sim``
+     - pass: done 2,577 clk cycles after the edge that takes start, a stuck
+       bit in slice 6 bank 3 and in slice 1 bank 5 reported for that macro
+       alone
+   * - ``make reset-sim``
+     - pass (RTL)
+   * - ``make reset-sim-gate``
+     - fail: ``prod_credit_valid`` of all eight slices unknown 14 to 16 clk
+       edges after the reset ends, as before
+
+A snapshot of slice 0 at the first unknown edge (116.8 ns, a probe module
+of our own beside the test, not committed) shows which registers with a
+reset still hold an unknown value: 9 bits of ``u_reservation.reserved_q``,
+8 of ``tail_q``, 10 of the credit aggregator's ``count_q``, 8 of its
+``age_q`` and ``last_q``, and ``crd_out_valid``. The rest of the 2,916
+unknown registers (of 5,973) hold data and have no reset (SRAM write
+data, port data, copy data). The cause is the one found on run 9, so the
+fix is still the synthesis change above.
