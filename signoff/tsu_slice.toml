@@ -81,7 +81,7 @@ reason = "handshake levels of the configuration copy and the error count, each t
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_stage.copy_q"]
+from = ["u_ring_stage.copy_data"]
 to = ["u_config.base_q", "u_config.size_q", "u_config.control_q", "u_config.ring_reset", "u_config.ring_usable"]
 reason = "the ring_clk copy register is loaded as publish rises and holds still while publish is up, and the clk side loads it on the synchronized publish"
 
@@ -96,16 +96,6 @@ scheme = "static"
 from = ["slice_id"]
 reason = "tied at the top"
 
-[[crossing]]
-scheme = "static"
-from = ["test_mode"]
-to = ["u_ring_stage.*"]
-reason = "the ring_clk reset synchronizers take the pin directly, and SCAN_CFG is written through the TAP before the scan clocks start and held for the whole test"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["test_mode"]
-reason = "SCAN_CFG in the TAP, on tck, through tsu_sync without a reset into clk at the pin"
 
 # Scan
 [[inserted]]
