@@ -890,3 +890,50 @@ at FF before repair (run T: 37.7), which takes 8,524 delay cells (run T:
 9,233). Global route has no overflow and leaves one engine input 1.6 ps
 short of setup at SS (``prod_rsv_ring[5]`` of slice 4, as in run R), with
 hold repaired to 10 ps at FF. All figures rest on estimated slice views.
+
+Runs V and W: global route on routed slice run 11's abstract
+------------------------------------------------------------
+
+The routed abstract of slice run 11 keeps 25 M6 shapes within 2 um of the
+spine edge, 756 um of slice wire in all, where the tree database's
+abstract has none: the slice routes some long horizontal nets on M6 right
+along its spine edge, in the first micron inside the outline. These fill
+the top's gcell row that straddles that edge, which is where every
+congested gcell of runs S and T lay. Run V built the top from synthesis
+to global route on run 11's views as written (commit 8d6f2aa, 4 threads).
+Run W did the same on a copy of the abstract with those 25 shapes taken
+out, which is what an M6 obstruction along the slice's spine edge,
+removed from the abstract like the reserved bands, would give. Both ran
+beside the slice's ECO and were stopped after their global route to keep
+memory for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run V (abstract as routed)
+     - Run W (spine-edge M6 removed)
+   * - M6 capacity after derating
+     - 619,071
+     - 631,585
+   * - global route
+     - overflow at first, cleared by the router's extra iterations
+     - no overflow from the start
+   * - overflow at the end
+     - 0 (M6 at 13.23%)
+     - 0 (M6 at 13.76%)
+   * - engine inputs before repair at the tree, setup at SS / hold at FF
+     - +110.2 / -36.9 ps
+     - +109.0 / -36.1 ps
+   * - delay cells at the tree
+     - 8,382
+     - 8,473
+
+Run 11's abstract routes, where run 9's did not. Run 9's databases are
+no longer at hand, so its spine-edge M6 cannot be counted, but nothing in
+the slice flow keeps such wires out, and run W shows that they are what
+the top's router has to work around. An M6 obstruction a micron or two deep along the slice's spine edge,
+left open in the abstract, closes this for good; it changes the slice's
+routing and waits for its next layout. Neither run reached detailed route,
+so the unit's skew, flat timing and IR drop are still not measured on a
+routed pair.
