@@ -907,3 +907,65 @@ alone and put in 2. Eight of the 111 stand on another branch than the flop in fr
 them (design review R59), which shift-mode hold at sign-off must clear.
 After global route the setup slack at SS is +13.7 ps, hold +8.9 ps, with
 no overflow, 5,085 delay cells at the tree and 280 at global route.
+
+Detailed routing took 1 h 35 min at a peak of 26.7 GB, against run 9's
+3 h 22 min, and the stages after it 7 minutes:
+
+.. code-block:: text
+
+   40983 16105 15161 3104 1222 788 580 443 324 276 203 140 80 46 46 46 22 37 25 24 23
+
+The router stopped at its cap of passes with 23 violations: 22 M4 shorts
+and one M2 spacing fault in the line index logic. The shorts are where read
+data wires of banks 3, 4 and 6 reach their SRAM pins (x = 103.3, 138.6 and
+198.2 um), against the SRAM's own pin-edge shapes and its M4 supply, as
+run 9's four violations were at bank 4. Three of them join nets in the
+LVS check: VDD with read data bits of banks 4 and 6, VSS with read data
+bits of banks 3 and 4, and two line index nets.
+
+The sign-off checks ran in four groups on run 11's routed database
+(``signoff run --only`` with ``-D results``, commit 574adae; crossings
+again at commit 8d6f2aa after its configuration was mended):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Slice run 11
+     - Slice run 9
+   * - slack
+     - setup -15.8 ps at SS at four clock gate enables (bank 5's data
+       gate, TNS -19.9 ps) and -109.9 ps at ``scan_out[7]`` in func,
+       capture and mbist; hold -3.9 ps at FF at 15 SRAM write data pins in
+       every mode; removal met
+     - setup -6.5 ps, removal -8.1 ps at FF in shift
+   * - electrical
+     - clean
+     - 32 pins over 320 ps
+   * - clocks
+     - clock slew 56.2 ps at TT (limit 60), port register skew 22.6 ps at
+       SS (limit 55.6)
+     - 103.0 ps clock slew, port skew 41.5 ps
+   * - lvs
+     - 3 shorts (above)
+     - clean
+   * - drc (75 of 375 windows)
+     - pass; markers only in the 17 rules that stock blocks break
+     - pass
+   * - placement, size, structure, grid, macros, power, ir, corners,
+       parasitics, crossings, equivalence, gate-level testbench
+     - pass; IR drop 0.24% on VDD and 0.23% on VSS against 0.4%
+       (estimate: SRAM power)
+     - pass where run
+
+The output path to ``scan_out[7]`` starts at the last flop of chain 7,
+bank 6's ``mbist_fail``, and runs through five buffers that the flow's
+repair put in (two of them hold buffers), 330 ps in all. The flow's SDC
+bounds the paths to ``scan_out`` by the shift budget of 3.5 ns, since the
+port moves only in shift, so the flow never saw the 65% budget that the
+sign-off modes apply, and the stitch by clock gate left a collar flop at
+the end of this chain. ``make skew`` puts
+the 5,803 registers and 8 SRAM clock pins within 56.4 ps at SS and 42.7 ps
+at FF. Of the 15 hold misses in shift at FF none is at a lockup latch, so
+the eight latches on another branch than their launching flop (design
+review R59) hold on this layout.

@@ -12,48 +12,41 @@ in ASAP7 for 900 MHz at the slow corner.
 
 ![routed slice](runs/tsu_slice_routed.png)
 
-The design is **not signed off**. Both levels reach GDS. The newest routed
-slice is run 9 (run 8's placement and designed clock tree, routed to the
-router's cap of passes at commit 308f37e; its ECO has not finished routing): its detailed routing
-took 3 h 22 min and left 4 violations at one SRAM's pin edge, and the
-sign-off checks run on it pass placement, grid, power, LVS, DRC (75 of 375
-windows), corners and parasitics, with setup 6.5 ps short at two clock gate
-enables, removal in shift 8.1 ps short at FF on `ring_rst_n`, 32 pins up to
-345 ps against the 320 ps slew limit and one clock leaf at 103 ps of slew
-at TT (runs/slice_route.rst; the slice's pending rows still quote ECO
-attempt 10, the last slice through the whole sign-off run). The only routed
-top is run D, which was routed on views estimated from an old slice tree
-(runs/top_flow.rst). The clock structure of the plan is implemented at both
-levels: the slice's designed tree, and at the top a four-stage H-tree to the
-slice pins with the top's registers on copies of the slice tree. The slice's
-Liberty models are now written with `test_mode` held at 0, which closed the
-reset bounds across the unit (design review R47), and the scan chains are
-stitched again branch by branch once the clock branches stand, with a
-lockup latch at every change of branch at both levels (R52). Top run R, with
-both, meets every clk path at its global route apart from one engine input
-(-2.7 ps of setup at SS and -1.0 ps of hold at FF on the views of routed
-slice run 9; estimate, not detail-routed; runs/top_flow.rst). Top run S,
-the first top built on a routed slice's abstract (run 9's), needed 12,443
-delay cells for the engine inputs' hold at its tree and stopped at global
-route with 14,825 overflow on M6 along the spine edge of the bottom
-slices. Slice run 10, a rebuild with the new chains, 40 um leaves and the
-reset pins timed for repair, reads +20.2 ps of setup at SS after global
-route with no overflow and has not been routed (runs/slice_route.rst).
+The design is **not signed off**. The newest slice is run 11 (commit
+e4c8d98): the ring stage takes every configuration write through a copy
+register of its own, and the scan chains carry a lockup latch at every
+change of clock branch from the first stitch on. It was built from
+synthesis to GDS in 2 h 26 min on 12 threads, 1 h 35 min of it detailed
+routing, which stopped at the router's cap with 23 violations, 22 of them
+shorts at the pin edges of three SRAMs. Its sign-off checks, run in groups
+on the routed database, pass placement, size, structure, grid, macros,
+crossings, power, IR drop, clocks, slew and capacitance, corners,
+parasitics, DRC (75 of 375 windows), equivalence and the gate-level
+testbench; they miss setup by 15.8 ps at four clock gate enables and by
+109.9 ps at `scan_out[7]`, hold by 3.9 ps at SRAM write data at FF, and
+LVS on three shorts from the router's (runs/slice_route.rst). The slice's
+skew over its registers and SRAM clock pins is 56.4 ps at SS and 42.7 ps
+at FF. The ECO stage on run 11 is described in runs/slice_eco.rst. The top
+has been taken to global route on run 11's routed abstract without
+overflow (top run V); the M6 overflow of runs S and T came from slice
+wires along the spine edge (runs/top_flow.rst). No top is routed on a
+routed slice, so the unit's skew, flat timing and IR drop are not measured
+on one, and the only routed top is still run D on estimated views.
 
 ## Targets and results
 
-Testbench figures come from `make bench` (Verilator, RTL with the project's
-SRAM model) in the CI run at commit 86cd2d0. Layout figures come from the
-runs in `runs/`, at SS with 5% derates and 33 ps setup uncertainty: slice
-run 9 (built to its global route at commits 76c3bb1 and c8af702, routed at
-commit 308f37e, its sign-off checks run in groups at commit 4547f43) where
-the row says so, else slice ECO attempt 10 (routed run 4 built at commit
-27a4be1, the ECO script of commit 51bb5e4, signed at commit 07f6964), and
-top run D (built at commit c5afcf6, signed at commit 86cd2d0 with the views
-of routed slice run 4).
-The own checks ran at commit 8d047fa, and the scan, MBIST and reset
-simulations at commit 4f8f5cc, on slice run 4 with top run D. Figures that
-rest on the typical-only SRAM Liberty or on estimated slice views are
+Testbench figures come from `make bench` (Verilator, RTL with the
+project's SRAM model) at commit 262e279, and coverage and mutants from
+`signoff run --only coverage,mutants` at the same commit. Layout figures
+come from the runs in `runs/`, at SS with 5% derates and 33 ps setup
+uncertainty. Slice run 11 was built at commit e4c8d98 and its sign-off
+checks ran in groups on its routed database at commits 574adae and
+8d6f2aa (crossings), before its ECO. Rows that name slice run 9, slice ECO
+attempt 10 (routed run 4, signed at commit 07f6964) or top run D (signed at
+commit 86cd2d0 on the views of routed slice run 4) were not measured
+again. The scan, MBIST and reset simulations ran at commit cee0fee on slice
+run 11's netlist with top run U's global route netlist. Figures that rest
+on the typical-only SRAM Liberty or on estimated slice views are
 estimates.
 
 | Target | Limit | Measured | Source |
@@ -63,22 +56,22 @@ estimates.
 | reservations per cycle and slice while the rings have free slots | at least 4 | 4 (400 per 100 cycles over a 64-grant burst) | bench run `burst` |
 | wake latency | at most 5 cycles | 4 | bench run `latency` |
 | read latency | at most 5 cycles | 4 | bench run `latency` |
-| MBIST March C- on 64 macros, through the TAP | at most 3,000 clk cycles | 2,719 on RTL (upper bound: the TAP is polled every 6 TCK); done between 2,500 and 2,626 on the routed netlists of slice run 4 and top run D; 2,577 from start to done on slice run 9 with top run R, a stuck bit in slice 6 bank 3 and in slice 1 bank 5 each reported alone | bench run `mbist`; `make mbist-sim` on slice run 4 with top run D, and on slice run 9 with top run R's global route netlist at commit 2ea850a |
-| slice cells | planned 52,000, at most 78,000 buffers and ties aside | 44,211 at synthesis, 39,732 routed buffers and ties aside | slice ECO attempt 10 signoff |
+| MBIST March C- on 64 macros, through the TAP | at most 3,000 clk cycles | 2,719 on RTL (upper bound: the TAP is polled every 6 TCK); 2,577 from start to done on slice run 11 with top run U, a stuck bit in slice 6 bank 3 and in slice 1 bank 5 each reported alone | bench run `mbist`; `make mbist-sim` on slice run 11 with top run U's global route netlist |
+| slice cells | planned 52,000, at most 78,000 buffers and ties aside | 45,321 at synthesis (slice run 11); 39,732 routed buffers and ties aside (ECO attempt 10) | slice run 11 synthesis; slice ECO attempt 10 signoff |
 | top's own cells | planned 28,000, at most 42,000 buffers and ties aside | 18,488 at synthesis, 30,071 routed (16,884 buffers and ties aside); 27,999 after global route in run J | top run D signoff; top run J |
-| slice setup and hold, four modes, SS and FF, extracted | clean | setup -6.5 ps at SS (2 clock gate enables, TNS -8.2 ps) in func, capture and mbist; removal -8.1 ps at FF in shift (ring_rst_n to its synchronizer); hold met in every mode (estimate: SRAM arcs) | slice run 9 before its ECO, `signoff run --only slack` |
+| slice setup and hold, four modes, SS and FF, extracted | clean | setup -15.8 ps at SS at 4 clock gate enables (bank 5's data gate) and -109.9 ps at `scan_out[7]` (2 endpoints) in func, capture and mbist; hold -3.9 ps at FF at SRAM write data (15 endpoints) in every mode; reset removal met (estimate: SRAM arcs) | slice run 11 before its ECO, `signoff run --only slack` |
 | top setup and hold, five modes, slice views | clean | setup -186.7 ps at SS (prod_credit_ready into the slices, 159 endpoints), hold -26.5 ps at SS (slice credit outputs into the crossbar), output hold -10.2 ps at SS (estimate: run D was routed on estimated slice views) | top run D signoff |
 | flat setup and hold across both levels | clean | setup at SS -42.4 ps in func and mbist (prod_credit_ready into the slices), -244.4 ps in shift and capture (rst_n to the far slices) and -256.5 ps in jtag (test_mode to the far slices); hold -43.6 ps at SS (slice credit outputs into the crossbar) and -35.6 ps at FF (engine data inputs into the slices) in every mode; no driver of a wire without parasitics (func at SS, run again at commit fa819b5) | `make flat-timing` on slice run 4 with top run D |
-| slew and capacitance | Liberty's | slice: 32 pins over 320 ps at SS, up to 345 ps; capacitance clean | slice run 9 before its ECO, `signoff run --only electrical` |
+| slew and capacitance | Liberty's | slice: clean; clock slew at most 56.2 ps at TT against 60 ps | slice run 11 before its ECO, `signoff run --only electrical,clocks` |
 | SLVT share | under 28% of cells | 0.75% slice, 0.95% top's own, 0.76% unit | `make slvt` on slice run 4 and top run D |
-| slice utilization | 53% | 51.8% placed (run 4), 54.0% routed (run 9) | `make check-floorplan`; slice run 9, `signoff run --only placement` |
-| skew | 80 ps in a slice, 100 ps across the unit | slice 63.0 ps at SS and 56.7 ps at FF over its 5,694 registers, port registers 41.5 ps at SS (slice run 9); unit 344.9 ps at SS, 181.0 ps at FF, from the slices' SRAM clocks to the credit crossbar (slice run 4 with top run D) | `make skew` (slice part) and `signoff run --only clocks` on slice run 9; `make skew` on slice run 4 with top run D |
+| slice utilization | 53% | 54% routed (run 11, 18,096 um2 of cells and macros) | slice run 11 final report; `signoff run --only placement` passes |
+| skew | 80 ps in a slice, 100 ps across the unit | slice 56.4 ps at SS and 42.7 ps at FF over its 5,803 registers and 8 SRAM clock pins, port registers 22.6 ps at SS (slice run 11); unit 344.9 ps at SS, 181.0 ps at FF, from the slices' SRAM clocks to the credit crossbar (slice run 4 with top run D) | `make skew` (slice part) and `signoff run --only clocks` on slice run 11; `make skew` on slice run 4 with top run D |
 | static IR drop at 1.25 times peak | 0.4% slice, 2.0% top at peak | slice 0.24% VDD, 0.23% VSS on the MBIST workload with 4 mW a macro, 57.45 mW (slice run 9, estimate: SRAM power); top 6.36% VDD, 5.17% VSS at 484.6 mW as routed in run D, each slice at its own run's 59.65 mW, and 2.54% VDD, 2.51% VSS with the present grid rebuilt on run D's database | slice run 9, `signoff run --only power,ir`; power and ir runs on top run D at commits 8d047fa and 2e000cb |
-| scan chains | 8 per slice, 16 top chains within 5% | slice 8 chains of 730 and 731 flops; top 16 chains of 3,122 and 3,123 flops, 0.03% apart, 18 lockup latches; `make chain-balance` passes | `make chain-balance` on slice run 4 with top run D |
-| scan shift through every chain | passes | 16 chains, 3,379 shifts, also through top run R's chains by branch (10 to 16 lockup latches a chain) | `make scan-sim` on slice run 4 with top run D, and on slice run 9 with top run R at commit 2ea850a |
-| routing and DRC | clean | slice run 9: 4 router violations (M4 spacing at bank 4's SRAM pin edge), DRC deck with no marker outside the 17 rules that stock blocks break (75 of 375 windows), LVS clean; top: run D 0 router violations on its estimated abstract, and against the routed slices in the GDS 15 shorts and 1,790 DRC markers at the slice edges | slice run 9, `signoff run --only routing,drc,lvs`; top run D signoff |
-| coverage of lines and branches | 90% | 100% and 100% at the slice | slice run 4 signoff, and in CI |
-| mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 at the top, 28 of 30 and 18 of 20 at the slice | `signoff run --only mutants` at commit 9713264 |
+| scan chains | 8 per slice, 16 top chains within 5% | slice 8 chains of 746 and 747 flops with 111 lockup latches; top 16 chains of 3,186 and 3,187 flops, 0.03% apart, 1,079 latches in the unit, one at every change of clock branch; `make chain-balance` passes | `make chain-balance` on slice run 11 with top run U (global route netlists) |
+| scan shift through every chain | passes | 16 chains, 3,443 shifts | `make scan-sim` on slice run 11 with top run U |
+| routing and DRC | clean | slice run 11: 23 router violations (22 M4 shorts at the pin edges of banks 3, 4 and 6), DRC deck with no marker outside the 17 rules that stock blocks break (75 of 375 windows), LVS 3 shorts from those; top: run D 0 router violations on its estimated abstract, and against the routed slices in the GDS 15 shorts and 1,790 DRC markers at the slice edges | slice run 11, `signoff run --only drc,lvs` and its router report; top run D signoff |
+| coverage of lines and branches | 90% | 100% and 100% at the slice, 99.7% and 95.9% at the top | `signoff run --only coverage` |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 at the top, 28 of 30 and 18 of 20 at the slice | `signoff run --only mutants` |
 | protocol models | no error, under 5 minutes | both pass, 15 s and 115 s | `make model` |
 
 ## RTL freeze
@@ -99,107 +92,92 @@ Closed:
   models with their findings (`doc/protocol_models.rst`).
 - RTL of both levels, full size, with `SLOTS_PER_RING` at 8, and the
   self-checking testbench with its reference model: all twelve runs pass at
-  both levels, and so do coverage and mutants.
+  both levels, and so do coverage and mutants. The register ring takes
+  every base, size and control write whenever it arrives, through a copy
+  register that holds the configuration still while it crosses into `clk`,
+  and a slice's `ring_out_data` is 0 while `ring_out_valid` is 0 (bench
+  runs `reset_clk` and `ring_tap`, which fail on the earlier ring stage).
 - Constraints for every mode at both levels, with the scan-path exceptions
   and their reasons (`doc/plan.rst`, Clocks and crossings).
-- Slice flow to GDS, with scan stitching by placement, the clock tree with
-  the SRAM clock pins on the register tree, and routing with the reserved M6
-  band open in the abstract, and the ECO stage on the routed database. The
-  slice's full signoff run on ECO attempt 10 reads SIGNOFF OPEN (every miss
-  is on the pending list): it passes lock, design, bench, coverage,
-  mutants, gate-level simulation, size, equivalence, rtl, structure,
-  crossings, placement, macros, grid, power, DRC, LVS, corners,
-  parasitics, sdc, constrained, exceptions and goals, and the kit has no
-  antenna rules.
+- Slice flow to GDS, with scan stitching by placement and clock gate, the
+  clock tree with the SRAM clock pins on the register tree, routing with the
+  reserved M6 band open in the abstract, and the ECO stage on the routed
+  database. The slice's last full signoff run, on ECO attempt 10, read
+  SIGNOFF OPEN (every miss on the pending list). On slice run 11 the
+  checks run in groups pass placement, size, structure, grid, macros,
+  crossings, power, IR drop, clocks, electrical, corners, parasitics,
+  DRC, equivalence and the gate-level testbench.
 - Top flow to GDS and the top's full signoff run (SIGNOFF FAIL; it passes lock, design, bench, coverage, gate-level simulation, size, equivalence, rtl, structure, placement, grid, routing on its own abstract, antenna, power (484.6 mW), corners, parasitics, mutants, sdc, constrained, exceptions and goals; the crossings entries that it asked for now pass).
 - The own simulations and checks, each seen to fail on its bad input (`make
-  check-cases`, `make sim-failing-cases`). On slice run 4 with top run D,
-  scan-sim, mbist-sim, reset-sim-gate, slvt and utilization pass
-  (with chain-balance and check-top-floorplan, which ran on them for the first time; flat-timing and skew fail with their figures).
+  check-cases`, `make sim-failing-cases`). `make chain-balance` and the
+  floorplan check fail on a change of clock branch without a lockup latch,
+  and `make skew` judges the slice over its registers and SRAM clock pins.
+  On slice run 11 with top run U, scan-sim, mbist-sim and chain-balance
+  pass, and the slice part of skew passes.
 - Slice static IR drop: 0.24% on VDD and 0.23% on VSS against 0.4% on
-  routed slice run 9 with the present grid (M5 stripe pairs at 2.7 um, none
-  in the SRAM halos), at 57.45 mW on the MBIST workload (estimate: SRAM
-  power).
+  routed slice run 11 (estimate: SRAM power).
 - The reset bounds across the unit: the slice's Liberty models are written
   with `test_mode` held at 0, and top run R reads +414.6 ps on them at its
   global route (design review R47; estimate).
-- Scan chains restitched branch by branch with a lockup latch at every
-  change of clock branch, at both levels (design review R52): 165 latches
-  in the slice on run 8's placement and 128 plus 48 at the top in run R.
+- Scan chains with a lockup latch at every change of clock branch at both
+  levels (design review R52): each clock gate's flops are kept together
+  from the first stitch, and the chains are stitched again branch by branch
+  once the tree's branches stand. Slice run 11 carries 111 latches, and
+  the unit with top run U 1,079.
+- The top's M6 overflow on a routed slice's abstract (runs S and T): its
+  cause is slice wire on M6 along the spine edge, and on slice run 11's
+  abstract the top's global route ends without overflow (runs V and W).
 
 Open, each with its figure in `signoff/pending`:
 
-- Slice run 9 before its ECO (routed at commit 308f37e): setup -6.5 ps at
-  SS at two clock gate enables, removal in shift -8.1 ps at FF from
-  `ring_rst_n` to its synchronizer (the flow's SDC now times the reset pins
-  for repair, not yet run), 32 pins up to 345 ps against the 320 ps slew
-  limit on read crossbar gates, one clock leaf at 103 ps of slew at TT
-  (mbist_clear_q, 30 pins), and 4 router violations at bank 4's SRAM pin
-  edge. The ECO stage on run 9 repairs all of these before routing (setup
-  +0.7 ps at SS, hold +6.0 ps at FF with 71 delay cells, 25 slew buffers,
-  the two far clock leaves buffered), but no session has finished its
-  detailed routing: the router rerouted most of the slice, because the
-  ECO's global route gave every net new guides (first pass 12,894 to
-  13,096 violations). With the routed database's guides put back on the
-  nets that the ECO keeps, the first pass leaves 2,766 and the second
-  2,011 (runs/slice_eco.rst).
-- Slice routing time: run 9's detailed routing took 3 h 22 min to reach 4
-  violations (21 passes, the last four without progress), about 3 h 20 min
-  of it to get there. Slice run 10 took 49 minutes from synthesis to
-  global route on 12 threads. With the ECO, the slice alone is still over
-  6 hours, so `make signoff` has not been timed end to end.
+- Slice run 11 before its ECO: setup -15.8 ps at SS at four clock gate
+  enables and -109.9 ps at `scan_out[7]`, whose chain now ends on bank 6's
+  `mbist_fail` behind five repair buffers (the flow's SDC bounds
+  `scan_out` by the shift budget only); hold -3.9 ps at FF at 15 SRAM
+  write data pins; 23 router violations, 22 of them M4 shorts where read
+  data wires meet their SRAM's pin edge and supply (banks 3, 4 and 6), and
+  3 LVS shorts from them. The ECO stage's state is in runs/slice_eco.rst.
+- The slice's M6 along its spine edge: an obstruction a micron or two deep,
+  open in the abstract, would keep the top's gcell row at that edge free;
+  it changes the slice's routing and waits for its next layout.
+- Build time: slice run 11 took 2 h 26 min from synthesis to GDS on 12
+  threads (detailed routing 1 h 35 min). `make signoff` has not been run
+  end to end.
 - Top: engine inputs against the slices' input hold arcs (design review
-  R26, R48). On the views of routed slice run 9, top run R's global route
-  misses setup by 2.7 ps at one engine input and hold by 1.0 ps at FF at
-  another (estimate), with about 10,700 delay cells at the tree. The top's
-  part of the clock path carries 5% OCV that the slice's port budgets do not
-  count. Not detail-routed: run Q, run N detail-routed on the clock-tree
-  abstract, left 7,662 violations after its first pass in 75 minutes and
-  was stopped. Top run S, on routed slice run 9's abstract, needed 12,443
-  delay cells at its tree (the engine inputs 56.6 ps short of hold at FF
-  before repair, since an input delay referenced to a register pin gets no
-  reconvergence credit and the top's 5% derate costs about 65 ps at FF)
-  and stopped at global route on 14,825 overflow, every congested gcell
-  just inside the spine edge of the bottom slices. The cause of the M6
-  overflow has not been found. A second buffer ahead of each copy of the
-  slice tree (top run T, tree stage on run S's placement) brings the
-  copies to 12 to 21 ps early at SS and 54 to 60 ps at FF, and the delay
-  cells down to 9,233; its global route overflows as run S's did.
-- Skew: the slice itself is within 80 ps on run 9 (63.0 ps at SS, 56.7 ps
-  at FF), but the unit is not measured. The slice pins spread over 20.4 ps in top run R against the plan's
-  10 ps, because global route put one of the H-tree's two half nets on M4
-  and the other on M6 (design review R49); the copies arrive about
-  55 ps early at FF against the slice's middle (R51). The last measured
+  R26, R48). Top run U, on slice run 11's tree database views, misses
+  setup by 1.6 ps at one engine input after global route (estimate) with
+  8,524 delay cells at its tree. The top's part of the clock path carries
+  5% OCV that the slice's port budgets do not count, and an input delay
+  referenced to a register pin gets no reconvergence credit, about 65 ps
+  at FF. The copies of the slice tree arrive 42 to 48 ps early at FF
+  (R51). No top is detail-routed on a routed slice.
+- Skew across the unit: not measured on a routed pair. The last measured
   unit skew is 344.9 ps at SS (slice run 4 with top run D).
 - Design review rows still without a fix: R48 (the top's OCV in the engine
   input budgets), R49 and R51 (skew allowances and copies at FF), R53 (the
-  read port registers stay in the crossbar strip; freeing them moved them
-  3.5 um).
+  read port registers stay in the crossbar strip), R59 (a lockup latch of
+  the first stitch can end on the capturing flop's branch after the second
+  stitch: 8 of 111 in slice run 11, none among its shift hold misses), and
+  R54 and R55 (reset overlap rules of the interface, not tested).
 - Flat timing across both levels: last read on slice run 4 with top run D
   (-244.4 ps in shift and capture from rst_n, -256.5 ps in jtag from
-  test_mode). The resets are now tester inputs at 10 ns in shift and held
-  in capture, `test_mode` is synchronized at each slice pin, and the
-  slice's models hold `test_mode` at 0; no flat run has read these yet.
+  test_mode). No flat run has read the present constraints and models.
 - Top IR drop: 6.36% on VDD and 5.17% on VSS against 2.0% in run D, and
   2.54% and 2.51% with the present grid rebuilt on run D's database (power
   and ir only). No routed top has this grid yet.
 - Production test on the final netlists, the hand-off folder and release
-  1.0 wait for both levels to be routed together. On slice run 9 with top
-  run R, scan shift and MBIST pass but the four-state reset run on the
+  1.0 wait for both levels to be routed together. On slice run 11 with top
+  run U, scan shift and MBIST pass but the four-state reset run on the
   gates fails: `prod_credit_valid` of every slice is unknown 14 to 16 clk
-  edges after the reset ends, because the synthesized reset term of
-  `reserved_q` in the reservation unit clears only one of two terms and
-  the other is a product of complementary functions of the register itself
+  edges after the reset ends, because synthesis leaves the reset term of
+  some registers (`reserved_q` and `tail_q` in the reservation unit, the
+  credit aggregator's counts) short of dominating their next-state logic
   (0 in two-valued logic; runs/test_simulations.rst). The fix is in
   synthesis and needs a new slice.
 - `crd_out_ready` and `prod_credit_ready` enter the slice's logic without
   an input register, since they act as ready at the edge where they are
   sampled. The ready of the credit return reaches only its two-entry buffer
   (`u_credit_return`), which is placed beside its pins.
-- The slice's ring stage passes `ring_in_data` on without `ring_in_valid`,
-  so the slice keeps "`ring_out_data` is 0 while `ring_out_valid` is 0"
-  only because the stage before it sends zeros. The unit keeps it, since
-  the head and every slice send zeros.
 
 ## Using the repository
 
