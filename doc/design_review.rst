@@ -583,11 +583,14 @@ reading of the configuration copy register and of the stitch by clock gate.
      - minor
      - Reconnect such a latch to its new launching flop's leaf and place it
        beside that flop in the second stitch. Not made.
-     - shift-mode hold at sign-off (open)
+     - shift-mode hold at sign-off: 8 of the 111 latches of slice run 11
+       stand on another branch than their launching flop, and none is among
+       its shift hold misses at FF (open)
    * - R60
      - The plan's chain figures (656 flops a slice chain, 2,787 a top
        chain, 27.9 us a load) predate the routed runs, whose slice chains
        hold 730 and 731 flops and unit chains 3,122 and 3,123.
      - minor
-     - Take the chain figures from the latest run.
+     - Take the chain figures from the latest run. Made in the plan (Scan)
+       from slice run 11 with top run U.
      - ``make chain-balance``

@@ -542,21 +542,21 @@ the left end of the spine, the others at the right end.
    :header-rows: 1
 
    * - Item
-     - Flops (estimate)
+     - Flops (slice run 11 with top run U)
    * - scan flops per slice (synchronizers excluded)
-     - 5,250
+     - 5,969
    * - per slice chain
-     - 656
+     - 746 or 747
    * - scan flops of the top
-     - 2,600
+     - 3,226
    * - top's share per top chain
-     - 163
-   * - top chain (4 x 656 + 163)
-     - 2,787
+     - 201 or 202
+   * - top chain (4 slice chains and a share)
+     - 3,186 or 3,187
 
 The slices are identical and both shares are split evenly, so the 16 chains
-differ by a few flops against the allowed 5% (139 flops). A load takes about
-2,790 shift cycles, 27.9 us at 100 MHz.
+differ by one flop against the allowed 5% (159 flops). A load takes about
+3,190 shift cycles, 31.9 us at 100 MHz.
 
 A lockup latch (``DLLx1``) is placed at every hop between clock tree branches:
 between a slice and the top, between ``clk`` and ``ring_clk`` flops, and

@@ -334,3 +334,38 @@ pass lie mostly on M2 (486 end-of-line keep-outs and 362 shorts) and M3.
 The ECO added 98 cells among locked, routed cells, and where the
 violations stand was not read, since the router writes its report only at
 the end. This session had not finished when this record was written.
+
+ECO on run 11
+-------------
+
+The ECO stage ran on routed slice run 11 with the scripts of commit
+e4c8d98 (``make eco-slice``, 12 threads). Its repair before routing, on the
+flow's SDC:
+
+.. code-block:: text
+
+   ECO routed: slow setup -15.8 ps, hold 23.0 ps
+   ECO routed: fast setup 137.9 ps, hold -3.9 ps
+   ECO routed: setup TNS -19.9 ps
+   ECO: clknet_3_0__leaf_clk gets a buffer for 1 sinks at 23.921 61.716
+   ECO: clock_gate_8_leaf_0_net gets a buffer for 1 sinks at 121.867 87.615
+   [INFO RSZ-0038] Inserted 17 buffers in 17 nets.
+   [INFO RSZ-0032] Inserted 145 hold buffers.
+   ECO repaired: slow setup 6.6 ps, hold 26.4 ps
+   ECO repaired: fast setup 138.1 ps, hold 6.1 ps
+   ECO: 16 nets with routing violations
+   ECO: wires of 202 nets removed
+   ECO: guides of the routed database put back on 53336 nets
+
+With the routed database's guides on the nets whose wires it keeps, the
+router started from 3,463 violations and converged, where run 9's ECO had
+not:
+
+.. code-block:: text
+
+   3463 608 448 116 48 36 31 22 22 10 10 10 10 10 17 16 16 16 10 10 10 10 19 10 10 8 8 7
+
+The stage took 46 minutes in all, 40 of them detailed routing at a peak
+of 29.0 GB, and left 7 violations against run 11's 23. The
+flow's SDC bounds ``scan_out`` by the shift budget only, so the repair did
+not see the 109.9 ps miss at ``scan_out[7]`` that the sign-off modes read.
