@@ -369,3 +369,52 @@ The stage took 46 minutes in all, 40 of them detailed routing at a peak
 of 29.0 GB, and left 7 violations against run 11's 23. The
 flow's SDC bounds ``scan_out`` by the shift budget only, so the repair did
 not see the 109.9 ps miss at ``scan_out[7]`` that the sign-off modes read.
+
+The sign-off checks ran in groups on the ECO's database (the
+configuration's default results, commit ae93ddd):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 11 after its ECO
+     - Run 11 before it
+   * - slack
+     - setup -26.9 ps at SS, 13 endpoints, TNS -136.1 ps, worst from
+       ``g_reader[0].u_port/head_ring_q`` into the other read port's head
+       register; -109.9 ps at ``scan_out[7]``; hold met in every mode
+     - setup -15.8 ps at four clock gate enables, -109.9 ps at
+       ``scan_out[7]``; hold -3.9 ps at FF at 15 SRAM write data pins
+   * - electrical
+     - 17 pins over 320 ps at SS, up to 616 ps
+       (``u_write_crossbar/_5441_/B2``)
+     - clean
+   * - routing
+     - 7 violations (6 M4 shorts of three read data wires at the pin edges
+       of banks 3, 4 and 6, one M4 spacing fault at bank 6)
+     - 23
+   * - lvs
+     - 2 shorts (VDD with a read data bit of bank 6, VSS with read data
+       bits of banks 3 and 4)
+     - 3
+   * - skew over registers and SRAM clock pins (``make skew``)
+     - 76.0 ps at SS, 44.3 ps at FF
+     - 56.4 ps at SS, 42.7 ps at FF
+   * - placement, size, structure, grid, macros, corners, parasitics,
+       equivalence
+     - pass
+     - pass
+
+The repair's setup figure (+6.6 ps at SS) was read on estimated wires for
+the nets it changed; after their detailed routing the worst path, between
+the read ports' head registers, reads -26.9 ps. The latest clock pin is
+now lockup latch ``scan_lockup_3_25`` at 413.2 ps at SS (393.5 ps was the
+latest before), and its clock comes from ``clock_reach_114454``, one of
+the two buffers the ECO put at far clock sinks, so that buffer is the
+skew's 20 ps. The slew pins were clean before the ECO. Power, IR drop,
+crossings and the gate-level testbench were not run again on the ECO's
+database, which adds 165 cells to run 11's. The ECO's output is therefore not
+better than its input on every count: it fixes hold and most of the
+router's faults and loses setup, slew and skew. The next ECO should keep
+the clock sinks as they are, since run 11's tree already meets the skew
+limit, and time the changed nets on their routed wires before it ends.

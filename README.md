@@ -26,7 +26,10 @@ testbench; they miss setup by 15.8 ps at four clock gate enables and by
 109.9 ps at `scan_out[7]`, hold by 3.9 ps at SRAM write data at FF, and
 LVS on three shorts from the router's (runs/slice_route.rst). The slice's
 skew over its registers and SRAM clock pins is 56.4 ps at SS and 42.7 ps
-at FF. The ECO stage on run 11 is described in runs/slice_eco.rst. The top
+at FF. The ECO stage on run 11 (46 minutes) repairs hold and brings the
+router's violations to 7 and the LVS shorts to 2, but after its routing
+setup reads -26.9 ps at SS, 17 pins exceed the slew limit and the skew is
+76.0 ps at SS (runs/slice_eco.rst). The top
 has been taken to global route on run 11's routed abstract without
 overflow (top run V); the M6 overflow of runs S and T came from slice
 wires along the spine edge (runs/top_flow.rst). No top is routed on a
@@ -41,7 +44,8 @@ project's SRAM model) at commit 262e279, and coverage and mutants from
 come from the runs in `runs/`, at SS with 5% derates and 33 ps setup
 uncertainty. Slice run 11 was built at commit e4c8d98 and its sign-off
 checks ran in groups on its routed database at commits 574adae and
-8d6f2aa (crossings), before its ECO. Rows that name slice run 9, slice ECO
+8d6f2aa (crossings), and on the database of its ECO stage (same scripts)
+at commit ae93ddd. Rows that name slice run 9, slice ECO
 attempt 10 (routed run 4, signed at commit 07f6964) or top run D (signed at
 commit 86cd2d0 on the views of routed slice run 4) were not measured
 again. The scan, MBIST and reset simulations ran at commit cee0fee on slice
@@ -59,17 +63,17 @@ estimates.
 | MBIST March C- on 64 macros, through the TAP | at most 3,000 clk cycles | 2,719 on RTL (upper bound: the TAP is polled every 6 TCK); 2,577 from start to done on slice run 11 with top run U, a stuck bit in slice 6 bank 3 and in slice 1 bank 5 each reported alone | bench run `mbist`; `make mbist-sim` on slice run 11 with top run U's global route netlist |
 | slice cells | planned 52,000, at most 78,000 buffers and ties aside | 45,321 at synthesis (slice run 11); 39,732 routed buffers and ties aside (ECO attempt 10) | slice run 11 synthesis; slice ECO attempt 10 signoff |
 | top's own cells | planned 28,000, at most 42,000 buffers and ties aside | 18,488 at synthesis, 30,071 routed (16,884 buffers and ties aside); 27,999 after global route in run J | top run D signoff; top run J |
-| slice setup and hold, four modes, SS and FF, extracted | clean | setup -15.8 ps at SS at 4 clock gate enables (bank 5's data gate) and -109.9 ps at `scan_out[7]` (2 endpoints) in func, capture and mbist; hold -3.9 ps at FF at SRAM write data (15 endpoints) in every mode; reset removal met (estimate: SRAM arcs) | slice run 11 before its ECO, `signoff run --only slack` |
+| slice setup and hold, four modes, SS and FF, extracted | clean | after the ECO: setup -26.9 ps at SS (13 endpoints, TNS -136.1 ps, between the read ports' head registers) and -109.9 ps at `scan_out[7]` (2 endpoints) in func, capture and mbist, hold met in every mode; before it: setup -15.8 ps at 4 clock gate enables, hold -3.9 ps at FF at 15 SRAM write data pins; reset removal met (estimate: SRAM arcs) | slice run 11 and its ECO, `signoff run --only slack` |
 | top setup and hold, five modes, slice views | clean | setup -186.7 ps at SS (prod_credit_ready into the slices, 159 endpoints), hold -26.5 ps at SS (slice credit outputs into the crossbar), output hold -10.2 ps at SS (estimate: run D was routed on estimated slice views) | top run D signoff |
 | flat setup and hold across both levels | clean | setup at SS -42.4 ps in func and mbist (prod_credit_ready into the slices), -244.4 ps in shift and capture (rst_n to the far slices) and -256.5 ps in jtag (test_mode to the far slices); hold -43.6 ps at SS (slice credit outputs into the crossbar) and -35.6 ps at FF (engine data inputs into the slices) in every mode; no driver of a wire without parasitics (func at SS, run again at commit fa819b5) | `make flat-timing` on slice run 4 with top run D |
-| slew and capacitance | Liberty's | slice: clean; clock slew at most 56.2 ps at TT against 60 ps | slice run 11 before its ECO, `signoff run --only electrical,clocks` |
+| slew and capacitance | Liberty's | slice after the ECO: 17 pins over 320 ps at SS, up to 616 ps in the write crossbar, capacitance clean; before it clean, clock slew at most 56.2 ps at TT against 60 ps | slice run 11 and its ECO, `signoff run --only electrical,clocks` |
 | SLVT share | under 28% of cells | 0.75% slice, 0.95% top's own, 0.76% unit | `make slvt` on slice run 4 and top run D |
 | slice utilization | 53% | 54% routed (run 11, 18,096 um2 of cells and macros) | slice run 11 final report; `signoff run --only placement` passes |
-| skew | 80 ps in a slice, 100 ps across the unit | slice 56.4 ps at SS and 42.7 ps at FF over its 5,803 registers and 8 SRAM clock pins, port registers 22.6 ps at SS (slice run 11); unit 344.9 ps at SS, 181.0 ps at FF, from the slices' SRAM clocks to the credit crossbar (slice run 4 with top run D) | `make skew` (slice part) and `signoff run --only clocks` on slice run 11; `make skew` on slice run 4 with top run D |
+| skew | 80 ps in a slice, 100 ps across the unit | slice 76.0 ps at SS and 44.3 ps at FF over its 5,803 registers and 8 SRAM clock pins after the ECO (56.4 and 42.7 ps before it, when the port registers read 22.6 ps at SS); unit 344.9 ps at SS, 181.0 ps at FF, from the slices' SRAM clocks to the credit crossbar (slice run 4 with top run D) | `make skew` (slice part) and `signoff run --only clocks` on slice run 11 and its ECO; `make skew` on slice run 4 with top run D |
 | static IR drop at 1.25 times peak | 0.4% slice, 2.0% top at peak | slice 0.24% VDD, 0.23% VSS on the MBIST workload with 4 mW a macro, 57.45 mW (slice run 9, estimate: SRAM power); top 6.36% VDD, 5.17% VSS at 484.6 mW as routed in run D, each slice at its own run's 59.65 mW, and 2.54% VDD, 2.51% VSS with the present grid rebuilt on run D's database | slice run 9, `signoff run --only power,ir`; power and ir runs on top run D at commits 8d047fa and 2e000cb |
 | scan chains | 8 per slice, 16 top chains within 5% | slice 8 chains of 746 and 747 flops with 111 lockup latches; top 16 chains of 3,186 and 3,187 flops, 0.03% apart, 1,079 latches in the unit, one at every change of clock branch; `make chain-balance` passes | `make chain-balance` on slice run 11 with top run U (global route netlists) |
 | scan shift through every chain | passes | 16 chains, 3,443 shifts | `make scan-sim` on slice run 11 with top run U |
-| routing and DRC | clean | slice run 11: 23 router violations (22 M4 shorts at the pin edges of banks 3, 4 and 6), DRC deck with no marker outside the 17 rules that stock blocks break (75 of 375 windows), LVS 3 shorts from those; top: run D 0 router violations on its estimated abstract, and against the routed slices in the GDS 15 shorts and 1,790 DRC markers at the slice edges | slice run 11, `signoff run --only drc,lvs` and its router report; top run D signoff |
+| routing and DRC | clean | slice run 11: 23 router violations (22 M4 shorts at the pin edges of banks 3, 4 and 6), 7 after its ECO (6 shorts, 1 spacing), DRC deck with no marker outside the 17 rules that stock blocks break (75 of 375 windows), LVS 3 shorts from those, 2 after the ECO; top: run D 0 router violations on its estimated abstract, and against the routed slices in the GDS 15 shorts and 1,790 DRC markers at the slice edges | slice run 11 and its ECO, `signoff run --only drc,lvs` and the router reports; top run D signoff |
 | coverage of lines and branches | 90% | 100% and 100% at the slice, 99.7% and 95.9% at the top | `signoff run --only coverage` |
 | mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 at the top, 28 of 30 and 18 of 20 at the slice | `signoff run --only mutants` |
 | protocol models | no error, under 5 minutes | both pass, 15 s and 115 s | `make model` |
@@ -136,13 +140,18 @@ Open, each with its figure in `signoff/pending`:
   `scan_out` by the shift budget only); hold -3.9 ps at FF at 15 SRAM
   write data pins; 23 router violations, 22 of them M4 shorts where read
   data wires meet their SRAM's pin edge and supply (banks 3, 4 and 6), and
-  3 LVS shorts from them. The ECO stage's state is in runs/slice_eco.rst.
+  3 LVS shorts from them. The ECO stage repairs hold and leaves 7
+  violations and 2 LVS shorts, but its routing costs setup (-26.9 ps at
+  SS, 13 endpoints), 17 pins of slew (up to 616 ps) and 20 ps of skew
+  (76.0 ps at SS); the `scan_out[7]` miss stays (runs/slice_eco.rst). The
+  shorts at the SRAM pin edges come back in every slice routing and need
+  a change to how the router reaches those pins.
 - The slice's M6 along its spine edge: an obstruction a micron or two deep,
   open in the abstract, would keep the top's gcell row at that edge free;
   it changes the slice's routing and waits for its next layout.
 - Build time: slice run 11 took 2 h 26 min from synthesis to GDS on 12
-  threads (detailed routing 1 h 35 min). `make signoff` has not been run
-  end to end.
+  threads (detailed routing 1 h 35 min) and its ECO 46 minutes, with 6
+  minutes for the views. `make signoff` has not been run end to end.
 - Top: engine inputs against the slices' input hold arcs (design review
   R26, R48). Top run U, on slice run 11's tree database views, misses
   setup by 1.6 ps at one engine input after global route (estimate) with
