@@ -397,19 +397,46 @@ with the clock tree and routing stages.
      - not kept
      - top_flow.rst
    * - slice 11, copy register in the ring stage, chains stitched by clock gate
-     - global route; detailed route running
-     - +13.7
-     - 0.00
-     - +8.9, 5,085 + 280 delay cells
+     - GDS, sign-off checks in groups
+     - -15.8 (four clock gate enables); -109.9 at scan_out[7]
+     - -0.19
+     - -3.9 at FF (SRAM write data)
      - 0
-     -
-     - 6,269.7 placed
+     - 23 router violations, 3 LVS shorts
+     - 6,747.9
      - slice_route.rst
+   * - ECO on slice 11
+     - GDS, sign-off checks in groups
+     - -26.9 (read port heads); -109.9 at scan_out[7]
+     - -0.30
+     - met
+     - 0
+     - 7 router violations, 2 LVS shorts
+     - 6,759.0
+     - slice_eco.rst
    * - top U, slice 11's tree database views (estimate)
      - global route
      - -1.6 (one engine input)
      - -0.002
      - +10.0 at FF, 8,524 + 180 delay cells
+     - 0
+     -
+     - not kept
+     - top_flow.rst
+   * - top V, routed slice 11's abstract
+     - global route (stopped there)
+     - +110.2 on engine inputs before repair
+     -
+     - -36.9 at FF before repair, 8,382 hold buffers
+     - 0 after the router's extra iterations
+     -
+     - not kept
+     - top_flow.rst
+   * - top W, as V with the slice's spine-edge M6 taken out of the abstract
+     - global route (stopped there)
+     - +109.0 on engine inputs before repair
+     -
+     - -36.1 at FF before repair, 8,473 hold buffers
      - 0
      -
      - not kept
