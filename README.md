@@ -45,7 +45,7 @@ come from the runs in `runs/`, at SS with 5% derates and 33 ps setup
 uncertainty. Slice run 11 was built at commit e4c8d98 and its sign-off
 checks ran in groups on its routed database at commits 574adae and
 8d6f2aa (crossings), and on the database of its ECO stage (same scripts)
-at commit ae93ddd. Rows that name slice run 9, slice ECO
+at commit ae93ddd. Rows that name slice ECO
 attempt 10 (routed run 4, signed at commit 07f6964) or top run D (signed at
 commit 86cd2d0 on the views of routed slice run 4) were not measured
 again. The scan, MBIST and reset simulations ran at commit cee0fee on slice
@@ -70,7 +70,7 @@ estimates.
 | SLVT share | under 28% of cells | 0.75% slice, 0.95% top's own, 0.76% unit | `make slvt` on slice run 4 and top run D |
 | slice utilization | 53% | 54% routed (run 11, 18,096 um2 of cells and macros) | slice run 11 final report; `signoff run --only placement` passes |
 | skew | 80 ps in a slice, 100 ps across the unit | slice 76.0 ps at SS and 44.3 ps at FF over its 5,803 registers and 8 SRAM clock pins after the ECO (56.4 and 42.7 ps before it, when the port registers read 22.6 ps at SS); unit 344.9 ps at SS, 181.0 ps at FF, from the slices' SRAM clocks to the credit crossbar (slice run 4 with top run D) | `make skew` (slice part) and `signoff run --only clocks` on slice run 11 and its ECO; `make skew` on slice run 4 with top run D |
-| static IR drop at 1.25 times peak | 0.4% slice, 2.0% top at peak | slice 0.24% VDD, 0.23% VSS on the MBIST workload with 4 mW a macro, 57.45 mW (slice run 9, estimate: SRAM power); top 6.36% VDD, 5.17% VSS at 484.6 mW as routed in run D, each slice at its own run's 59.65 mW, and 2.54% VDD, 2.51% VSS with the present grid rebuilt on run D's database | slice run 9, `signoff run --only power,ir`; power and ir runs on top run D at commits 8d047fa and 2e000cb |
+| static IR drop at 1.25 times peak | 0.4% slice, 2.0% top at peak | slice 0.24% VDD, 0.23% VSS on the MBIST workload with 4 mW a macro, 57.56 mW (slice run 11 before its ECO, estimate: SRAM power); top 6.36% VDD, 5.17% VSS at 484.6 mW as routed in run D, each slice at its own run's 59.65 mW, and 2.54% VDD, 2.51% VSS with the present grid rebuilt on run D's database | slice run 11, `signoff run --only power,ir`; power and ir runs on top run D at commits 8d047fa and 2e000cb |
 | scan chains | 8 per slice, 16 top chains within 5% | slice 8 chains of 746 and 747 flops with 111 lockup latches; top 16 chains of 3,186 and 3,187 flops, 0.03% apart, 1,079 latches in the unit, one at every change of clock branch; `make chain-balance` passes | `make chain-balance` on slice run 11 with top run U (global route netlists) |
 | scan shift through every chain | passes | 16 chains, 3,443 shifts | `make scan-sim` on slice run 11 with top run U |
 | routing and DRC | clean | slice run 11: 23 router violations (22 M4 shorts at the pin edges of banks 3, 4 and 6), 7 after its ECO (6 shorts, 1 spacing), DRC deck with no marker outside the 17 rules that stock blocks break (75 of 375 windows), LVS 3 shorts from those, 2 after the ECO; top: run D 0 router violations on its estimated abstract, and against the routed slices in the GDS 15 shorts and 1,790 DRC markers at the slice edges | slice run 11 and its ECO, `signoff run --only drc,lvs` and the router reports; top run D signoff |
@@ -107,10 +107,10 @@ Closed:
   clock tree with the SRAM clock pins on the register tree, routing with the
   reserved M6 band open in the abstract, and the ECO stage on the routed
   database. The slice's last full signoff run, on ECO attempt 10, read
-  SIGNOFF OPEN (every miss on the pending list). On slice run 11 the
-  checks run in groups pass placement, size, structure, grid, macros,
-  crossings, power, IR drop, clocks, electrical, corners, parasitics,
-  DRC, equivalence and the gate-level testbench.
+  SIGNOFF OPEN (every miss on the pending list). On slice run 11 before
+  its ECO the checks run in groups pass placement, size, structure, grid,
+  macros, crossings, power, IR drop, clocks, electrical, corners,
+  parasitics, DRC, equivalence and the gate-level testbench.
 - Top flow to GDS and the top's full signoff run (SIGNOFF FAIL; it passes lock, design, bench, coverage, gate-level simulation, size, equivalence, rtl, structure, placement, grid, routing on its own abstract, antenna, power (484.6 mW), corners, parasitics, mutants, sdc, constrained, exceptions and goals; the crossings entries that it asked for now pass).
 - The own simulations and checks, each seen to fail on its bad input (`make
   check-cases`, `make sim-failing-cases`). `make chain-balance` and the
