@@ -1415,11 +1415,8 @@ module tsu_tb;
     ring_drive = 1'b1;
   endtask
 
-  // rst_n and ring_rst_n together, which also disables every ring
-  task automatic reset_clk_and_ring();
-    engine_drive = 1'b0;
-    ring_drive = 1'b0;
-    #(0.7 + $itor(pick(900)) / 1000.0 * clk_period);
+  // rst_n and ring_rst_n asserted together, which also disables every ring
+  task automatic assert_clk_and_ring_reset();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     clk_reset_edge = posedge_count;
@@ -1433,6 +1430,13 @@ module tsu_tb;
     ring_expected.delete();
     model.power_up();
     reset_agents();
+  endtask
+
+  task automatic reset_clk_and_ring();
+    engine_drive = 1'b0;
+    ring_drive = 1'b0;
+    #(0.7 + $itor(pick(900)) / 1000.0 * clk_period);
+    assert_clk_and_ring_reset();
     #(100.0);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
@@ -3530,20 +3534,8 @@ module tsu_tb;
     engine_drive = 1'b0;
     ring_drive = 1'b0;
     #(0.7);
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
     jtag_trst_n = 1'b0;
-    clk_reset_edge = posedge_count;
-    ring_reset_edge = ring_posedge_count;
-    clk_reset_watch = 1'b1;
-    ring_reset_watch = 1'b1;
-    reset_leak_reported = 1'b0;
-    ring_leak_reported = 1'b0;
-    closed_reported = 1'b0;
-    ring_queue.delete();
-    ring_expected.delete();
-    model.power_up();
-    reset_agents();
+    assert_clk_and_ring_reset();
     #(12 * RING_PERIOD);
     ring_rst_n = 1'b1;
     jtag_trst_n = 1'b1;
