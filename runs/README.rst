@@ -406,7 +406,7 @@ with the clock tree and routing stages.
      - 6,747.9
      - slice_route.rst
    * - ECO on slice 11
-     - GDS, sign-off checks in groups
+     - GDS, full sign-off run (open: routing, LVS, slack, electrical)
      - -26.9 (read port heads); -109.9 at scan_out[7]
      - -0.30
      - met

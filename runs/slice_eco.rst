@@ -418,3 +418,18 @@ better than its input on every count: it fixes hold and most of the
 router's faults and loses setup, slew and skew. The next ECO should keep
 the clock sinks as they are, since run 11's tree already meets the skew
 limit, and time the changed nets on their routed wires before it ends.
+
+A whole ``signoff run`` of the slice on the ECO's database (commit
+4e2dade, 10 cores, 50 minutes) then read:
+
+.. code-block:: text
+
+   SIGNOFF FAIL tsu_slice (not signed off): 24 passed; failed: record; open: routing, lvs, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It passes lock, design, bench, coverage, mutants, gate-level testbench,
+equivalence, rtl, structure, crossings, placement, macros, grid, power
+(57.57 mW), IR drop, DRC, corners, parasitics, clocks, sdc, constrained,
+exceptions and goals. The record check failed because ``runs/signoff.csv``
+still held ECO attempt 10's figures (44,211 synthesized cells, -19.3 ps of
+setup); run 11's were then written with ``signoff run --record`` on the
+checks that give them.

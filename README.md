@@ -29,7 +29,11 @@ skew over its registers and SRAM clock pins is 56.4 ps at SS and 42.7 ps
 at FF. The ECO stage on run 11 (46 minutes) repairs hold and brings the
 router's violations to 7 and the LVS shorts to 2, but after its routing
 setup reads -26.9 ps at SS, 17 pins exceed the slew limit and the skew is
-76.0 ps at SS (runs/slice_eco.rst). The top
+76.0 ps at SS (runs/slice_eco.rst). A full `signoff run` of the slice on
+the ECO's database (commit 4e2dade) passes 24 checks, has routing, LVS,
+slack and electrical open on the pending list, and fails only the record
+check, whose figures were those of ECO attempt 10; run 11's are now
+recorded in `runs/signoff.csv`. The top
 has been taken to global route on run 11's routed abstract without
 overflow (top run V); the M6 overflow of runs S and T came from slice
 wires along the spine edge (runs/top_flow.rst). No top is routed on a
@@ -106,8 +110,9 @@ Closed:
 - Slice flow to GDS, with scan stitching by placement and clock gate, the
   clock tree with the SRAM clock pins on the register tree, routing with the
   reserved M6 band open in the abstract, and the ECO stage on the routed
-  database. The slice's last full signoff run, on ECO attempt 10, read
-  SIGNOFF OPEN (every miss on the pending list). On slice run 11 before
+  database. The slice's full signoff run on the ECO of run 11 passes
+  every check that is not on the pending list apart from the record of
+  figures, which then held ECO attempt 10's. On slice run 11 before
   its ECO the checks run in groups pass placement, size, structure, grid,
   macros, crossings, power, IR drop, clocks, electrical, corners,
   parasitics, DRC, equivalence and the gate-level testbench.
