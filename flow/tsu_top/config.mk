@@ -100,8 +100,9 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 40 -repa
 # Timing repair also picks SLVT cells, whose rows need SLVT fillers (DPL-0050
 # without them).
 export FILL_CELLS = $(foreach vt,L R SL,$(addsuffix $(vt),$(FILL_CELLS_T)))
+export PRE_GLOBAL_ROUTE_TCL = $(TSU_FLOW)/tsu_top/route_adjust.tcl
 export PRE_FINAL_REPORT_TCL = $(TSU_FLOW)/tsu_top/final_rc.tcl
 export SKIP_REPORT_METRICS  = 1
 
 # Threads, pinned so runs compare
-export NUM_CORES = 4
+export NUM_CORES = 8
