@@ -1540,6 +1540,44 @@ module tsu_tb;
     update_time = tap_edge_time;
   endtask
 
+  // Scan from Run-Test/Idle back to Run-Test/Idle that leaves Shift after
+  // split bits, waits in Pause for pause more cycles and then shifts the rest.
+  // With split 0 it goes from Capture straight to Exit1, and with split equal
+  // to length from Exit2 straight to Update.
+  task automatic tap_scan_paused(bit instruction, int length, int split, int pause, bit [127:0] data_in,
+                                 output bit [127:0] data_out);
+    bit tdo;
+    data_out = '0;
+    tap_step(1'b1, 1'b0, tdo);
+    if (instruction) begin
+      tap_step(1'b1, 1'b0, tdo);
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(split == 0, 1'b0, tdo);
+    for (int index = 0; index < split; index++) begin
+      tap_step(index == split - 1, data_in[index], tdo);
+      data_out[index] = tdo;
+    end
+
+    // Exit1, Pause and Exit2
+    tap_step(1'b0, 1'b0, tdo);
+    repeat (pause) begin
+      tap_step(1'b0, 1'b0, tdo);
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(split == length, 1'b0, tdo);
+
+    for (int index = split; index < length; index++) begin
+      tap_step(index == length - 1, data_in[index], tdo);
+      data_out[index] = tdo;
+    end
+    if (split < length) begin
+      tap_step(1'b1, 1'b0, tdo);
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    update_time = tap_edge_time;
+  endtask
+
   task automatic tap_expect(bit [3:0] code, int length, bit [127:0] data_in, bit [127:0] expected, string what);
     bit [127:0] data_out;
     bit [127:0] mask;
@@ -3304,6 +3342,62 @@ module tsu_tb;
     finish_run();
   endtask
 
+  // TAP scans through Pause-IR and Pause-DR. A paused scan must read and load
+  // the whole register, as one without a pause would.
+  task automatic check_tap_pause();
+    bit [127:0] data_out;
+
+    // Paused part way, then before the first shift
+    tap_ir(IR_BYPASS);
+    tap_scan_paused(1'b1, 4, 2, 3, 128'(IR_IDCODE), data_out);
+    if (data_out[3:0] != IR_CAPTURE) begin
+      fail($sformatf("instruction scan paused after 2 bits captured %04b, expected 0101", data_out[3:0]));
+    end
+    tap_scan_paused(1'b0, 32, 13, 4, 128'h5a3c_96f0, data_out);
+    if (data_out[31:0] != IDCODE) begin
+      fail($sformatf("IDCODE paused after 13 bits read %08h", data_out[31:0]));
+    end
+    tap_scan_paused(1'b0, 32, 0, 2, '0, data_out);
+    if (data_out[31:0] != IDCODE) begin
+      fail($sformatf("IDCODE paused before its first shift read %08h", data_out[31:0]));
+    end
+
+    // Exit2-DR to Update-DR on MBIST_CTRL. Start alone runs nothing, which
+    // lets the write be read back while the unit runs.
+    tap_scan_paused(1'b1, 4, 0, 1, 128'(IR_MBIST_CTRL), data_out);
+    if (data_out[3:0] != IR_CAPTURE) begin
+      fail($sformatf("instruction scan paused before its first shift captured %04b, expected 0101", data_out[3:0]));
+    end
+    tap_scan_paused(1'b0, 2, 2, 2, 128'b10, data_out);
+    if (data_out[1:0] != 2'b00) begin
+      fail($sformatf("MBIST_CTRL captured %02b before the paused write, expected 00", data_out[1:0]));
+    end
+    tap_scan_paused(1'b0, 2, 1, 1, 128'b00, data_out);
+    if (data_out[1:0] != 2'b10) begin
+      fail($sformatf("MBIST_CTRL written 10 through Pause-DR captured %02b", data_out[1:0]));
+    end
+    tap_dr(2, 128'b00, data_out);
+    if (data_out[1:0] != 2'b00) begin
+      fail($sformatf("MBIST_CTRL written 00 across Pause-DR captured %02b", data_out[1:0]));
+    end
+
+    // Exit2-IR to Update-IR. An instruction scan that shifts nothing loads
+    // the captured 0101, which selects BYPASS.
+    tap_scan_paused(1'b1, 4, 4, 2, 128'(IR_IDCODE), data_out);
+    if (data_out[3:0] != IR_CAPTURE) begin
+      fail($sformatf("instruction scan paused after its last bit captured %04b, expected 0101", data_out[3:0]));
+    end
+    tap_dr(32, '0, data_out);
+    if (data_out[31:0] != IDCODE) begin
+      fail($sformatf("IDCODE loaded from Exit2-IR read %08h", data_out[31:0]));
+    end
+    tap_scan_paused(1'b1, 0, 0, 2, '0, data_out);
+    tap_dr(5, 128'b10110, data_out);
+    if (data_out[4:0] != 5'b01100) begin
+      fail($sformatf("instruction scan without a shift left %05b on a 5-bit scan, expected BYPASS's 01100", data_out[4:0]));
+    end
+  endtask
+
   // Register ring words and the TAP
 
   task automatic test_ring_tap();
@@ -3462,6 +3556,7 @@ module tsu_tb;
     if (data_out[31:0] != IDCODE) begin
       fail($sformatf("IDCODE after a reset through TMS read %08h", data_out[31:0]));
     end
+    check_tap_pause();
     check_ring_idle();
     free_everything(8'hff);
     check_copy_queue();
