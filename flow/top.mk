@@ -73,9 +73,10 @@ top-views: route-top
 	grep -c '^chain ' $(TOP_VIEWS)/tsu_top.chains | grep -qx 16
 
 # Picture of the routed top for runs/, drawn by KLayout from the merged GDS,
-# with the slices' and the top's signal metal below the power mesh
+# signal metal from M2 to M4, since M5 and M7 carry the grid straps that hid
+# everything else
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 top-picture:
 	test -s $(TOP_RESULTS)/6_final.gds
 	$(PYTHON_KLAYOUT) flow/lib/layout_image.py $(TOP_RESULTS)/6_final.gds \
-		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/tsu_top_routed.png 1200 M4,M5,M7
+		$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp runs/tsu_top_routed.png 1200 M2,M3,M4
