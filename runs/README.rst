@@ -441,3 +441,12 @@ with the clock tree and routing stages.
      -
      - not kept
      - top_flow.rst
+   * - top X, views of slice 11's ECO
+     - GDS, full signoff run
+     - -10.7 (7 engine inputs)
+     - -0.042
+     - +2.8 at FF in the functional modes; -77.4 removal and -13.2 hold of ring_rst_n in shift
+     - 0 (M5 kept whole at global route)
+     - 0 router violations, 2 V4 spacing markers
+     - 3,971.5
+     - top_flow.rst

@@ -433,3 +433,19 @@ exceptions and goals. The record check failed because ``runs/signoff.csv``
 still held ECO attempt 10's figures (44,211 synthesized cells, -19.3 ps of
 setup); run 11's were then written with ``signoff run --record`` on the
 checks that give them.
+
+With the record in place, a second whole run on the same database
+(commit a1dff62, 3 jobs, 1 h 17 min, beside the top's routing) read
+SIGNOFF OPEN. It ran from a second checkout of that commit, without the
+locked limits' reference beside it, so lock read N/A there; ``signoff
+lock`` passes in the project's checkout.
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF OPEN tsu_slice (not signed off): 24 passed; open: routing, lvs, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every figure of the open checks is the one above: setup -26.9 ps at SS
+and -109.9 ps at ``scan_out[7]``, 17 slew pins up to 616 ps, 7 router
+violations and 2 LVS shorts; hold +6.0 ps at FF, clock slew 56.6 ps at TT,
+IR drop 0.24%, 40,734 logic cells and 53.8% utilization.

@@ -99,3 +99,26 @@ reset still hold an unknown value: 9 bits of ``u_reservation.reserved_q``,
 unknown registers (of 5,973) hold data and have no reset (SRAM write
 data, port data, copy data). The cause is the one found on run 9, so the
 fix is still the synthesis change above.
+
+On the final netlists of slice run 11's ECO and top run X
+---------------------------------------------------------
+
+The four simulations ran again on the hand-off netlists of the first pair
+routed together (``build/tsu_slice/views`` and ``build/tsu_top/views``,
+commit ad86d7e). The chain files are the ones that the layouts wrote, and
+the top's chains carry 192 latches.
+
+.. code-block:: text
+
+   unit chains: 16, lengths 3186 to 3187 (spread 0.03% of the longest)
+   SCAN SIM PASS: 16 chains, 3443 shifts
+   MBIST SIM PASS: slice 1 bank 5 alone fails, done 2577 clk cycles after start
+   MBIST SIM PASS: clean run and faults at 6:3 1:5
+   RESET SIM PASS: rtl, 459 control bits known at 2999 samples from the end of the reset hold to 3000 ns after release
+   ERROR: prod_credit_valid[0] is x at 116.760 ns, clk edge 14 after reset was released
+   RESET SIM FAIL: gate, 8 unknown or wrong control bits, 2999 samples
+
+Scan shift and MBIST pass on the final netlists as they did on the global
+route netlists, and the gate-level reset run fails in the same way, since
+the slice's synthesis is unchanged. The snapshot probe was not run on
+this pair.

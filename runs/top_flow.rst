@@ -937,3 +937,165 @@ left open in the abstract, closes this for good; it changes the slice's
 routing and waits for its next layout. Neither run reached detailed route,
 so the unit's skew, flat timing and IR drop are still not measured on a
 routed pair.
+
+Run X: the top routed on the ECO of slice run 11
+------------------------------------------------
+
+Run X is the first top detail-routed on a routed slice. It was built from
+synthesis to GDS on the views of slice run 11's ECO stage (``make
+slice-views``: its routed abstract, Liberty at SS, TT and FF written one
+corner a session from the extracted database, and its GDS), on 8 threads.
+The first global route stopped after repair:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Total          6883667        465989            6.77%             0 /  0 /  0
+   global_route -end_incremental -congestion_report_file .../congestion_post_repair_design.rpt
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+   violation type: Vertical congestion
+       srcs: net:clk_slice_column_net_0
+       comment: capacity:0 usage:1 overflow:1
+       bbox = (125.9700, 148.2000) - (126.5400, 148.7700) on Layer -
+
+The full route ends clean after the router's extra iterations, but the
+incremental route after repair does not iterate, and one gcell stayed
+over. It lies in the gcell row just inside slice 4's spine edge, beside
+the slice's clock pin (an M5 pin at x = 121.392 um). That row holds the
+slice's edge wires, and the platform's quarter off every layer left the
+vertical edges there no capacity for a net limited to M4 and above. The
+top uses under 3% of M5, so ``flow/tsu_top/route_adjust.tcl`` now drops the
+adjustment on M5 ahead of global route (commit a1dff62). The stage ran
+again from the clock tree database and ended without overflow after the
+extra iterations and both incremental routes. Slice edge wires within a
+micron of the spine edge are the cause here as in runs S and T; a keep-out
+along the slice's spine edge stays open for its next layout.
+
+.. code-block:: text
+
+   Scan stitch: 16 chains of 3186 to 3187 flops, 66 lockup latches, 24 buffers removed
+   Scan branches: 247 changes of branch, 126 lockup latches added
+   clk copy at column 1: 1362 registers to 962.3 ps at SS, ... mean 934.5 ps at SS, 512.5 ps at FF against 567.9
+   Engine inputs: worst setup slack 110.8 ps at slow
+   Engine inputs: worst hold slack -37.2 ps at fast
+   [INFO RSZ-0032] Inserted 8284 hold buffers.
+   final |  0 |  661 |  0 | +0.1% | -3.840 | -3.840 | u_slice_7/prod_rsv_ring[5]
+   [INFO DRT-0199]   Number of violations = 0.
+
+Detailed routing took 61 minutes (peak 9.9 GB) over seven passes (7,666,
+809, 592, 15, 5, 5, 0), and the whole run 1 h 35 min, of which global
+route took 14 minutes. The top carries 192 lockup latches in its chains.
+
+Sign-off of run X
+-----------------
+
+The full ``signoff run`` on run X (commit ad86d7e, 8 jobs, 1 h 39 min, two
+thirds of it DRC) ended in SIGNOFF FAIL:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed
+   FAIL  lvs          fail pending/*: nothing fails under the pending row tsu_top:lvs: remove the row
+   FAIL  equiv        fail macros: 48 of 3528 macro inputs differ from the synthesised netlist: u_slice_7/scan_in[1], ...
+   OPEN  ir           fail drop/VDD: 2.5503 % (at most 2), 17.9 mV at u_slice_0 (122.364, 241.911)
+   OPEN  slack        fail setup/func/SS: -0.010671 ns (at least 0), prod_rsv_ring[41] to u_slice_3/prod_rsv_ring[5]; 7 of 10304 endpoints miss
+   OPEN  clocks       fail slew/func/TT: 251.73 ps (at most 60), u_tap/state_q[4]$_DFF_PN0_/CLK; 130 of 3647 pins over
+   OPEN  drc          fail rule/V4.S.1-2-3: 2 of 'Min. spacing between V4 : 33nm' at (859.36, 6.61) in tsu_top, (866.84, 6.61) in tsu_top
+   SIGNOFF FAIL tsu_top (not signed off): 19 passed; failed: equiv, rtl, macros, lvs, electrical; open: ir, drc, slack, clocks, levels, record
+
+LVS, macros and electrical passed, and only their pending rows, written
+for run D, failed; they are removed. Equivalence and the RTL comparison
+failed on 6 of the 8 ``scan_in`` pins of every slice, which stitching
+drives from the top's chains through lockup latches that the synthesized
+netlist does not have. A slice reads ``scan_in`` only with ``scan_en`` at
+1, which its own equivalence under ``scan_en`` = 0 shows, so
+``[[inserted]]`` now holds those pins at 0 as well (commit ab8766e); both
+checks then pass on run X (``--only equiv,rtl``, 36 s). The run did not
+read the slice's full run of this layout for the levels check, but an
+older failed one; the slice's run is OPEN either way, so the top stays
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run D (estimated abstract, routed slice run 4)
+     - Run X (ECO of routed slice run 11)
+   * - router violations
+     - 0 on its abstract, 15 LVS shorts against the routed slices
+     - 0, LVS clean
+   * - DRC markers outside the stock blocks' rules
+     - 1,790
+     - 2
+   * - setup WNS at SS
+     - -186.7 ps (159 endpoints)
+     - -10.7 ps (7 endpoints)
+   * - hold WNS, functional modes
+     - -26.5 ps at SS
+     - +2.8 ps at FF
+   * - slew pins over 320 ps
+     - 129
+     - 0
+   * - clock slew at TT
+     - 156.7 ps
+     - 251.7 ps (130 pins)
+   * - IR drop VDD / VSS
+     - 6.36% / 5.17%
+     - 2.55% / 2.42%
+   * - power
+     - 484.6 mW
+     - 466.6 mW
+   * - own cells routed, buffers and ties aside
+     - 16,884 (30,071 in all)
+     - 16,884 (35,813 in all)
+
+The clock slew miss lies on ``jtag_tck``: 130 clock pins of the TAP and its
+status synchronizers, which stand along the spine, and the ``ring_clk``
+pins of the slices (122 to 209 ps). The worst, 251.7 ps at
+``u_tap/state_q[4]``, sits behind ``u_tap/max_length10781``, a BUFx16f
+that the long-wire repair put on the leaf net ``clknet_leaf_1_jtag_tck``
+after the tree. Shift mode misses removal at the top's ring_clk reset
+synchronizer by 77.4 ps at SS and hold into slice 0's ``ring_rst_n`` by
+13.2 ps at FF, where the tester drives the reset with 0 to 40% of the
+10 ns period. The IR drop lies where each slice's current enters the grid
+at its middle, as in the analysis of run D above.
+
+Own checks on slice run 11's ECO with run X
+-------------------------------------------
+
+``make checks`` and the simulations ran on the final netlists, SPEF and
+databases of the pair (commit ad86d7e).
+
+.. code-block:: text
+
+   func     slow        -75.4      -5234.7      -34.2       -308.6
+   shift    slow        414.4          0.0     -155.7       -629.8
+   shift    fast        681.4          0.0      -48.2       -167.3
+   jtag     slow       -489.9   -1021107.3      -34.2       -308.6
+   jtag     fast         34.0          0.0        6.0          0.0
+   func slow max -75.4 prod_rsv_ring[41] -> u_slice_3/u_reservation/head_ring_q[1][2]$_DFFE_PP_/D
+   jtag slow max -489.9 rst_n -> u_slice_7/u_token_table/count_q[0][219]$_DFFE_PP_/D
+   FAIL  unit clk skew at slow 133.9 ps over 100 ps, from u_credit_crossbar/g_source[1].u_ingress/head_q[5]$_SDFFE_PN0P_/CLK to u_slice_4/scan_lockup_3_25/CLK
+   CHAIN BALANCE PASS
+   SLVT CHECK PASS
+   UTILIZATION CHECK PASS
+   TOP FLOORPLAN CHECK PASS
+   SCAN SIM PASS: 16 chains, 3443 shifts
+   MBIST SIM PASS: clean run and faults at 6:3 1:5
+   RESET SIM PASS: rtl, 459 control bits known at 2999 samples
+   RESET SIM FAIL: gate, 8 unknown or wrong control bits, 2999 samples
+
+Flat timing takes 10 sessions of about 8 minutes each. Its setup miss at
+the engine inputs is 65 ps worse than the top's own run reads on the
+slice's Liberty view, the gap of design review R48. In jtag mode the
+slices' ``test_mode`` copy is free, and ``rst_n`` is timed at 1.111 ns
+through the reset bypass into every register. The hold miss at SS is
+``ring_in_valid`` into the ring head stage, against an input delay
+referenced to the mean ``ring_clk`` arrival over the whole unit, which the
+top's own run references to its registers and meets. In shift the reset
+synchronizers miss hold and removal as in the top's run. The unit's skew
+spans from the credit crossbar's registers to the lockup latch that the
+slice's ECO hung on a buffer of its own (76.0 ps inside the slice, 56.4 ps
+before the ECO). The gate-level reset run fails as on every gate-level run
+since slice run 9 (runs/test_simulations.rst).
