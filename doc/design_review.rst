@@ -12,7 +12,8 @@ followed, and rows R47 to R53 from a reading of the clock structure of both
 levels and the crossbar strip. That last reading came after both were built
 and run to global route. The fixes of R47 and R50 are made and R49's is in
 the plan, the others are still to be made. Rows R54 to R60 come from a
-reading of the configuration copy register and of the stitch by clock gate.
+reading of the configuration copy register and of the stitch by clock gate,
+and row R61 from the first flat timing of a routed pair.
 
 .. list-table::
    :header-rows: 1
@@ -594,3 +595,15 @@ reading of the configuration copy register and of the stitch by clock gate.
      - Take the chain figures from the latest run. Made in the plan (Scan)
        from slice run 11 with top run U.
      - ``make chain-balance``
+   * - R61
+     - In jtag mode ``test_mode`` is free, since the TAP writes it there.
+       With ``test_mode`` at 1 each slice's synchronous resets come from
+       ``rst_n`` through the reset bypass, and the flat timing of slice run
+       11's ECO with top run X times ``rst_n`` into every slice register at
+       the 1.111 ns clk period: -489.9 ps at SS at the far slices. With
+       ``test_mode`` at 1 the tester drives ``rst_n`` on the 10 ns shift
+       clock or holds it, so the path is not used at speed.
+     - minor
+     - An exception on ``rst_n`` in jtag mode, with that reason, or jtag
+       mode timed once with ``test_mode`` held at each value. Not made.
+     - ``make flat-timing`` (open)

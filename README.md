@@ -171,7 +171,9 @@ Open, each with its figure in `signoff/pending`:
   read port registers stay in the crossbar strip), R59 (a lockup latch of
   the first stitch can end on the capturing flop's branch after the second
   stitch: 8 of 111 in slice run 11, none among its shift hold misses), and
-  R54 and R55 (reset overlap rules of the interface, not tested).
+  R54 and R55 (reset overlap rules of the interface, not tested), and R61
+  (`rst_n` through the slices' reset bypass in jtag mode, timed at speed by
+  the flat timing).
 - Build time: slice 2 h 26 min to GDS on 12 threads and its ECO 46
   minutes; top 1 h 35 min on 8 threads; the full signoff runs took 1 h 17
   min (slice, 3 jobs) and 1 h 39 min (top, 8 jobs). `make signoff` has not
