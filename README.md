@@ -145,13 +145,13 @@ Open, each with its figure in `signoff/pending`:
   top run X's global route without capacity for a clock net, which the
   top now meets by keeping M5 whole. A keep-out along the slice's spine
   edge, open in the abstract, waits for the slice's next layout.
-- Top (run X): setup -10.7 ps at SS at engine inputs into slice 3 and the
-  reset pins in shift (design review R48); IR drop 2.55% on VDD and 2.42%
-  on VSS against 2.0%, at the points where each slice's current enters the
-  grid at the middle of its M6 pins; clock slew up to 251.7 ps at TT on
-  `jtag_tck` leaves of the TAP, one of which a long-wire repair buffer
-  drives, and on the slices' `ring_clk` pins; 2 V4 spacing markers at
-  slice 7's outer edge.
+- Top (run X): setup -10.7 ps at SS at engine inputs into slice 3 (design
+  review R48), and removal and hold of `ring_rst_n` in shift; IR drop
+  2.55% on VDD and 2.42% on VSS against 2.0%, at the points where each
+  slice's current enters the grid at the middle of its M6 pins; clock
+  slew up to 251.7 ps at TT on `jtag_tck` leaves of the TAP, one of which
+  a long-wire repair buffer drives, and on the slices' `ring_clk` pins; 2
+  V4 spacing markers at slice 7's outer edge.
 - Flat timing across both levels: setup -75.4 ps at SS at engine inputs,
   which the slice's Liberty view reads 65 ps better than the flat netlist,
   and -489.9 ps in jtag mode from `rst_n` through the slices' reset bypass;
