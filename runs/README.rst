@@ -442,7 +442,7 @@ with the clock tree and routing stages.
      - not kept
      - top_flow.rst
    * - top X, views of slice 11's ECO
-     - GDS, full signoff run
+     - GDS, full signoff run (open: IR, DRC, slack, clocks, levels)
      - -10.7 (7 engine inputs)
      - -0.042
      - +2.8 at FF in the functional modes; -77.4 removal and -13.2 hold of ring_rst_n in shift

@@ -1099,3 +1099,21 @@ spans from the credit crossbar's registers to the lockup latch that the
 slice's ECO hung on a buffer of its own (76.0 ps inside the slice, 56.4 ps
 before the ECO). The gate-level reset run fails as on every gate-level run
 since slice run 9 (runs/test_simulations.rst).
+
+A second full run on run X read the configuration with the slices'
+``scan_in`` pins held, the pending list without the three stale rows and
+the record row, and the top's figures in ``runs/signoff.csv`` (10 jobs,
+1 h 28 min). It was started at commit 6b02d31, while the figures were
+being written; its record check, which comes last, read them as committed
+in 059cd1a, so every file it read is that commit's.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 109 s
+   PASS  rtl          6 of 6 items passed, 773 s
+   PASS  record       21 of 21 items passed, 0 s
+   OPEN  levels       fail tsu_slice: build/signoff/full_sliceX/report.json says OPEN
+   SIGNOFF OPEN tsu_top (not signed off): 25 passed; open: ir, drc, slack, clocks, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Every open figure is the first run's. Both levels of this layout now read
+SIGNOFF OPEN.

@@ -30,9 +30,10 @@ run on run X (commit ad86d7e) passes placement, size, structure, grid,
 crossings, routing, LVS, macros, power, coverage (100% of lines and
 branches), mutants, bench, gate-level simulation, corners, parasitics, sdc,
 constrained and exceptions; equivalence and the RTL comparison failed on
-the slices' `scan_in` pins driven through lockup latches and pass since
-commit ab8766e, which holds those pins at 0 as the slice's own equivalence
-allows. Open at the top: setup -10.7 ps at SS at seven engine inputs, removal
+the slices' `scan_in` pins driven through lockup latches. With those pins
+held at 0, as the slice's own equivalence allows (commit ab8766e), and the
+record written, a second full run (commit 059cd1a) reads SIGNOFF OPEN.
+Open at the top: setup -10.7 ps at SS at seven engine inputs, removal
 and hold of `ring_rst_n` in shift (-77.4 ps and -13.2 ps), IR drop 2.55%
 against 2.0%, clock slew on the TAP's `jtag_tck` leaves, 2 DRC markers at
 slice 7's outer edge, and the slice's open run (runs/top_flow.rst). Flat
@@ -116,10 +117,10 @@ Closed:
   violation, and its LVS against the routed slices, routing, macros and
   electrical checks pass, with DRC down to 2 markers.
 - Full signoff runs at both levels on the same layout (slice run 11's ECO
-  and top run X). The slice's reads SIGNOFF OPEN. The top's failed
-  equivalence and the RTL comparison on the slices' `scan_in` pins, which
-  pass since the configuration holds them at 0 (`--only equiv,rtl` on run
-  X), and three pending rows whose checks now pass, which are removed.
+  and top run X) read SIGNOFF OPEN: every check passes or is on the
+  pending list. The top's second full run (commit 059cd1a, 1 h 28 min on
+  10 jobs) passes 25 checks and has IR drop, DRC, slack, clocks and levels
+  open.
 - Production test on the final netlists of that pair: scan shift through
   all 16 chains (3,443 shifts), MBIST March C- through the TAP in 2,577 clk
   cycles with single-macro faults in two slices reported alone, and chain
