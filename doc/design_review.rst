@@ -548,8 +548,8 @@ and row R61 from the first flat timing of a routed pair.
        ``prod_grant_error``.
      - serious
      - A reset asserted within five ``ring_clk`` cycles of the other's
-       release counts as a reset of both and clears the configuration
-       (interface, Resets).
+       release counts as a reset of both. The configuration may be cleared,
+       so the host writes it and an update again (interface, Resets).
      - document rule; not tested
    * - R56
      - After ``rst_n`` alone, copy pending reads 0 through the reset and for

@@ -156,8 +156,9 @@ pad is the usual way.
 
 A later reset of one domain alone is allowed. Its effect on each domain is in
 the Interface specification (section Resets), which also says when two resets
-count as one of both domains. Copy pending does not show a ``clk`` reset, so
-after ``rst_n`` alone the engines wait for the ready signals.
+count as one of both domains. After such a pair the host writes the
+configuration and an update again. Copy pending does not show a ``clk``
+reset, so after ``rst_n`` alone the engines wait for the ready signals.
 
 JTAG
 ----

@@ -784,8 +784,9 @@ for at least four ``ring_clk`` cycles, and ``jtag_trst_n`` must be low at the
 same time, because ``test_mode`` selects the reset path of every domain.
 The same overlap holds whenever both are asserted. A reset of one of the two
 that is asserted within five ``ring_clk`` cycles of the other's release
-counts as a reset of both and clears the configuration, because the two
-synchronized resets can then meet on one ``ring_clk`` edge.
+counts as a reset of both. The configuration may then be cleared or kept,
+since it clears only when the two synchronized resets meet on one
+``ring_clk`` edge, so the host writes it and an update again.
 
 .. list-table::
    :header-rows: 1
@@ -804,7 +805,8 @@ synchronized resets can then meet on one ``ring_clk`` edge.
        the fourth edge after the pin is asserted. Every ``prod_`` and
        ``cons_`` ready stays 0 until the ``clk`` side has received a full
        copy of the configuration, which it asks for by itself after the
-       reset ends. Copy pending does not show this reset or that copy.
+       reset ends. Copy pending stays 0 through this reset and is 1 only
+       while that copy runs.
        ``crd_in_ready`` is 0 in reset
    * - ``ring_rst_n`` alone
      - the ring transport: stage registers and words in flight
