@@ -147,7 +147,79 @@ foreach column [lsort -integer [dict keys $column_pins]] {
     puts [format "clk copy at column %d: %d registers in %d branches" $column \
         [llength [dict get $column_pins $column]] $count]
 }
-lappend ::env(CTS_ARGS) -clk_nets [concat $copy_nets ring_clk jtag_tck]
+lappend ::env(CTS_ARGS) -clk_nets $copy_nets
+
+# ring_clk and tck trunks
+# Both clocks are slow, and their sinks stand along the whole spine: the
+# slices' ring_clk pins, the ring head and tail at the left end, and the
+# TAP's status synchronizers beside every slice. The tree builder's H-tree
+# left leaves up to 150 um long on them, with a clock slew at TT of 251.7 ps
+# at the TAP and 122 to 209 ps at the slices' ring_clk pins (run X). Each
+# now runs on a trunk of buffers at most 50 um apart along the spine, from
+# its pin to its farthest sink. Every group of at most 24 registers within
+# 40 um, and every slice pin, gets a leaf on the nearest trunk buffer, and
+# the leaves of one trunk buffer are one branch for the lockup latches.
+proc clock_trunk {port_name spine_y step} {
+    set block [ord::get_db_block]
+    set port [$block findBTerm $port_name]
+    set net [$port getNet]
+    set slice_pins {}
+    set registers {}
+    foreach iterm [sink_pins $net] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend slice_pins [list $iterm]
+        } else {
+            lappend registers $iterm
+        }
+    }
+    set groups [concat $slice_pins [split_by_location $registers $::leaf_sinks $::leaf_span]]
+
+    set port_box [[lindex [$port getBPins] 0] getBBox]
+    set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set end_x $start_x
+    foreach group $groups {
+        set end_x [expr {max($end_x, [lindex [middle $group] 0])}]
+    }
+    set stages [expr {max(1, int(ceil(double($end_x - $start_x) / $step)))}]
+    set trunk_x {}
+    set feed $net
+    set nets {}
+    for {set stage 0} {$stage <= $stages} {incr stage} {
+        set x [expr {$start_x + ($end_x - $start_x) * $stage / double($stages)}]
+        set feed [add_clock_buffer ${port_name}_trunk_$stage $feed ${port_name}_trunk_net_$stage $x $spine_y]
+        lappend trunk_x $x
+        lappend nets $feed
+    }
+    set leaves [dict create]
+    foreach group $groups {
+        set x [lindex [middle $group] 0]
+        set nearest 0
+        for {set stage 1} {$stage <= $stages} {incr stage} {
+            if {abs($x - [lindex $trunk_x $stage]) < abs($x - [lindex $trunk_x $nearest])} {
+                set nearest $stage
+            }
+        }
+        set count [expr {[dict exists $leaves $nearest] ? [dict get $leaves $nearest] : 0}]
+        dict set leaves $nearest [expr {$count + 1}]
+        # A slice pin takes as much as 30 register clock pins, so its leaf is
+        # a branch buffer, in the spine in front of the pin.
+        if {[[[[lindex $group 0] getInst] getMaster] isBlock]} {
+            set leaf [buffer_pins $::branch_master ${port_name}_trunk_${nearest}_leaf_$count $group]
+            place_at $leaf [list $x $spine_y]
+        } else {
+            set leaf [buffer_pins $::leaf_master ${port_name}_trunk_${nearest}_leaf_$count $group]
+        }
+        [$leaf findITerm A] connect [lindex $nets $nearest]
+    }
+    foreach trunk_net $nets {
+        $trunk_net setDoNotTouch 1
+    }
+    puts [format "%s trunk: %d buffers from x %.1f to %.1f um, %d leaves" $port_name [expr {$stages + 1}] \
+        [expr {double($start_x) / [$block getDbUnitsPerMicron]}] [expr {double($end_x) / [$block getDbUnitsPerMicron]}] \
+        [llength $groups]]
+}
+clock_trunk ring_clk $spine_y [expr {50 * $dbu}]
+clock_trunk jtag_tck $spine_y [expr {50 * $dbu}]
 
 # Scan chains in branch order, with a lockup latch at each change of branch
 source $::env(TSU_ROOT)/flow/lib/scan_branches.tcl
