@@ -604,6 +604,7 @@ and row R61 from the first flat timing of a routed pair.
        ``test_mode`` at 1 the tester drives ``rst_n`` on the 10 ns shift
        clock or holds it, so the path is not used at speed.
      - minor
-     - An exception on ``rst_n`` in jtag mode, with that reason, or jtag
-       mode timed once with ``test_mode`` held at each value. Not made.
-     - ``make flat-timing`` (open)
+     - In jtag mode ``rst_n`` is bounded by the 10 ns shift period, with
+       that reason. Its paths with ``test_mode`` at 0 are those of func
+       mode, which keeps the one-period bound.
+     - ``make flat-timing``
