@@ -6,9 +6,15 @@
 
 read_db $::env(VIEW_ODB)
 set block [ord::get_db_block]
+set die [$block getDieArea]
 set bands {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
+    # Only obstructions across the whole die are bands. The M5 strips at the
+    # SRAM pin edges stay in the abstract as obstructions.
+    if {[$box xMin] > [$die xMin] || [$box xMax] < [$die xMax]} {
+        continue
+    }
     set layer_name [[$box getTechLayer] getName]
     puts [format "Reserved band on %s, y %.3f to %.3f um, left open" $layer_name \
         [expr {[$box yMin] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
@@ -145,6 +151,53 @@ foreach tech_layer [$tech getLayers] {
     }
 }
 
+# Cuts at the edges
+# The abstract has no cut layers, so the level above could not see the vias
+# where the block's wires reach an edge pin, and put a V4 of its own 33 nm
+# from one of them (two V4 spacing markers in top run X). Every cut within
+# the margin of the outline goes into the abstract as it stands.
+set dbu [$block getDbUnitsPerMicron]
+set edge_cuts [dict create]
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {![$shape isVia]} {
+                continue
+            }
+            lassign [$shape getViaXY] x y
+            set x [expr {double($x) / $dbu}]
+            set y [expr {double($y) / $dbu}]
+            if {$x > [lindex $inner 0] && $y > [lindex $inner 1] && $x < [lindex $inner 2] && $y < [lindex $inner 3]} {
+                continue
+            }
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$layer getType] eq "CUT"} {
+                    dict lappend edge_cuts [$layer getName] [format "      RECT %.3f %.3f %.3f %.3f ;" \
+                        [expr {$x + [$box xMin] / double($dbu)}] [expr {$y + [$box yMin] / double($dbu)}] \
+                        [expr {$x + [$box xMax] / double($dbu)}] [expr {$y + [$box yMax] / double($dbu)}]]
+                }
+            }
+        }
+    }
+}
+dict for {name rects} $edge_cuts {
+    puts "Abstract: [llength $rects] $name cuts at the edges"
+}
+
 set merged {}
 set in_obs 0
 set dropped 0
@@ -177,6 +230,9 @@ foreach line $output {
             if {$bottom < [lindex $inner 3]} {
                 lappend merged [format "      RECT %.3f %.3f %.3f %.3f ;" [lindex $inner 0] $bottom [lindex $inner 2] [lindex $inner 3]]
             }
+        }
+        dict for {name rects} $edge_cuts {
+            lappend merged "    LAYER $name ;" {*}$rects
         }
         set in_obs 0
     } elseif {$in_obs && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {

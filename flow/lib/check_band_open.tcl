@@ -4,9 +4,13 @@
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
 set bands {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
+    if {[$box xMin] > [$die xMin] || [$box xMax] < [$die xMax]} {
+        continue
+    }
     lappend bands [list [[$box getTechLayer] getName] [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
         [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
 }

@@ -48,8 +48,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M5 stripes
 # Each M2 rail reaches M5 through a single-cut via stack, so the stripe pairs
 # stand 2.7 um apart and no cell is more than 1.35 um of rail from one. The
-# SRAM halos and the 0.5 um inside each SRAM edge carry no stripe, so that
-# the router reaches the SRAM pins there. Every stretch between those zones
+# SRAM halos and the 0.5 um inside each SRAM edge carry no stripe. The pins
+# are reached flat on M4 from the channel, and M5 over the pin edge is kept
+# free of wires by route_adjust.tcl as well. Every stretch between those zones
 # gets a pair just inside each of its ends, where the rows of a channel end
 # and would otherwise be fed from one side only.
 set core [$block getCoreArea]
