@@ -118,12 +118,14 @@ if {$tsu_mode eq "flow"} {
     # Static during operation, so there is no hold relation to a clock.
     set_false_path -hold -from [get_ports test_mode]
 
-    # The scan ports only move in the slow shift cycles, where the slice has
+    # The scan inputs only move in the slow shift cycles, where the slice has
     # 3.5 ns of the 10 ns period. Without this the flow would try to fan
-    # scan_en out to every scan flop within 389 ps. Hold stays timed.
+    # scan_en out to every scan flop within 389 ps. Hold stays timed. The
+    # chain ends keep the 389 ps that the sign-off modes give them, since
+    # slice run 11, repaired only to the shift budget, missed it at
+    # scan_out[7] by 109.9 ps at SS.
     set shift_inside [expr {$level + 0.35 * 10000}]
     set_max_delay $shift_inside -from [get_ports {scan_en scan_in*}]
-    set_max_delay $shift_inside -to [get_ports scan_out*]
 }
 
 # Crossings between clk and ring_clk
