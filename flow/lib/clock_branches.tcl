@@ -84,10 +84,10 @@ proc buffer_pins {master name pins} {
     return $buffer
 }
 
-# Two leaf levels under the net that a gate or branch buffer drives
-# An SRAM clock pin takes as much as 40 register clock pins, so each has a
-# leaf of its own beside it.
-proc leaf_levels {net name} {
+# Sinks of a net in leaf groups
+# An SRAM or slice clock pin takes as much as 30 to 40 register clock pins,
+# so each has a leaf of its own.
+proc leaf_groups {net} {
     set registers {}
     set groups {}
     foreach iterm [sink_pins $net] {
@@ -97,8 +97,13 @@ proc leaf_levels {net name} {
             lappend registers $iterm
         }
     }
+    return [concat $groups [split_by_location $registers $::leaf_sinks $::leaf_span]]
+}
+
+# Two leaf levels under the net that a gate or branch buffer drives
+proc leaf_levels {net name} {
     set leaves {}
-    foreach pins [concat $groups [split_by_location $registers $::leaf_sinks $::leaf_span]] {
+    foreach pins [leaf_groups $net] {
         set leaf [buffer_pins $::leaf_master ${name}_leaf_[llength $leaves] $pins]
         lappend leaves [$leaf findITerm A]
     }

@@ -163,16 +163,7 @@ proc clock_trunk {port_name spine_y step} {
     set block [ord::get_db_block]
     set port [$block findBTerm $port_name]
     set net [$port getNet]
-    set slice_pins {}
-    set registers {}
-    foreach iterm [sink_pins $net] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend slice_pins [list $iterm]
-        } else {
-            lappend registers $iterm
-        }
-    }
-    set groups [concat $slice_pins [split_by_location $registers $::leaf_sinks $::leaf_span]]
+    set groups [leaf_groups $net]
 
     set port_box [[lindex [$port getBPins] 0] getBBox]
     set start_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
