@@ -18,6 +18,12 @@ export ADDER_MAP_FILE          =
 export ABC_CLOCK_PERIOD_IN_PS  = 1111
 export CORNER                  = WC
 
+# Each synchronous reset stays a gate of its own in front of its flop, so
+# that ABC cannot fold it into logic that holds an X through reset. The
+# hook finds the resets of arrays only if they are read as registers.
+export SYNTH_SLANG_ARGS       = --no-implicit-memories
+export SYNTH_CANONICALIZE_TCL = $(TSU_FLOW)/lib/reset_gates.tcl
+
 # LVT comes first, so flops and clock buffers are LVT. ICGx1_ASAP7_75t_R in
 # the RTL needs RVT loaded.
 export ASAP7_USE_VT = LVT RVT
