@@ -604,7 +604,8 @@ and row R61 from the first flat timing of a routed pair.
        ``test_mode`` at 1 the tester drives ``rst_n`` on the 10 ns shift
        clock or holds it, so the path is not used at speed.
      - minor
-     - In jtag mode ``rst_n`` is bounded by the 10 ns shift period, with
-       that reason. Its paths with ``test_mode`` at 0 are those of func
-       mode, which keeps the one-period bound.
-     - ``make flat-timing``
+     - An exception on ``rst_n`` in jtag mode, with that reason, or jtag
+       mode timed once with ``test_mode`` held at each value. Not made: a
+       bound of 10 ns breaks the specification's limit of one clk period on
+       every maximum delay (sign-off's sdc check).
+     - ``make flat-timing`` (open)

@@ -104,17 +104,7 @@ if {$tsu_mode eq "shift"} {
 } else {
     set crossing_resets [get_ports {rst_n ring_rst_n jtag_trst_n}]
 }
-set bounded_resets $crossing_resets
-# In jtag mode test_mode is free. At 0, rst_n reaches only the synchronizers,
-# as in func. At 1, it reaches every slice register through the reset bypass,
-# and the tester moves it only on the 10 ns shift edges, which shift times.
-# So it is bounded by the shift period here (the flat timing of run X read
-# -489.9 ps at SS against one clk period).
-if {$tsu_mode eq "jtag"} {
-    set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
-    set bounded_resets [get_ports {ring_rst_n jtag_trst_n}]
-}
-set_max_delay 1111 -ignore_clock_latency -from $bounded_resets
+set_max_delay 1111 -ignore_clock_latency -from $crossing_resets
 # The flow times the shift mode's hold and removal from both resets too, so
 # that repair delays them into the synchronizers' clears and the slices'
 # reset pins (run X missed removal in shift by 77.4 ps at SS).
