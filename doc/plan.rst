@@ -519,6 +519,15 @@ works alone.
 Each reset must be held for at least eight cycles of its clock with the clock
 running.
 
+A synchronous reset ends as logic in front of a plain flop, since ASAP7 has
+no flop with one. Synthesis keeps each reset bit a NOR2 (clear) or NAND2
+(set) of its own, last in front of the flop. Folded into the next-state
+logic, as ABC did before, the reset is exact in two values, but the
+four-state reset simulation of the netlists found registers that stayed
+unknown through reset (``reserved_q``, ``tail_q`` and the credit
+aggregator's counts). The gate costs about 13 ps on every reset register,
+the reservation loop among them.
+
 Test
 ----
 
@@ -767,11 +776,19 @@ stripes pick up. Under the band, current reaches the SRAMs on M5 from the M6
 straps on either side, at most 25 um away. Each M2 rail reaches M5 through a
 single-cut via stack, which is most of the drop at a cell, so the M5 stripes
 stand 2.7 um apart per pair. The SRAM halos and the 0.5 um inside each SRAM
-edge carry no stripe, so that the router reaches the SRAM pins there, and
-every stretch between them starts and ends with a pair, which feeds the ends
-of the channel rows from both sides. The top grid has M7 straps that
+edge carry no stripe, and every stretch between them starts and ends with a
+pair, which feeds the ends of the channel rows from both sides. The SRAM
+pins can only be reached flat on M4 from the channel, so M5 over the first
+0.6 um inside each pin edge is blocked for routing. A wire there has no way
+down to its pin, and slice run 11's router dropped eight such wires onto the
+macro's M4 supply and pin shapes. The top grid has M7 straps that
 join the M6 pins of the slices and an M8 and M9 mesh fed from bumps at 50 um
-pitch over the whole unit.
+pitch over the whole unit. The sign-off analysis feeds a slice's current
+into each of its M6 pins at the slice's middle, so the whole slice's current
+climbs the M7 straps nearest that line. The M7 pitch (5.184 um, 81 tracks)
+therefore divides the slice pitch (254.016 um), and a VDD and a VSS strap
+stand one spacing apart astride every slice's middle. M8 has a pair every 3
+um, which keeps the M7 run from a slice's pin to the mesh under 1 um.
 
 Peak power is the MBIST run with all 64 macros cycling. The IR-drop limit is
 shared out between the two levels because their drops add.
@@ -951,6 +968,18 @@ clock-tree database. FF is 0.6 to 0.7 of SS for these buffers and wires.
      - 1,040 ps
      - 650 ps
      - 100 ps across the unit
+
+``ring_clk`` reaches the eight slices on a trunk and H-tree of its own,
+built like that of ``clk``, so the slices' pins see it together. The ring
+head and tail, the top's only ``ring_clk`` registers, stand at the left end
+and take two leaves on the first column buffer. The ring's hops between
+slices and ``ring_rst_n`` into every slice are timed against the ring
+registers, so a spread between the slice pins would have to be made up by
+delay cells. ``tck`` reaches only the TAP and its status synchronizers,
+which stand beside every slice along the spine. It runs on a trunk of
+buffers at most 50 um apart, from its pin to its farthest sink, and every
+group of at most 24 registers within 40 um hangs on a leaf at the nearest
+trunk buffer.
 
 Inside a slice the tree has six or seven levels from the clock pin: a root
 tree of three or four buffer stages down to the branches, a branch level
