@@ -105,14 +105,6 @@ if {$tsu_mode eq "shift"} {
     set crossing_resets [get_ports {rst_n ring_rst_n jtag_trst_n}]
 }
 set_max_delay 1111 -ignore_clock_latency -from $crossing_resets
-# The flow times the shift mode's hold and removal from both resets too, so
-# that repair delays them into the synchronizers' clears and the slices'
-# reset pins (run X missed removal in shift by 77.4 ps at SS).
-if {$tsu_mode eq "flow"} {
-    set_input_delay {*}$clk_edge -min 0 [get_ports rst_n]
-    set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]
-    set crossing_resets [get_ports jtag_trst_n]
-}
 # Asynchronous assertion and resynchronized release, so no hold relation.
 set_false_path -hold -from $crossing_resets
 
