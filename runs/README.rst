@@ -450,3 +450,21 @@ with the clock tree and routing stages.
      - 0 router violations, 2 V4 spacing markers
      - 3,971.5
      - top_flow.rst
+   * - top Y, grid astride the slice middles, trunks on ring_clk and tck
+     - GDS; full signoff run killed for memory after 9 checks passed
+     - +0.0 after global route
+     - 0 after global route
+     - flat: -197.0 at SS (ring_rst_n delayed 600 ps into the far slices)
+     - 0
+     - 0 router violations
+     -
+     - top_flow.rst
+   * - top Z, ring_clk on an H-tree like clk
+     - GDS, partial signoff run (slack, clocks, electrical, IR, routing, LVS, DRC)
+     - -57.6 (15 credit crossbar endpoints); -198.8 in jtag
+     - -0.389
+     - -19.4 at FF (692 endpoints between clock copies)
+     - 0
+     - 0 router violations, LVS clean
+     -
+     - top_flow.rst

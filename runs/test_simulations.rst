@@ -122,3 +122,31 @@ Scan shift and MBIST pass on the final netlists as they did on the global
 route netlists, and the gate-level reset run fails in the same way, since
 the slice's synthesis is unchanged. The snapshot probe was not run on
 this pair.
+
+Reset gates in synthesis, and the final netlists of top run Z
+-------------------------------------------------------------
+
+Synthesis now keeps every synchronous reset bit a NOR2 (clear) or NAND2
+(set) of its own in front of its flop, which ABC leaves alone, and reads
+arrays as registers so that their resets are found (commit 1dd6508, 1,549
+bits in the slice). The gate-level reset run was tried on freshly
+synthesized netlists of both levels (``SIM_TOP_NETLIST`` and
+``SIM_SLICE_NETLIST`` pointing at them), before and after the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice netlist
+     - Result
+   * - synthesized as before
+     - FAIL, ``prod_credit_valid[0]`` unknown at clk edge 14, slices 1 to 7 at edge 16
+   * - arrays read as registers, no reset gates
+     - FAIL, the same 8 bits
+   * - with the reset gates
+     - PASS, 459 control bits known at 2,999 samples
+
+No slice layout carries the change yet. On the final netlists of slice run
+11's ECO with top run Z (commit 6aebf40) scan shift passes through all 16
+chains (3,443 shifts), MBIST passes with the same two single-macro faults
+in 2,577 clk cycles, and the gate-level reset run fails as before, on the
+slice netlist without the gates.
