@@ -72,7 +72,7 @@ the typical-only SRAM Liberty are estimates.
 | slice setup and hold, four modes, SS and FF, extracted | clean | setup -26.9 ps at SS (13 endpoints, TNS -136.1 ps, between the read ports' head registers) and -109.9 ps at `scan_out[7]` (2 endpoints) in func, capture and mbist; hold met in every mode (+6.0 ps at FF); before the ECO setup -15.8 ps at 4 clock gate enables and hold -3.9 ps at FF (estimate: SRAM arcs) | slice run 11's ECO, full signoff run; slice run 11, `signoff run --only slack` |
 | top setup and hold, five modes, slice views | clean | setup -10.7 ps at SS in func, capture, mbist and jtag (7 engine inputs into slice 3, TNS -41.9 ps); removal of `ring_rst_n` at the top's ring_clk synchronizer in shift -77.4 ps at SS and -48.5 ps at FF, hold of `ring_rst_n` into slice 0 in shift -13.2 ps at FF; every other check met, hold +2.8 ps at FF. Run Z: setup -57.6 ps at SS (15 credit crossbar endpoints), -198.8 ps in jtag from `rst_n`; hold -19.4 ps at FF at 692 endpoints between clock copies of two columns; shift met | top run X, full signoff run; top run Z, `signoff run --only` |
 | flat setup and hold across both levels | clean | setup at SS -75.4 ps in func, capture and mbist (engine inputs into the reservation registers of slices 3 and 7) and -489.9 ps in jtag (`rst_n` through the slices' reset bypass, whose `test_mode` copy is free in that mode); hold -34.2 ps at SS (`ring_in_valid` into the ring head stage) and -155.7 ps in shift (`ring_rst_n` into the reset synchronizers); at FF every mode but shift (-48.2 ps) is met; no driver without parasitics. Run Z (five sessions): setup -463.6 ps at SS in func and -1,113.8 ps in jtag (`ring_rst_n` into slices 3 and 7, after the flow's reset hold repair, since taken out), -159.8 ps at FF; hold -108.2 ps at SS in jtag, -49.7 ps at FF | `make flat-timing` on slice run 11's ECO with top run X, and with top run Z |
-| slew and capacitance | Liberty's | slice: 17 pins over 320 ps at SS, up to 616 ps in the write crossbar, capacitance clean; top clean; clock slew at TT at most 56.6 ps in the slice against 60 ps, up to 251.7 ps at the top on 130 `jtag_tck` pins of the TAP and the slices' `ring_clk` pins | full signoff runs on slice run 11's ECO and top run X |
+| slew and capacitance | Liberty's | slice: 17 pins over 320 ps at SS, up to 616 ps in the write crossbar, capacitance clean; top clean; clock slew at TT at most 56.6 ps in the slice against 60 ps, up to 251.7 ps at the top on 130 `jtag_tck` pins of the TAP and the slices' `ring_clk` pins on run X; run Z: top electrical clean, clock slew 60.009 ps at TT on 2 pins of a `clk` copy leaf | full signoff runs on slice run 11's ECO and top run X; top run Z, `signoff run --only` |
 | SLVT share | under 28% of cells | 0.55% slice, 0.13% top's own, 0.52% unit | `make slvt` on slice run 11's ECO with top run X |
 | slice utilization | 53% | 53.8% routed | `make utilization` and the slice's full signoff run |
 | skew | 80 ps in a slice, 100 ps across the unit | slice 76.0 ps at SS and 44.3 ps at FF over its 5,803 registers and 8 SRAM clock pins (56.4 and 42.7 ps before the ECO); unit 133.9 ps at SS and 108.1 ps at FF over 49,870 clk registers, from the credit crossbar to a lockup latch on a clock buffer of the slice's ECO | `make skew` on slice run 11's ECO with top run X |
@@ -160,12 +160,12 @@ Open, each with its figure in `signoff/pending`:
   `rst_n` misses its bound by 198.8 ps after the flow's reset hold repair,
   which is taken out again. Run X's misses (engine inputs -10.7 ps, design
   review R48; removal of `ring_rst_n` in shift -77.4 ps) are in
-  runs/top_flow.rst. Clock slew (run X: 251.7 ps at TT on `jtag_tck`
-  leaves, now on a trunk, and the slices' `ring_clk` pins, now on an
-  H-tree) and DRC (run X: 2 V4 spacing markers at slice 7's outer edge, now
-  with the slice's edge cuts in its abstract) were not judged on run Z:
-  the partial run had not finished those checks when this state was
-  recorded.
+  runs/top_flow.rst. Clock slew on run Z is 60.009 ps at TT against 60 on
+  2 pins of a `clk` copy leaf; the `tck` trunk and the `ring_clk` H-tree
+  are within the limit (run X: 251.7 ps on `jtag_tck` leaves). DRC (run X:
+  2 V4 spacing markers at slice 7's outer edge, now with the slice's edge
+  cuts in its abstract) was not judged on run Z: the partial run had not
+  finished it when this state was recorded.
 - Flat timing across both levels: run X -75.4 ps at SS at engine inputs
   and -489.9 ps in jtag mode from `rst_n` through the slices' reset
   bypass; run Z -463.6 ps and -1,113.8 ps from `ring_rst_n` into slices 3
