@@ -57,7 +57,7 @@ coverage:
 # side. Inside the flow, the top's synthesis and early run overlap the
 # slice's placement, and the slice's three checks run together, so ci
 # starts make with -j6.
-.PHONY: ci-function-tsu_slice ci-function-tsu_top ci-flow
+.PHONY: ci-function-tsu_slice ci-function-tsu_top ci-flow ci-reset-sim
 ci-function-tsu_slice:
 	$(SIGNOFF) run signoff/tsu_slice.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_tsu_slice
 
@@ -70,8 +70,15 @@ ci-function-tsu_top:
 ci-flow: export SKIP_REPORT_METRICS = 1
 ci-flow: check-gp-slice early check-floorplan
 
+# The four-state reset simulation needs only the RTL, so it runs here with
+# its failing cases.
+ci-reset-sim:
+	$(SIM_ENV) scripts/reset_sim.sh rtl
+	$(SIM_ENV) scripts/reset_sim.sh rtl --expect-fail tests/cases/reset_x_output.sv
+	$(SIM_ENV) scripts/reset_sim.sh rtl --expect-fail tests/cases/reset_scan_out_floating.sv
+
 ci:
-	$(MAKE) -j6 ci-function-tsu_slice ci-function-tsu_top ci-flow
+	$(MAKE) -j6 ci-function-tsu_slice ci-function-tsu_top ci-flow ci-reset-sim
 
 # Sign-off
 # Both levels are built to GDS with their views, each level gets a full

@@ -1141,7 +1141,8 @@ one run only, as a line ``FIGURE name value``.
        background in address order
      -
    * - conflict
-     - bank conflicts, same-line read and write races, a port interleaving
+     - bank conflicts, both consumers reading one bank in every cycle and
+       served in turn, same-line read and write races, a port interleaving
        two slots, slot reuse after a wrap, a full ring freed one slot at a
        time
      -
@@ -1177,7 +1178,9 @@ One more only acts on a reservation that meets an update of its ring in the
 same cycle, whose outcome the interface leaves free.
 
 Beside the testbench, a four-state simulation (Icarus) checks that no control
-output is unknown after reset, with TCK held still. A scan shift simulation
+output is unknown after reset, with TCK held still. It also checks that
+``scan_out`` is 0 in the RTL and never floats in a netlist, which a
+two-state simulation cannot see. Its RTL run goes with every landing. A scan shift simulation
 runs through every chain, and MBIST runs on the final netlists of both levels
 together.
 

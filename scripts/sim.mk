@@ -31,3 +31,4 @@ sim-failing-cases:
 	$(SIM_ENV) scripts/scan_sim.sh --expect-fail tests/cases/scan_drop_flop.awk
 	$(SIM_ENV) scripts/mbist_sim.sh --expect-fail tests/cases/mbist_unexpected_fault.args
 	$(SIM_ENV) scripts/reset_sim.sh rtl --expect-fail tests/cases/reset_x_output.sv
+	$(SIM_ENV) scripts/reset_sim.sh rtl --expect-fail tests/cases/reset_scan_out_floating.sv

@@ -143,7 +143,7 @@ module tsu_reset_tb;
 
   // Control outputs
   // Every output except the buses that a valid qualifies and scan_out, which
-  // carries test data. Unstitched or unreset scan flops may hold anything.
+  // has a check of its own below.
   localparam int SIGNALS = 13;
 
   int errors = 0;
@@ -153,6 +153,8 @@ module tsu_reset_tb;
   bit in_reset = 1'b1;
   bit unknown_seen [SIGNALS][256];
   bit high_seen [SIGNALS][256];
+  bit rtl_level = 1'b0;
+  bit scan_out_seen [16];
 
   function automatic string when();
     if (release_edge < 0) begin
@@ -181,10 +183,26 @@ module tsu_reset_tb;
     end
   endfunction
 
+  // scan_out is 0 in the RTL. In a netlist it carries test data, and unreset
+  // scan flops may hold anything there, but a floating bit is wrong at either
+  // level.
+  function automatic void check_scan_out();
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      if (scan_out[bit_index] === 1'bz || (rtl_level && scan_out[bit_index] !== 1'b0)) begin
+        if (!scan_out_seen[bit_index]) begin
+          scan_out_seen[bit_index] = 1'b1;
+          errors++;
+          $display("ERROR: scan_out[%0d] is %b at %s", bit_index, scan_out[bit_index], when());
+        end
+      end
+    end
+  endfunction
+
   function automatic void check_controls();
     bit readies_zero;
     readies_zero = in_reset;
     checks++;
+    check_scan_out();
     check_bits(0, "prod_rsv_ready", prod_rsv_ready, 32, readies_zero);
     check_bits(1, "prod_grant_valid", prod_grant_valid, 32, 1'b0);
     check_bits(2, "prod_grant_error", prod_grant_error, 32, 1'b0);
@@ -226,11 +244,13 @@ module tsu_reset_tb;
   endfunction
 
   string label;
+  string scan_out_rule;
 
   initial begin
     if (!$value$plusargs("label=%s", label)) begin
       label = "tsu_top";
     end
+    rtl_level = label == "rtl";
 
     // The resets come up unknown and fall at 1 ns, so that the asynchronous
     // clears see an edge as they would at power-up.
@@ -259,8 +279,9 @@ module tsu_reset_tb;
              unknown_bits(prod_credit_ring, 24), unknown_bits(prod_credit_count, 40), unknown_bits(cons_rd_data, 2048),
              unknown_bits(ring_out_data, 16), unknown_bits(scan_out, 16));
     if (errors == 0 && checks > 1000) begin
-      $display("RESET SIM PASS: %s, %0d control bits known at %0d samples from the end of the reset hold to %0.0f ns after release",
-               label, control_bits, checks, RUN_AFTER);
+      scan_out_rule = rtl_level ? "at 0" : "driven";
+      $display("RESET SIM PASS: %s, %0d control bits known and scan_out %s at %0d samples from the end of the reset hold to %0.0f ns after release",
+               label, control_bits, scan_out_rule, checks, RUN_AFTER);
       $finish;
     end else begin
       $display("RESET SIM FAIL: %s, %0d unknown or wrong control bits, %0d samples", label, errors, checks);

@@ -365,6 +365,8 @@ module tsu_tb;
   credit_item credit_log [SLICES][$];
   bit         capture_reads = 1'b0;
   bit [127:0] read_capture [CONSUMER_PORTS][$];
+  bit         stamp_reads = 1'b0;
+  longint     read_stamps [CONSUMER_PORTS][$];
 
   // Engines that reserve against their credits
   bit         credit_watch = 1'b0;
@@ -784,6 +786,9 @@ module tsu_tb;
         model.read_data(port, cons_rd_data[port*128 +: 128], cycle);
         if (capture_reads) begin
           read_capture[port].push_back(cons_rd_data[port*128 +: 128]);
+        end
+        if (stamp_reads) begin
+          read_stamps[port].push_back(cycle);
         end
         agent_read_data(port);
       end
@@ -2426,6 +2431,42 @@ module tsu_tb;
       end
     end
     wait_queues_empty();
+    settle();
+
+    // Two consumers reading one bank in every cycle are served in turn
+    for (int port = 0; port < CONSUMERS; port++) begin
+      read_stamps[consumer + port].delete();
+    end
+    stamp_reads = 1'b1;
+    start = cycle + 2;
+    for (int index = 0; index < 8; index++) begin
+      read_line(consumer, 0, 0, 0, start);
+      read_line(consumer + 1, 0, 0, 8, start);
+    end
+    wait_queues_empty();
+    step(12);
+    stamp_reads = 1'b0;
+    for (int port = 0; port < CONSUMERS; port++) begin
+      if (read_stamps[consumer + port].size() != 8) begin
+        fail($sformatf("consumer %0d returned %0d of 8 reads of a shared bank", port, read_stamps[consumer + port].size()));
+        continue;
+      end
+      for (int index = 1; index < 8; index++) begin
+        longint gap;
+        gap = read_stamps[consumer + port][index] - read_stamps[consumer + port][index - 1];
+        if (gap != 2) begin
+          fail($sformatf("consumer %0d read %0d of a shared bank came %0d edges after the one before, expected 2", port, index, gap));
+          break;
+        end
+      end
+    end
+    if (read_stamps[consumer].size() == 8 && read_stamps[consumer + 1].size() == 8) begin
+      longint apart;
+      apart = read_stamps[consumer][0] - read_stamps[consumer + 1][0];
+      if (apart != 1 && apart != -1) begin
+        fail($sformatf("the first reads of a shared bank returned %0d edges apart, expected 1", apart));
+      end
+    end
     settle();
 
     // Same-cycle reservations on one ring are ranked from the last port granted
