@@ -150,3 +150,50 @@ No slice layout carries the change yet. On the final netlists of slice run
 chains (3,443 shifts), MBIST passes with the same two single-macro faults
 in 2,577 clk cycles, and the gate-level reset run fails as before, on the
 slice netlist without the gates.
+
+scan_out in the reset run, and bank turns in the testbench
+----------------------------------------------------------
+
+Two one-line faults in the RTL passed every check of a landing. We added a
+test for each and ran both on the RTL as committed (commit 6d02478) and on a
+copy with the fault, outside the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Before
+     - After
+   * - ``tsu_top`` leaves ``scan_out[2s + 1]`` undriven
+     - every bench run passes, the new conflict case too; the reset run
+       passes, with 8 unknown ``scan_out`` bits in its log line only
+     - reset run on RTL: FAIL, ``scan_out`` 1, 3, ... 15 are z from the
+       first sample; PASS on the RTL as committed
+   * - the write crossbar's arbiter pointer is held at its reset value
+       (reset condition inverted)
+     - every bench run of commit bf905d8 passes
+     - bench run ``conflict``: FAIL; the other 11 runs pass, and on the
+       committed RTL all 17 items of ``signoff run --only bench`` at the
+       top pass
+
+.. code-block:: text
+
+   ERROR: scan_out[1] is z at 100.700 ns, clk edge 91 after reset was asserted
+   RESET SIM FAIL: rtl, 8 unknown or wrong control bits, 2999 samples
+   RESET SIM PASS: rtl, 459 control bits known and scan_out at 0 at 2999 samples from the end of the reset hold to 3000 ns after release
+   BENCH FAIL cycle 713: consumer 0 read 1 of a shared bank came 1 edges after the one before, expected 2
+
+The reset run now requires ``scan_out`` to be 0 at every sample in the RTL
+and never to float in a netlist, where unreset scan flops may still hold an
+unknown value. The Verilator bench cannot see an undriven output, because a
+two-state simulation reads it as 0, which is also the RTL's value. The RTL
+reset run and its two failing cases now go with every landing, and the new
+case, ``tests/cases/reset_scan_out_floating.sv``, is rejected (``scan_out[1]
+is z at 1500.088 ns``). The gate-level reset run has not been run with the
+new check, since no final netlists were at hand.
+
+The conflict run now has both consumers read one bank in every cycle, eight
+reads each from the same edge. The interface's round-robin order then
+serves them in turn, so each port's data must come every second edge and
+the two first reads one edge apart. With the pointer held, consumer 0 wins
+every round and its data comes back to back.

@@ -44,8 +44,8 @@ slice netlist that predates the reset gates.
 
 ## Targets and results
 
-Testbench figures come from `make bench` (Verilator, RTL with the
-project's SRAM model) at commit 262e279. Layout figures come from the runs
+Testbench figures come from the bench runs of `make ci` (Verilator, RTL
+with the project's SRAM model) at commit 6d02478. Layout figures come from the runs
 in `runs/`, at SS with 5% derates and 33 ps setup uncertainty. Slice run 11
 was built at commit e4c8d98 and its ECO stage ran on it with the same
 scripts; the slice's full signoff run on the ECO's database ran at commit
@@ -79,10 +79,10 @@ the typical-only SRAM Liberty are estimates.
 | static IR drop at 1.25 times peak | 0.4% slice, 2.0% top at peak | slice 0.24% on the MBIST workload with 4 mW a macro, 57.57 mW (estimate: SRAM power); top 2.55% VDD, 2.42% VSS at 466.6 mW on run X, 1.77% VDD and 1.48% VSS on run Z, each slice at its own run's 57.57 mW | full signoff runs on slice run 11's ECO and top run X; top run Z, `signoff run --only` |
 | scan chains | 8 per slice, 16 top chains within 5% | slice 8 chains of 746 and 747 flops with 111 lockup latches; top 16 chains of 3,186 and 3,187 flops, 0.03% apart, 1,080 latches in the unit, one at every change of clock branch | `make chain-balance` on slice run 11's ECO with top run X |
 | scan shift through every chain | passes | 16 chains, 3,443 shifts | `make scan-sim` on the final netlists of slice run 11's ECO with top run X, and with top run Z |
-| four-state reset | no control output unknown | RTL passes; the final netlists leave `prod_credit_valid` of every slice unknown 14 to 16 clk edges after the reset; the synthesized netlists with the reset gates of commit 1dd6508 pass | `make reset-sim`, `make reset-sim-gate` on the same netlists |
+| four-state reset | no control output unknown | RTL passes, with `scan_out` at 0 throughout (commit 6d02478); the final netlists leave `prod_credit_valid` of every slice unknown 14 to 16 clk edges after the reset; the synthesized netlists with the reset gates of commit 1dd6508 pass | `make reset-sim`, `make reset-sim-gate` on the same netlists |
 | routing, DRC and LVS | clean | slice: 7 router violations (6 M4 shorts at the pin edges of banks 3, 4 and 6, 1 spacing), LVS 2 shorts from those, no DRC marker outside the rules that stock blocks break; top: 0 router violations, LVS clean against the routed slices, 2 V4 spacing markers just inside slice 7's outer edge (627 of 3,131 windows) | full signoff runs on slice run 11's ECO and top run X |
 | coverage of lines and branches | 90% | 100% and 100% at both levels | full signoff runs (slice at commit a1dff62, top at ad86d7e) |
-| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 at the top, 28 of 30 and 18 of 20 at the slice | full signoff runs |
+| mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 at the top, 29 of 30 and 18 of 20 at the slice | `make ci` at commit 6d02478 |
 | protocol models | no error, under 5 minutes | both pass, 15 s and 115 s | `make model` |
 
 ## RTL freeze
@@ -104,7 +104,8 @@ Closed:
 - RTL of both levels, full size, with `SLOTS_PER_RING` at 8, and the
   self-checking testbench with its reference model: all twelve runs pass at
   both levels, and so do coverage (100% of lines and branches at both) and
-  mutants. The register ring takes every base, size and control write
+  mutants. The conflict run has both consumers read one bank in every cycle
+  and checks that they are served in turn. The register ring takes every base, size and control write
   whenever it arrives, through a copy register that holds the
   configuration still while it crosses into `clk`, and a slice's
   `ring_out_data` is 0 while `ring_out_valid` is 0 (bench runs `reset_clk`
@@ -204,7 +205,8 @@ Open, each with its figure in `signoff/pending`:
 
 The test command is `.ci/run`, which installs what it needs and runs
 `make ci`: lock, design and testbench checks at both levels, line and
-branch coverage, mutants, the slice flow through global placement with its
+branch coverage, mutants, the four-state reset simulation of the RTL with
+its two failing cases, the slice flow through global placement with its
 placed checks, `signoff run --early` on both levels, and the floorplan
 check. `make signoff` runs the slice's signoff run beside the top's flow
 and the own checks beside the top's signoff run, and reports a verdict for
